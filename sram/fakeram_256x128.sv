@@ -1,0 +1,27 @@
+// ============================================================================
+// fakeram_256x128.sv  Simulation model of the fakeram_256x128 macro
+// ============================================================================
+
+// The kit's model ORs a write into the old word, so the project keeps its own.
+// Read data is the old word, one cycle after the access, and holds until the
+// next access.
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] mem [0:255];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
