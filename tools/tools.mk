@@ -1,0 +1,42 @@
+# ============================================================================
+# tools.mk  Tool commands behind the make stages
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# run_synthesis TOP,OUT_DIR,RTL,SDC,BLACK_BOXES,MACRO_LIBS,UNGATED_REGISTERS
+define run_synthesis
+	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_RTL='$(3)' SYNTH_SDC='$(4)' \
+	SYNTH_BLACKBOX='$(5)' SYNTH_MACRO_LIBS='$(6)' SYNTH_UNGATED='$(7)' SYNTH_LIBS='$(CELL_LIBS)' \
+	SYNTH_THREADS='$(THREADS)' \
+	gatesyn tools/synth.tcl > $(2)/synthesis.log 2>&1
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# run_layout SCRIPT,LOG
+define run_layout
+	laypnr -exit -no_splash -threads $(THREADS) $(LAYOUT_FLAGS) $(1) > $(2) 2>&1
+endef
+
+# CI stops at any constraint that names nothing.
+LAYOUT_STRICT_FLAGS := --no-guess
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# run_picture SCRIPT,LOG
+define run_picture
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# run_equivalence TOP,NETLIST,HINTS,WORK_DIR,LIBS,RTL,BLACK_BOXES
+define run_equivalence
+	THREADS=$(THREADS) tools/eqcheck_job.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)' > $(4).log 2>&1
+endef
