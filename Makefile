@@ -1,0 +1,175 @@
+# ============================================================================
+# Makefile  Synthesis and layout stages of the stream alignment buffer
+# ============================================================================
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+THREADS      ?= 8
+SIGNOFF_MODE ?= func
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD        ?= build
+PYTHON       ?= python3
+
+export THREADS SIGNOFF_MODE PLATFORM_DIR
+
+LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVORS := LVT RVT SLVT
+CELL_LIBS  := $(foreach vt,$(VT_FLAVORS), \
+                $(foreach group,AO INVBUF OA SIMPLE, \
+                  $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))) \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SLICE_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+TOP_MACRO_LIBS   := $(LIB_DIR)/fakeram7_128x64.lib
+
+# The egress output registers hold on the live ready, which arrives late.
+SLICE_UNGATED := u_egress.out_t*
+
+COMMON_RTL := rtl/common/sab_pkg.sv $(filter-out rtl/common/sab_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+SLICE_RTL  ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL    ?= $(COMMON_RTL) rtl/slice/sab_slice.sv $(sort $(wildcard rtl/top/*.sv))
+
+SLICE := $(BUILD)/sab_slice
+TOP   := $(BUILD)/sab_top
+
+FLOW_LIB     := $(sort $(wildcard flow/lib/*.tcl))
+SLICE_SETUP  := flow/sab_slice/setup.tcl $(FLOW_LIB) constraints/sab_slice.sdc $(LAYOUT_HOOKS)
+
+.PHONY: all synth-slice floorplan-slice place-slice clock-slice route-slice synth-top ci-flow check-slice \
+        test-checks equivalence-slice clean-slice clean-top FORCE
+.DELETE_ON_ERROR:
+
+all: place-slice
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp is rewritten only when the contents of its inputs or its settings
+# change, so make redoes a stage for an edit and never for a touch.
+# stamp SETTINGS
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Slice synthesis
+# ----------------------------------------------------------------------------
+synth-slice: $(SLICE)/synth/sab_slice.v $(SLICE)/synth/vt_share.txt
+
+$(SLICE)/synth.stamp: $(SLICE_RTL) constraints/sab_slice.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(CELL_LIBS) $(SLICE_MACRO_LIBS) $(SLICE_RTL) $(SLICE_UNGATED))
+
+$(SLICE)/synth/sab_slice.v: $(SLICE)/synth.stamp
+	@mkdir -p $(@D)
+	$(call run_synthesis,sab_slice,$(@D),$(SLICE_RTL),constraints/sab_slice.sdc,,$(SLICE_MACRO_LIBS),$(SLICE_UNGATED))
+
+$(SLICE)/synth/vt_share.txt: $(SLICE)/synth/sab_slice.v scripts/vt_share.py
+	$(PYTHON) scripts/vt_share.py $< > $@
+
+# ----------------------------------------------------------------------------
+# Slice layout
+# ----------------------------------------------------------------------------
+floorplan-slice: $(SLICE)/floorplan/sab_slice.odb
+place-slice: $(SLICE)/place/sab_slice.def $(SLICE)/place/sab_slice.png
+
+$(SLICE)/floorplan.stamp: $(SLICE)/synth/sab_slice.v $(SLICE_SETUP) flow/sab_slice/floorplan.tcl FORCE
+	$(call stamp,$(SIGNOFF_MODE) $(LAYOUT_FLAGS))
+
+$(SLICE)/floorplan/sab_slice.odb: $(SLICE)/floorplan.stamp
+	@mkdir -p $(@D)
+	BUILD_DIR=$(SLICE) NETLIST=$(SLICE)/synth/sab_slice.v \
+	$(call run_layout,flow/sab_slice/floorplan.tcl,$(@D)/floorplan.log)
+
+$(SLICE)/place.stamp: $(SLICE)/floorplan.stamp $(SLICE_SETUP) flow/sab_slice/place.tcl FORCE
+	$(call stamp,$(SIGNOFF_MODE) $(LAYOUT_FLAGS))
+
+$(SLICE)/place/sab_slice.def: $(SLICE)/place.stamp $(SLICE)/floorplan/sab_slice.odb
+	@mkdir -p $(@D)
+	BUILD_DIR=$(SLICE) \
+	$(call run_layout,flow/sab_slice/place.tcl,$(@D)/place.log)
+
+$(SLICE)/place/sab_slice.png: $(SLICE)/place/sab_slice.def scripts/picture.tcl
+	DEF=$< IMAGE=$@ LEFS="$(SLICE_LEFS)" \
+	$(call run_picture,scripts/picture.tcl,$(@D)/picture.log)
+
+clock-slice: $(SLICE)/clock/sab_slice.def
+
+$(SLICE)/clock.stamp: $(SLICE)/place.stamp $(SLICE_SETUP) flow/sab_slice/clock.tcl FORCE
+	$(call stamp,$(SIGNOFF_MODE) $(LAYOUT_FLAGS))
+
+$(SLICE)/clock/sab_slice.def: $(SLICE)/clock.stamp $(SLICE)/place/sab_slice.def
+	@mkdir -p $(@D)
+	BUILD_DIR=$(SLICE) \
+	$(call run_layout,flow/sab_slice/clock.tcl,$(@D)/clock.log)
+
+route-slice: $(SLICE)/route/sab_slice.def
+
+$(SLICE)/route.stamp: $(SLICE)/clock.stamp $(SLICE_SETUP) flow/sab_slice/route.tcl FORCE
+	$(call stamp,$(SIGNOFF_MODE) $(LAYOUT_FLAGS))
+
+$(SLICE)/route/sab_slice.def: $(SLICE)/route.stamp $(SLICE)/clock/sab_slice.def
+	@mkdir -p $(@D)
+	BUILD_DIR=$(SLICE) \
+	$(call run_layout,flow/sab_slice/route.tcl,$(@D)/route.log)
+
+SLICE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# ----------------------------------------------------------------------------
+# Top synthesis
+# ----------------------------------------------------------------------------
+synth-top: $(TOP)/synth/sab_top.v $(TOP)/synth/vt_share.txt
+
+$(TOP)/synth.stamp: $(TOP_RTL) constraints/sab_top.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_RTL))
+
+$(TOP)/synth/sab_top.v: $(TOP)/synth.stamp
+	@mkdir -p $(@D)
+	$(call run_synthesis,sab_top,$(@D),$(TOP_RTL),constraints/sab_top.sdc,sab_slice,$(TOP_MACRO_LIBS))
+
+$(TOP)/synth/vt_share.txt: $(TOP)/synth/sab_top.v scripts/vt_share.py
+	$(PYTHON) scripts/vt_share.py $< > $@
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+# The slice through placement, with the constraints held strictly, then the
+# floorplan and scan check and the equivalence of the placed netlist.
+ci-flow: LAYOUT_FLAGS = $(LAYOUT_STRICT_FLAGS)
+ci-flow: place-slice check-slice test-checks equivalence-slice
+
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --targets scripts/sab_slice.floorplan.toml \
+                  --flow flow/sab_slice $(addprefix --lef ,$(SLICE_LEFS))
+
+check-slice: $(SLICE)/place/sab_slice.def
+	$(FLOORPLAN_CHECK) --def $< > $(SLICE)/place/floorplan_check.txt; \
+	status=$$?; cat $(SLICE)/place/floorplan_check.txt; exit $$status
+
+# The floorplan check must reject a floorplan that breaks its rules.
+test-checks:
+	@if $(FLOORPLAN_CHECK) --def tests/cases/sab_slice_bad_floorplan.def > /dev/null; then \
+	    echo "floorplan check passed a faulty floorplan"; exit 1; \
+	else \
+	    echo "floorplan check rejects tests/cases/sab_slice_bad_floorplan.def"; \
+	fi
+
+# The placed netlist, scan chains included, against the RTL
+equivalence-slice: $(SLICE)/place/sab_slice.def
+	$(call run_equivalence,sab_slice,$(SLICE)/place/sab_slice.v,$(SLICE)/synth/hints,$(SLICE)/equivalence,$(CELL_LIBS) $(SLICE_MACRO_LIBS),$(SLICE_RTL))
+
+clean-slice:
+	rm -rf $(SLICE)
+
+clean-top:
+	rm -rf $(TOP)
+
+FORCE:
+
+# Top-level stages
+-include flow/sab_top/rules.mk
