@@ -40,3 +40,12 @@ endef
 define run_equivalence
 	THREADS=$(THREADS) tools/eqcheck_job.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)' > $(4).log 2>&1
 endef
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+# run_fourstate FILES,TOP,PLUSARGS,LOG
+define run_fourstate
+	poppy sim $(1) -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    --top $(2) --seed 1 $(3) > $(4) 2>&1
+endef
