@@ -1,0 +1,69 @@
+# ============================================================================
+# sab_slice.toml  Sign-off configuration of the slice partition
+# ============================================================================
+
+include = "signoff/sab_slice.limits.toml"
+design  = "designs/sab_slice.json"
+
+[files]
+synth = "build/sab_slice/synth/sab_slice.v"
+def   = "build/sab_slice/final/sab_slice.def"
+gds   = "build/sab_slice/final/sab_slice.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sab_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sab_slice.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, one set for all four instances
+# ----------------------------------------------------------------------------
+
+# Every port is driven by a buffer of the top below the slice and loads one
+# register input of the top; the named entries below tighten the delays.
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.35]
+output_ns = [0.0, 0.25]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 3
+
+[[timing.port]]
+name     = ["in_*", "meta_*", "time_base*", "reg_valid", "reg_write", "reg_addr*", "reg_wdata*", "core_rst_n", "clock_enable"]
+modes    = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name     = ["out_tready"]
+modes    = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name      = ["out_tdata*", "out_tkeep*", "out_tlast", "out_tvalid", "out_tuser*"]
+modes     = ["func"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name      = ["idle", "reg_ready", "reg_rdata*"]
+modes     = ["func"]
+output_ns = [0.0, 0.45]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sram/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sram/fakeram_256x64.sv"]
+
+# The top's flow-table macro, for the bench that tests the slice in place
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sram/fakeram7_128x64.sv"]

@@ -1,0 +1,40 @@
+# ============================================================================
+# sab_top.toml  Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/sab_top.limits.toml"
+design  = "designs/sab_top.json"
+
+[files]
+synth = "build/sab_top/synth/sab_top.v"
+def   = "build/sab_top/final/sab_top.def"
+gds   = "build/sab_top/final/sab_top.gds"
+
+# Neighbouring blocks drive every input from a buffer and load every output
+# with one input pin and a short stub; the locked edge budgets tighten this.
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.35]
+output_ns = [0.0, 0.25]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sab_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sab_top.sdc"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sram/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sram/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sram/fakeram_256x64.sv"]
