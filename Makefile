@@ -38,7 +38,7 @@ TOP   := $(BUILD)/sab_top
 FLOW_LIB     := $(sort $(wildcard flow/lib/*.tcl))
 SLICE_SETUP  := flow/sab_slice/setup.tcl $(FLOW_LIB) constraints/sab_slice.sdc $(LAYOUT_HOOKS)
 
-.PHONY: all synth-slice floorplan-slice place-slice clock-slice route-slice synth-top ci-flow check-slice \
+.PHONY: all ci check-fourstate test-fourstate signoff-early-slice signoff-early-top synth-slice floorplan-slice place-slice clock-slice route-slice synth-top ci-flow check-slice \
         test-checks equivalence-slice clean-slice clean-top FORCE
 .DELETE_ON_ERROR:
 
@@ -162,6 +162,66 @@ test-checks:
 # The placed netlist, scan chains included, against the RTL
 equivalence-slice: $(SLICE)/place/sab_slice.def
 	$(call run_equivalence,sab_slice,$(SLICE)/place/sab_slice.v,$(SLICE)/synth/hints,$(SLICE)/equivalence,$(CELL_LIBS) $(SLICE_MACRO_LIBS),$(SLICE_RTL))
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+# Every control output of the top must be known after the resets of their
+# minimum length, with every data input unknown.
+FOURSTATE_FILES := $(COMMON_RTL) $(sort $(wildcard sram/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
+                   $(sort $(wildcard rtl/top/*.sv)) scripts/fourstate_tb.sv
+
+check-fourstate: $(FOURSTATE_FILES)
+	@mkdir -p $(BUILD)/fourstate
+	$(call run_fourstate,$(FOURSTATE_FILES),fourstate_tb,,$(BUILD)/fourstate/check.log)
+	@tail -1 $(BUILD)/fourstate/check.log
+
+# A core reset that is never asserted must leave outputs unknown and fail.
+test-fourstate: $(FOURSTATE_FILES)
+	@mkdir -p $(BUILD)/fourstate
+	@if $(call run_fourstate,$(FOURSTATE_FILES),fourstate_tb,+core_cycles=0,$(BUILD)/fourstate/no_reset.log); then \
+	    echo "four-state check passed a design that was never reset"; exit 1; \
+	else \
+	    echo "four-state check rejects a core reset that is never asserted"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+SIGNOFF_JOBS ?= 4
+
+signoff-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-$*
+
+signoff-early-slice: $(SLICE)/place/sab_slice.def
+	signoff run signoff/sab_slice.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early-sab_slice
+
+signoff-early-top: $(TOP)/synth/sab_top.v
+	signoff run signoff/sab_top.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early-sab_top
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Each step runs even when an earlier one failed, and the last line counts
+# them.
+CI_STEPS := signoff-function-sab_top signoff-function-sab_slice ci-flow \
+            signoff-early-slice signoff-early-top check-fourstate test-fourstate
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@rm -f $(BUILD)/ci/*.failed
+	@for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "ci: $$step passed"; \
+	    else \
+	        echo "ci: $$step failed"; \
+	        touch $(BUILD)/ci/$$step.failed; \
+	    fi; \
+	done; \
+	failed=$$(ls $(BUILD)/ci/*.failed 2>/dev/null | wc -l); \
+	echo "ci: $$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-slice:
 	rm -rf $(SLICE)
