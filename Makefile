@@ -233,3 +233,6 @@ FORCE:
 
 # Top-level stages
 -include flow/sab_top/rules.mk
+
+# Own sign-off scripts
+-include scripts/checks.mk

@@ -115,13 +115,13 @@ Edge Register
 All SRAMs are single-port ASAP7 fakeram macros behind wrappers. The macros
 used are listed in the next table.
 
-================================ ================= ============ ========= === =====
-Use                              Macro             Size (um)    Per slice Top Total
-================================ ================= ============ ========= === =====
-Packet buffer, 4 banks x 2 halves fakeram_256x128  16.72 x 84.0 8         0   32
-Descriptor queue                 fakeram_256x64    16.72 x 42.0 1         0   4
-Mapping and state words          fakeram7_128x64   16.72 x 21.6 0         2   2
-================================ ================= ============ ========= === =====
+================================== ================= ============ ========= === =====
+Use                                Macro             Size (um)    Per slice Top Total
+================================== ================= ============ ========= === =====
+Packet buffer, 4 banks x 2 halves  fakeram_256x128   16.72 x 84.0 8         0   32
+Descriptor queue                   fakeram_256x64    16.72 x 42.0 1         0   4
+Mapping and state words            fakeram7_128x64   16.72 x 21.6 0         2   2
+================================== ================= ============ ========= === =====
 
 The macros' Liberty views are typical only, so every timing figure that rests
 on them is an estimate and carries a 10% derate. The kit's models of the two
@@ -245,22 +245,27 @@ power only.
 6.1 Edge budgets
 ----------------
 
-The top's edge budgets are listed in the next table, with the driver and load
-assumed at each port group.
+The top's edge budgets are listed in the next table. Every input is driven by
+a BUFx4 of the neighbouring block and every output drives one input pin of it
+with a short stub, taken as 4 fF.
 
-============================ ======= =========== ============= ======= ============================================
-Ports                        Dir     Delay       Driver        Load    Reason
-============================ ======= =========== ============= ======= ============================================
-``in_t*``, ``time_base``     in      450 ps      BUFx2         --      Registers of the parser and PTP unit nearby
-``outN_t*`` (not tready)     out     550 ps      --            10 fF   Repeated wire to the distant switching matrix
-``outN_tready``              in      550 ps      BUFx2         --      Same wire in the other direction
-``ring_*``                   in/out  3.5 ns      BUFx2         5 fF    Neighbouring ring node, 100 MHz
-``core_rst_n``, ``ring_rst_n`` in    async       BUFx2         --      Reset distribution, synchronized inside
-``scan_*``, ``test_mode``    in/out  shift mode  BUFx2         5 fF    Test controller at the die edge
-============================ ======= =========== ============= ======= ============================================
+================================ ======= ============= ===========================================
+Ports                            Dir     Delay outside Reason
+================================ ======= ============= ===========================================
+``in_t*``, ``time_base``         in      450 ps        Registers of the parser and PTP unit nearby
+``in_tready``                    out     450 ps        The parser samples it with the same margin
+``outN_t*`` (not ``tready``)     out     550 ps        Repeated wire to the distant switching matrix
+``outN_tready``                  in      550 ps        The same distance in the other direction
+``ring_*``                       in/out  3.5 ns        Neighbouring ring node at 100 MHz
+``core_rst_n``, ``ring_rst_n``   in      --            Asynchronous, bounded to one core period
+``scan_in``, ``scan_en``,        in      35% of period Test controller at the die edge
+``test_mode``
+``scan_out``                     out     25% of period Launched by a lockup latch on the falling edge
+================================ ======= ============= ===========================================
 
 The ``outN_tready`` budget follows the egress outputs, since the ready comes
-back over the same distance.
+back over the same distance. The slice ports are driven by a BUFx4 of the top
+and load one register input of the top, taken as 3 fF.
 
 6.2 Slice port budgets
 ----------------------
@@ -268,16 +273,16 @@ back over the same distance.
 The slice port budgets are one set for all four instances, counted from the
 mean clock arrival at the slice registers, and are listed in the next table.
 
-========================================================= ====== =========
-Slice ports                                               Dir    Outside
-========================================================= ====== =========
-``in_*``, ``meta_*``, ``time_base``, ``reg_valid``,       in     350 ps
-``reg_write``, ``reg_addr``, ``reg_wdata``, ``core_rst_n``
-``clock_enable`` (at the entry gate)                      in     350 ps
-``out_tready``                                            in     650 ps
-``out_t*`` other than ``out_tready``                      out    650 ps
-``idle``, ``reg_ready``, ``reg_rdata``                    out    450 ps
-========================================================= ====== =========
+=================================================================== ====== =========
+Slice ports                                                         Dir    Outside
+=================================================================== ====== =========
+``in_*``, ``meta_*``, ``time_base``, ``reg_valid``, ``reg_write``   in     350 ps
+``reg_addr``, ``reg_wdata``, ``core_rst_n``                         in     350 ps
+``clock_enable`` (at the entry gate)                                in     350 ps
+``out_tready``                                                      in     650 ps
+``out_t*`` other than ``out_tready``                                out    650 ps
+``idle``, ``reg_ready``, ``reg_rdata``                              out    450 ps
+=================================================================== ====== =========
 
 The egress budget is the 550 ps output delay plus about 100 ps for the top's
 wire and port buffer. The inputs from the top strip get 350 ps: a register
