@@ -196,8 +196,10 @@ signoff-function-%:
 signoff-early-slice: $(SLICE)/place/sab_slice.def
 	signoff run signoff/sab_slice.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early-sab_slice
 
-signoff-early-top: $(TOP)/synth/sab_top.v
-	signoff run signoff/sab_top.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early-sab_top
+# The top is judged on its synthesized netlist, with the placed slice's views.
+signoff-early-top: $(TOP)/synth/sab_top.v views-slice
+	signoff run signoff/sab_top.toml --early $< -D slice_views=$(TOP)/views -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/early-sab_top
 
 # ----------------------------------------------------------------------------
 # Continuous integration

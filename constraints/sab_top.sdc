@@ -111,6 +111,12 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_outside -max [expr {0.25 * $ring_period}] [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
 
+# Scan outputs carry data only while scan_en is high. In func mode they
+# follow the last flop of each chain, which nothing outside reads.
+if {$mode eq "func"} {
+    set_false_path -to [get_ports scan_out*]
+}
+
 # The test controls are constants under case analysis here. The layout flow
 # frees them to buffer the scan enable, and then times them from the top.
 set_input_delay {*}$core_outside -max [expr {0.35 * $core_period}] [get_ports {scan_en test_mode}]
@@ -122,8 +128,10 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 # Each reset is asserted asynchronously and released through the two-flop
 # synchronizer of its domain, so it gets a bound of one core period in place
 # of a setup check and no hold check.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# The bound ignores clock latency, so the launch must not count the mean
+# clock arrival either: the delays name the bare clocks.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] $core_period
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 

@@ -54,7 +54,8 @@ Port                     Dir   Width  Function
 ``scan_out``             out   9      Scan chain outputs (east)
 ======================== ===== ====== ==========================================
 
-In functional operation ``scan_en`` and ``test_mode`` are held at 0.
+In functional operation ``scan_en`` and ``test_mode`` are held at 0, and
+``scan_out`` carries chain data only while ``scan_en`` is high.
 
 3 Ingress
 =========

@@ -5,6 +5,11 @@
 include = "signoff/sab_top.limits.toml"
 design  = "designs/sab_top.json"
 
+# The slice's views: those of the routed slice for sign-off, those of the
+# placed slice for the early check in CI (-D slice_views=build/sab_top/views).
+[vars]
+slice_views = "build/sab_slice/views"
+
 [files]
 synth = "build/sab_top/synth/sab_top.v"
 def   = "build/sab_top/final/sab_top.def"
@@ -38,3 +43,9 @@ model = ["sram/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "sab_slice"
+lef  = "$slice_views/sab_slice.lef"
+gds  = "build/sab_slice/final/sab_slice.gds"
+lib  = { slow = "$slice_views/sab_slice_SS.lib", typical = "$slice_views/sab_slice_TT.lib", fast = "$slice_views/sab_slice_FF.lib" }

@@ -3,7 +3,7 @@
 # ============================================================================
 
 VIEWS        := $(TOP)/views
-VIEW_CORNERS := SS FF
+VIEW_CORNERS := SS TT FF
 SLICE_VIEWS  := $(VIEWS)/sab_slice.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sab_slice_$(corner).lib)
 TOP_SETUP    := flow/sab_top/setup.tcl $(FLOW_LIB) constraints/sab_top.sdc $(LAYOUT_HOOKS)
 
