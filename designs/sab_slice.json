@@ -57,7 +57,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=ready",
+      "+test=release",
+      "+test=small",
+      "+test=large",
+      "+test=unwrap",
+      "+test=tags",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=workload +seed=2"
     ],
     "instance": "dut.u_slice0"
   },
