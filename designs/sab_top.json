@@ -88,7 +88,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "sab_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -49,3 +49,13 @@ name = "sab_slice"
 lef  = "$slice_views/sab_slice.lef"
 gds  = "build/sab_slice/final/sab_slice.gds"
 lib  = { slow = "$slice_views/sab_slice_SS.lib", typical = "$slice_views/sab_slice_TT.lib", fast = "$slice_views/sab_slice_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps the scan flops, stitches the top's segments and chain 8, and adds the lockup latches"
