@@ -1,0 +1,217 @@
+# ============================================================================
+# checks.mk  Own sign-off checks and the faults they must catch
+# ============================================================================
+
+include tools/checks.mk
+
+.PHONY: checks check-flat-timing check-insertion check-idle-power check-scan-slice check-scan-top \
+        test-flat-timing test-insertion test-idle-power test-scan-slice test-scan-top
+
+CHECKS := $(BUILD)/checks
+
+checks: check-flat-timing check-insertion check-idle-power check-scan-slice check-scan-top
+
+# Each check must reject a bad input of its own, in seconds.
+test-checks: test-flat-timing test-insertion test-idle-power test-scan-slice test-scan-top
+
+# ----------------------------------------------------------------------------
+# Layouts under check
+# ----------------------------------------------------------------------------
+# Each level is checked at its latest layout stage, chosen once as make
+# starts, so that every check of one run reads the same netlists. A stage's
+# own SPEF is read where it has one, and otherwise one is made from its
+# database.
+STAGE_ORDER := final eco route clock place
+
+latest_netlist = $(firstword $(wildcard $(foreach stage,$(STAGE_ORDER),$(1)/$(stage)/$(2).v)))
+level_spef     = $(firstword $(wildcard $(dir $(1))$(2).spef) $(CHECKS)/parasitics/$(2).spef)
+
+SLICE_NETLIST := $(call latest_netlist,$(SLICE),sab_slice)
+TOP_NETLIST   := $(call latest_netlist,$(TOP),sab_top)
+SLICE_SPEF    := $(call level_spef,$(SLICE_NETLIST),sab_slice)
+TOP_SPEF      := $(call level_spef,$(TOP_NETLIST),sab_top)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# The SRAMs have a typical view alone, which serves every corner.
+CHECK_MACRO_LIBS := $(SLICE_MACRO_LIBS) $(TOP_MACRO_LIBS)
+CHECK_LIBS_SS    := $(CELL_LIBS) $(CHECK_MACRO_LIBS)
+CHECK_LIBS_FF    := $(subst _SS_nldm,_FF_nldm,$(CELL_LIBS)) $(CHECK_MACRO_LIBS)
+CHECK_LIBS_TT    := $(subst _SS_nldm,_TT_nldm,$(CELL_LIBS)) $(CHECK_MACRO_LIBS)
+
+# flat_env SLICE_NETLIST,SLICE_SPEF,TOP_NETLIST,TOP_SPEF,SDC
+flat_env = CHECK_LIBS_SS='$(CHECK_LIBS_SS)' CHECK_LIBS_FF='$(CHECK_LIBS_FF)' CHECK_LIBS_TT='$(CHECK_LIBS_TT)' \
+           CHECK_SLICE_NETLIST=$(strip $(1)) CHECK_SLICE_SPEF=$(strip $(2)) \
+           CHECK_TOP_NETLIST=$(strip $(3)) CHECK_TOP_SPEF=$(strip $(4)) CHECK_SDC=$(strip $(5))
+
+FLAT_ENV    = $(call flat_env,$(SLICE_NETLIST),$(SLICE_SPEF),$(TOP_NETLIST),$(TOP_SPEF),constraints/sab_top.sdc)
+FLAT_INPUTS = $(SLICE_NETLIST) $(SLICE_SPEF) $(TOP_NETLIST) $(TOP_SPEF) constraints/sab_top.sdc \
+              scripts/flat_timing.tcl
+
+# check_command SCRIPT,ENVIRONMENT,REPORT
+# Runs one check and prints its report. It passes only on a clean exit with a
+# PASS line, so a crash or a missing report fails.
+check_command = mkdir -p $(dir $(strip $(3))) && rm -f $(3) && \
+    { $(2) CHECK_REPORT=$(strip $(3)) CHECK_DIR=$(dir $(strip $(3))) \
+      $(call run_layout,$(1),$(basename $(strip $(3))).log); \
+      status=$$?; \
+      if [ -s $(3) ]; then cat $(3); else echo "FAIL: $(1) wrote no report, see $(basename $(strip $(3))).log"; fi; \
+      [ $$status -eq 0 ] && grep -q '^PASS' $(3); }
+
+# expect_failure NAME,COMMAND,PATTERN,CASE
+# A test passes when the check fails on its bad input with the expected
+# verdict, and not by a crash.
+define expect_failure
+	@if { $(2); } > $(CHECKS)/tests/$(1).out 2>&1; then \
+	    cat $(CHECKS)/tests/$(1).out; echo "$(1): the check passed $(4)"; exit 1; \
+	elif grep -q '$(3)' $(CHECKS)/tests/$(1).out; then \
+	    grep '$(3)' $(CHECKS)/tests/$(1).out; echo "$(1): the check rejects $(4)"; \
+	else \
+	    cat $(CHECKS)/tests/$(1).out; echo "$(1): the check failed on $(4) without the expected verdict"; exit 1; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Parasitics made from a database
+# ----------------------------------------------------------------------------
+# make_spef LEVEL
+define make_spef
+	@mkdir -p $(@D)
+	@echo "parasitics of $(1) from $<"
+	@CHECK_LEVEL_DB=$< CHECK_LEVEL_SPEF=$@ CHECK_LIBS_SS='$(CHECK_LIBS_SS)' \
+	$(call run_layout,scripts/flat_timing.tcl,$(@D)/$(1).log)
+endef
+
+$(CHECKS)/parasitics/sab_slice.spef: $(dir $(SLICE_NETLIST))sab_slice.odb scripts/flat_timing.tcl
+	$(call make_spef,sab_slice)
+
+$(CHECKS)/parasitics/sab_top.spef: $(dir $(TOP_NETLIST))sab_top.odb scripts/flat_timing.tcl
+	$(call make_spef,sab_top)
+
+# ----------------------------------------------------------------------------
+# Flat timing and clock insertion
+# ----------------------------------------------------------------------------
+check-flat-timing: $(FLAT_INPUTS)
+	@status=0; \
+	for mode in func shift; do \
+	    $(call check_command,scripts/flat_timing.tcl,CHECK_MODE=$$mode $(FLAT_ENV),$(CHECKS)/flat/flat_$$mode.txt) \
+	        || status=1; \
+	done; \
+	exit $$status
+
+check-insertion: $(FLAT_INPUTS) scripts/insertion.tcl
+	@$(call check_command,scripts/insertion.tcl,CHECK_MODE=func $(FLAT_ENV),$(CHECKS)/insertion/insertion.txt)
+
+# A slice path of 48 buffers must miss setup at 1 GHz.
+FLAT_CASE = $(call flat_env,tests/cases/flat_long_path_slice.v,tests/cases/flat_case_slice.spef, \
+            tests/cases/flat_case_top.v,tests/cases/flat_case_top.spef,tests/cases/flat_case.sdc)
+
+test-flat-timing: scripts/flat_timing.tcl
+	@mkdir -p $(CHECKS)/tests
+	$(call expect_failure,flat_timing,$(call check_command,scripts/flat_timing.tcl,CHECK_MODE=func $(FLAT_CASE),$(CHECKS)/tests/flat_timing.txt),^FAIL: flat timing func: setup at SS,tests/cases/flat_long_path_slice.v)
+
+# A slice clock behind a chain of 32 buffers must exceed the insertion limit.
+INSERTION_CASE = $(call flat_env,tests/cases/insertion_late_clock_slice.v,tests/cases/flat_case_slice.spef, \
+                 tests/cases/flat_case_top.v,tests/cases/flat_case_top.spef,tests/cases/flat_case.sdc)
+
+test-insertion: scripts/insertion.tcl scripts/flat_timing.tcl
+	@mkdir -p $(CHECKS)/tests
+	$(call expect_failure,insertion,$(call check_command,scripts/insertion.tcl,CHECK_MODE=func $(INSERTION_CASE),$(CHECKS)/tests/insertion.txt),^FAIL: clock insertion,tests/cases/insertion_late_clock_slice.v)
+
+# ----------------------------------------------------------------------------
+# Netlist simulation
+# ----------------------------------------------------------------------------
+# The kit models the RVT cells alone. Each flavor gets a renamed copy, the
+# primitives are kept once, and flop and latch outputs get 10 ps so that a
+# zero-delay clock tree cannot race the data behind it.
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+KIT_CELLS      := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)) $(CELL_MODEL_DIR)/empty.v
+CHECK_CELLS    := $(CHECKS)/cells/asap7_cells.v
+
+$(CHECK_CELLS): $(KIT_CELLS)
+	@mkdir -p $(@D)
+	{ echo '`timescale 1ns/10ps'; \
+	  sed -n '/^primitive/,/^endprimitive/p' $(filter %_SEQ_RVT_TT_220101.v,$^); \
+	  for flavor in R L SL; do \
+	      sed -n '/^module/,/^endmodule/p' $^ | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g"; \
+	  done; } \
+	| sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.01 (\2, \3);/' > $@
+
+SRAM_MODELS := $(sort $(wildcard sram/*.sv))
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# scan_command LEVEL,NETLISTS,CHAINS,WORK_DIR
+# The chains are traced in the netlists first, and the simulation then checks
+# each one against its traced length and polarity.
+scan_command = mkdir -p $(4) && \
+    $(PYTHON) scripts/scan_chains.py $(addprefix --netlist ,$(2)) --top sab_$(1) --chains $(3) \
+        --plusargs $(4)/chains.f && \
+    { $(call run_netlist_sim,scripts/scan_shift_tb.sv $(2) $(SRAM_MODELS),$(CHECK_CELLS),scan_shift_tb,LEVEL="$(1)",$(4)/chains.f,$(4)/shift.log); \
+      status=$$?; \
+      grep -v -i -e warning -e '^ *Time:' $(4)/shift.log; \
+      [ $$status -eq 0 ] && grep -q '^PASS: $(1) scan shift' $(4)/shift.log; }
+
+SCAN_INPUTS := scripts/scan_chains.py scripts/scan_shift_tb.sv $(SRAM_MODELS) $(CHECK_CELLS)
+
+check-scan-slice: $(SCAN_INPUTS) $(SLICE_NETLIST)
+	@$(call scan_command,slice,$(SLICE_NETLIST),8,$(CHECKS)/scan_slice)
+
+check-scan-top: $(SCAN_INPUTS) $(SLICE_NETLIST) $(TOP_NETLIST)
+	@$(call scan_command,top,$(SLICE_NETLIST) $(TOP_NETLIST),9,$(CHECKS)/scan_top)
+
+# Chain 3 of the case slice has a flop whose scan enable is tied low, so it
+# captures its functional input. In the top case one flop of a top segment
+# has lost its clock. The netlist trace passes both.
+test-scan-slice: $(SCAN_INPUTS)
+	@mkdir -p $(CHECKS)/tests
+	$(call expect_failure,scan_slice,$(call scan_command,slice,tests/cases/scan_enable_tied_slice.v,8,$(CHECKS)/tests/scan_slice),FAIL: slice scan shift,tests/cases/scan_enable_tied_slice.v)
+
+test-scan-top: $(SCAN_INPUTS)
+	@mkdir -p $(CHECKS)/tests
+	$(call expect_failure,scan_top,$(call scan_command,top,tests/cases/scan_lost_clock_top.v,9,$(CHECKS)/tests/scan_top),FAIL: top scan shift,tests/cases/scan_lost_clock_top.v)
+
+# ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+# Activity comes from simulations of the netlists at their latest stage. The
+# full load is the bench's workload run (the bench files of
+# designs/sab_top.json), and the idle run is the design with every flow empty.
+BENCH_FILES := rtl/common/sab_pkg.sv model/sab_model.sv tb/sab_bench_pkg.sv tb/sab_axis_check.sv \
+               tb/sab_ring_master.sv tb/sab_tb.sv
+POWER_DIR   := $(CHECKS)/power
+POWER_FILES  = scripts/idle_power.sv $(TOP_NETLIST) $(SLICE_NETLIST) $(SRAM_MODELS)
+
+$(POWER_DIR)/load.vcd: $(BENCH_FILES) $(POWER_FILES) $(CHECK_CELLS)
+	@mkdir -p $(@D)
+	echo "+test=workload +vcd=$@" > $(@D)/load.f
+	$(call run_netlist_sim,$(BENCH_FILES) $(POWER_FILES),$(CHECK_CELLS),sab_tb idle_power_tb,ROLE="load",$(@D)/load.f,$(@D)/load.log)
+
+$(POWER_DIR)/idle.vcd: $(POWER_FILES) $(CHECK_CELLS)
+	@mkdir -p $(@D)
+	echo "+vcd=$@" > $(@D)/idle.f
+	$(call run_netlist_sim,$(POWER_FILES),$(CHECK_CELLS),idle_power_tb,ROLE="idle",$(@D)/idle.f,$(@D)/idle.log)
+
+# power_env LOAD_VCD,LOAD_SCOPE,LOAD_WINDOW,IDLE_VCD,IDLE_SCOPE,IDLE_WINDOW
+power_env = CHECK_LOAD_VCD=$(strip $(1)) CHECK_LOAD_SCOPE=$(strip $(2)) CHECK_LOAD_WINDOW="$(3)" \
+            CHECK_IDLE_VCD=$(strip $(4)) CHECK_IDLE_SCOPE=$(strip $(5)) CHECK_IDLE_WINDOW="$(6)"
+
+# power_window RUN,LOG: the window's times in ns, as the simulation printed them
+power_window = $$(sed -n 's/^window $(1) \(opens\|closes\) at \([0-9.]*\) ns$$/\2/p' $(2) | tr '\n' ' ')
+
+POWER_ENV = $(call power_env,$(POWER_DIR)/load.vcd,sab_tb/dut,$(call power_window,load,$(POWER_DIR)/load.log), \
+            $(POWER_DIR)/idle.vcd,idle_power_tb/g_idle/dut,$(call power_window,idle,$(POWER_DIR)/idle.log))
+
+check-idle-power: $(FLAT_INPUTS) scripts/idle_power.tcl $(POWER_DIR)/load.vcd $(POWER_DIR)/idle.vcd
+	@$(call check_command,scripts/idle_power.tcl,CHECK_MODE=func $(FLAT_ENV) $(POWER_ENV),$(POWER_DIR)/idle_power.txt)
+
+# The case's idle dump keeps every slice clock gate open.
+IDLE_CASE = $(call flat_env,tests/cases/idle_power_slice.v,tests/cases/flat_case_slice.spef, \
+            tests/cases/flat_case_top.v,tests/cases/flat_case_top.spef,tests/cases/flat_case.sdc) \
+            $(call power_env,tests/cases/idle_power_load.vcd,bench/dut,10 110,tests/cases/idle_power_gates_open.vcd,bench/dut,10 110)
+
+test-idle-power: scripts/idle_power.tcl scripts/flat_timing.tcl
+	@mkdir -p $(CHECKS)/tests
+	$(call expect_failure,idle_power,$(call check_command,scripts/idle_power.tcl,CHECK_MODE=func $(IDLE_CASE),$(CHECKS)/tests/idle_power.txt),^FAIL: idle power,tests/cases/idle_power_gates_open.vcd)
