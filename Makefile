@@ -38,7 +38,8 @@ TOP   := $(BUILD)/sab_top
 FLOW_LIB     := $(sort $(wildcard flow/lib/*.tcl))
 SLICE_SETUP  := flow/sab_slice/setup.tcl $(FLOW_LIB) constraints/sab_slice.sdc $(LAYOUT_HOOKS)
 
-.PHONY: all ci check-fourstate test-fourstate signoff-early-slice signoff-early-top synth-slice floorplan-slice place-slice clock-slice route-slice synth-top ci-flow check-slice \
+.PHONY: all ci check-fourstate test-fourstate signoff-early-slice signoff-early-top synth-slice floorplan-slice place-slice clock-slice route-slice \
+        eco-slice final-slice abstract-slice signoff-slice synth-top ci-flow check-slice \
         test-checks equivalence-slice clean-slice clean-top FORCE
 .DELETE_ON_ERROR:
 
@@ -116,6 +117,54 @@ $(SLICE)/route/sab_slice.def: $(SLICE)/route.stamp $(SLICE)/clock/sab_slice.def
 	@mkdir -p $(@D)
 	BUILD_DIR=$(SLICE) \
 	$(call run_layout,flow/sab_slice/route.tcl,$(@D)/route.log)
+
+eco-slice: $(SLICE)/eco/sab_slice.def
+
+$(SLICE)/eco.stamp: $(SLICE)/route.stamp $(FLOW_LIB) constraints/sab_slice.sdc $(LAYOUT_HOOKS) flow/sab_slice/eco.tcl FORCE
+	$(call stamp,$(SIGNOFF_MODE) $(LAYOUT_FLAGS))
+
+$(SLICE)/eco/sab_slice.def: $(SLICE)/eco.stamp $(SLICE)/route/sab_slice.def
+	@mkdir -p $(@D)
+	BUILD_DIR=$(SLICE) \
+	$(call run_layout,flow/sab_slice/eco.tcl,$(@D)/eco.log)
+
+SLICE_FINAL := $(addprefix $(SLICE)/final/sab_slice.,def odb v gds)
+final-slice: $(SLICE_FINAL)
+
+$(SLICE)/final.stamp: $(SLICE)/eco.stamp $(SLICE_SETUP) flow/sab_slice/final.tcl FORCE
+	$(call stamp,$(SIGNOFF_MODE) $(LAYOUT_FLAGS))
+
+$(SLICE)/final/sab_slice.def: $(SLICE)/final.stamp $(SLICE)/eco/sab_slice.def
+	@mkdir -p $(@D)
+	BUILD_DIR=$(SLICE) \
+	$(call run_layout,flow/sab_slice/final.tcl,$(@D)/final.log)
+
+$(filter-out %.def,$(SLICE_FINAL)): $(SLICE)/final/sab_slice.def
+
+# ----------------------------------------------------------------------------
+# Slice views for the top
+# ----------------------------------------------------------------------------
+# The abstract and one Liberty a corner, each corner in a session of its
+# own, timed without the input driver that the top's own buffers replace.
+SLICE_VIEW_DIR     := $(SLICE)/views
+SLICE_VIEW_CORNERS := SS TT FF
+SLICE_FINAL_VIEWS  := $(SLICE_VIEW_DIR)/sab_slice.lef \
+                      $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEW_DIR)/sab_slice_$(corner).lib)
+
+abstract-slice: $(SLICE_FINAL_VIEWS)
+
+$(SLICE_VIEW_DIR)/sab_slice.sdc: constraints/sab_slice.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(SLICE)/views.stamp: $(SLICE)/final.stamp $(SLICE_VIEW_DIR)/sab_slice.sdc $(FLOW_LIB) flow/sab_slice/views.tcl FORCE
+	$(call stamp,$(SLICE_VIEW_CORNERS) $(SIGNOFF_MODE))
+
+$(SLICE_VIEW_DIR)/sab_slice_%.lib: $(SLICE)/views.stamp $(SLICE)/final/sab_slice.def
+	VIEW_CORNER=$* BUILD_DIR=$(SLICE) \
+	$(call run_layout,flow/sab_slice/views.tcl,$(SLICE_VIEW_DIR)/views_$*.log)
+
+$(SLICE_VIEW_DIR)/sab_slice.lef: $(SLICE_VIEW_DIR)/sab_slice_SS.lib
 
 SLICE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
               $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -197,6 +246,10 @@ signoff-early-slice: $(SLICE)/place/sab_slice.def
 	signoff run signoff/sab_slice.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early-sab_slice
 
 # The top is judged on its synthesized netlist, with the placed slice's views.
+# The whole run needs up to 36 GB, so it never runs beside another.
+signoff-slice: $(SLICE_FINAL) $(SLICE)/synth/sab_slice.v
+	signoff run signoff/sab_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sab_slice
+
 signoff-early-top: $(TOP)/synth/sab_top.v views-slice
 	signoff run signoff/sab_top.toml --early $< -D slice_views=$(TOP)/views -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/early-sab_top
@@ -238,3 +291,6 @@ FORCE:
 
 # Own sign-off scripts
 -include scripts/checks.mk
+
+# Port budget check
+-include scripts/budgets.mk
