@@ -67,3 +67,39 @@ model = ["sram/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["sram/fakeram7_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]",
+          "reg_wdata[15]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
+          "reg_wdata[31]"]
+reason = "write data bits that no slice register field holds"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Each chain ends in a latch on its last flop's clock, so that the next
+# slice's chain can take its first bit on the same edge.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches at the chain ends"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps the scan flops, stitches the chains and adds the lockup latches"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+mode     = "func"
+macro_mw = { fakeram_256x128 = 4.0, fakeram_256x64 = 2.5 }

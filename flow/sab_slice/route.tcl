@@ -33,15 +33,6 @@ global_route -end_incremental
 # Detailed routing
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $build_dir/route/drc.rpt -bottom_routing_layer M2 -top_routing_layer M6
-
-# Each threshold flavor needs fillers of its own implant.
-set fillers {}
-foreach flavor $vt_flavors {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fillers ${cell}_ASAP7_75t_$flavor
-    }
-}
-filler_placement $fillers
 global_connect
 
 # ----------------------------------------------------------------------------
