@@ -294,3 +294,48 @@ FORCE:
 
 # Port budget check
 -include scripts/budgets.mk
+
+# ----------------------------------------------------------------------------
+# SLVT share of the final netlists
+# ----------------------------------------------------------------------------
+check-slvt: $(SLICE)/final/sab_slice.v $(TOP)/final/sab_top.v
+	$(PYTHON) scripts/vt_share.py $(SLICE)/final/sab_slice.v
+	$(PYTHON) scripts/vt_share.py $(TOP)/final/sab_top.v
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Both levels to GDS, the sign-off command on the slice and then the top, and
+# the project's own checks. Every step runs, and the last line counts them.
+SIGNOFF_STEPS := signoff-slice signoff-top check-flat-timing check-insertion check-slvt \
+                 check-idle-power check-scan-slice check-scan-top check-fourstate check-slice check-top
+
+signoff:
+	@mkdir -p $(BUILD)/signoff-steps
+	@rm -f $(BUILD)/signoff-steps/*.failed
+	@for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "signoff: $$step passed"; \
+	    else \
+	        echo "signoff: $$step failed"; \
+	        touch $(BUILD)/signoff-steps/$$step.failed; \
+	    fi; \
+	done; \
+	failed=$$(ls $(BUILD)/signoff-steps/*.failed 2>/dev/null | wc -l); \
+	echo "signoff: $$(( $(words $(SIGNOFF_STEPS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: signoff check-slvt
+
+# The share check must reject a netlist that is half SLVT.
+test-slvt:
+	@if $(PYTHON) scripts/vt_share.py tests/cases/slvt_heavy.v > /dev/null; then \
+	    echo "SLVT check passed a netlist that is half SLVT"; exit 1; \
+	else \
+	    echo "SLVT check rejects tests/cases/slvt_heavy.v"; \
+	fi
+
+test-checks: test-slvt
+
+.PHONY: test-slvt
