@@ -307,7 +307,7 @@ check-slvt: $(SLICE)/final/sab_slice.v $(TOP)/final/sab_top.v
 # ----------------------------------------------------------------------------
 # Both levels to GDS, the sign-off command on the slice and then the top, and
 # the project's own checks. Every step runs, and the last line counts them.
-SIGNOFF_STEPS := signoff-slice signoff-top check-flat-timing check-insertion check-slvt \
+SIGNOFF_STEPS := signoff-slice signoff-top check-flat-timing check-port-budgets check-insertion check-slvt \
                  check-idle-power check-scan-slice check-scan-top check-fourstate check-slice check-top
 
 signoff:

@@ -66,8 +66,14 @@ set_load 3.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# The ingress word to the far slice crosses the top strip and takes 100 ps
+# more than the other inputs.
+set ingress_inputs [get_ports in_*]
+set_input_delay {*}$outside -max 450 $ingress_inputs
+set_input_delay {*}$outside -min 0 $ingress_inputs
+
 set early_inputs [get_ports {
-    in_* meta_* time_base* reg_valid reg_write reg_addr* reg_wdata*
+    meta_* time_base* reg_valid reg_write reg_addr* reg_wdata*
     core_rst_n
 }]
 set_input_delay {*}$outside -max 350 $early_inputs
@@ -94,7 +100,7 @@ set_output_delay {*}$outside -max 650 $egress_outputs
 set_output_delay {*}$outside -min 0 $egress_outputs
 
 set status_outputs [get_ports {idle reg_ready reg_rdata*}]
-set_output_delay {*}$outside -max 450 $status_outputs
+set_output_delay {*}$outside -max 480 $status_outputs
 set_output_delay {*}$outside -min 0 $status_outputs
 
 # Scan budgets follow the period of the mode. The lockup latch launches the

@@ -32,7 +32,12 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 3
 
 [[timing.port]]
-name     = ["in_*", "meta_*", "time_base*", "reg_valid", "reg_write", "reg_addr*", "reg_wdata*", "core_rst_n", "clock_enable"]
+name     = ["in_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name     = ["meta_*", "time_base*", "reg_valid", "reg_write", "reg_addr*", "reg_wdata*", "core_rst_n", "clock_enable"]
 modes    = ["func"]
 input_ns = [0.0, 0.35]
 
@@ -49,7 +54,7 @@ output_ns = [0.0, 0.65]
 [[timing.port]]
 name      = ["idle", "reg_ready", "reg_rdata*"]
 modes     = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.48]
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -1,0 +1,265 @@
+.. ============================================================================
+.. budgets.rst  Budget record of the slice ports
+.. ============================================================================
+
+=============================================
+Stream alignment buffer: slice port budgets
+=============================================
+
+1 Budgets
+=========
+
+The slice partition ``sab_slice`` is placed four times (``u_slice0`` to
+``u_slice3``) in a row along the north side of ``sab_top``, with every pin on
+its south edge facing the top strip. Its ports carry one set of budgets for
+all four instances, and no instance has an override. A budget is the part of
+the 1,000 ps core clock period that the top may use outside the slice. It is
+counted from the mean clock arrival at the slice registers, taken midway
+between early and late arrival at SS over the slice's rising-edge flops, with
+the SRAMs and clock gates left out.
+
+An input budget bounds the arrival at the slice pin after that mean. An output
+budget bounds the time from the pin to the required time at the top register
+or edge port that captures it. The slice keeps the rest of the period less the
+30 ps setup uncertainty (970 ps). Every minimum delay is 0 and is not
+rebudgeted. The budgets are the port delays of ``constraints/sab_slice.sdc`` in
+mode ``func``, and the ``[[timing.port]]`` entries of ``signoff/sab_slice.toml``
+hold the same values for the sign-off command.
+
+2 First budget set
+==================
+
+The first set is the one of *Stream alignment buffer: specification*, section
+6.2. It is listed in the next table with its derivation.
+
+================================================ === ====== ====================================================
+Ports                                            Dir Budget Derivation
+================================================ === ====== ====================================================
+``in_*``, ``meta_*``, ``time_base``,             in  350 ps A register below the slice launches at the mean
+``reg_valid``, ``reg_write``, ``reg_addr``,                 arrival, and about 50 um of wire and a buffer fit
+``reg_wdata``, ``core_rst_n``                               in the rest.
+``clock_enable``                                 in  350 ps As the other inputs, captured by the entry gate,
+                                                            which is clocked about 250 ps ahead of the
+                                                            registers.
+``out_tready``                                   in  650 ps The edge input delay of 550 ps plus about 100 ps of
+                                                            top wire and buffer.
+``out_tdata``, ``out_tkeep``, ``out_tlast``,     out 650 ps The edge output delay of 550 ps plus about 100 ps of
+``out_tvalid``, ``out_tuser``                               top wire and port buffer.
+``idle``, ``reg_ready``, ``reg_rdata``           out 450 ps A top register below the slice, behind some top
+                                                            logic (the ring's response select, the entry
+                                                            gate's enable), with 100 ps more than an input.
+================================================ === ====== ====================================================
+
+3 Flat measurement
+==================
+
+3.1 Method
+----------
+
+The measurement is made by ``make check-port-budgets``
+(``scripts/port_budgets.tcl``). It loads the final netlists of both levels,
+each slice with the extracted parasitics of its own layout on its instance
+path, and the top constraints, as the flat timing check does. Mode ``func`` is
+timed at SS with propagated clocks and the 5% derates. The budgets are read
+from the slice constraints themselves.
+
+For every budgeted pin of every instance, the check follows the ordinary
+``core_clk`` setup paths through the pin, rising and falling. An input uses the
+arrival at its first cell inside the slice, less that instance's mean clock
+arrival. An output uses the period, less the path's uncertainty, plus the
+mean, less the required time at its last cell inside. The whole boundary net
+is therefore counted outside, which makes each figure pessimistic by the
+slice's own pin stub (1 to 2 ps). The check also gives each group's room, the
+largest budget at which the present slice layout keeps its slack. It is read
+from the boundary as the used delay plus the flat slack of the same path. The
+check fails when any group uses more than its budget, and ``make
+test-port-budgets`` shows it rejecting a case slice whose output budget is
+below its use (``tests/cases/port_budgets_tight.sdc``).
+
+3.2 Layouts measured
+--------------------
+
+The first measurement was made on the final layouts of both levels built at
+commit 89f61b7, with the top's routing, ECO and final stages from scripts not
+yet committed. They are listed in the next table. A second build of both
+levels from the same scripts with the first set gave the same cell counts and
+every figure of section 3.3 again.
+
+========== ====== ====== ================ =============== ==========================
+Level      Stage  Cells  Setup WNS (ps)   Hold WNS (ps)   Parasitics
+========== ====== ====== ================ =============== ==========================
+sab_slice  final  35,658 26.8             27.9            Extracted from the layout
+sab_top    final  30,431 46.4             29.0            Extracted from the layout
+========== ====== ====== ================ =============== ==========================
+
+3.3 Used delay
+--------------
+
+The delay that each group uses outside each instance is given in the next
+table, in ps, with the group's budget, its margin (the budget less the worst
+use) and its room. The mean clock arrival at the slice registers was 403.8,
+388.8, 400.5 and 398.6 ps for ``u_slice0`` to ``u_slice3``.
+
+============================== ====== ====== ====== ====== ====== ====== ======
+Group                          Budget Slice0 Slice1 Slice2 Slice3 Margin Room
+============================== ====== ====== ====== ====== ====== ====== ======
+Ingress inputs (``in_*``)      350    384.9  303.8  268.8  421.4  -71.4  668.8
+Other inputs from the strip    350    258.5  277.4  258.1  276.2  72.6   762.3
+``clock_enable``               350    202.5  233.0  231.8  221.8  117.0  673.8
+``out_tready``                 650    612.8  622.1  616.4  619.0  27.9   698.1
+Egress outputs                 650    743.5  758.4  748.6  723.7  -108.4 707.8
+Status outputs                 450    277.4  315.2  447.3  321.3  2.7    727.7
+============================== ====== ====== ====== ====== ====== ====== ======
+
+The check failed on the ingress inputs and the egress outputs, as its report
+shows::
+
+    port           dir  budget  u_slice0  u_slice1  u_slice2  u_slice3   margin     room  worst pin
+    in_data        in    350.0     306.1     303.8     267.5     421.4    -71.4    767.9  u_slice3/in_data[188]
+    in_flow        in    350.0     384.9     280.3     268.8     282.3    -34.9    780.7  u_slice0/in_flow[2]
+    out_tkeep      out   650.0     743.5     758.4     748.6     723.7   -108.4    783.6  u_slice1/out_tkeep[31]
+    out_tdata      out   650.0     720.5     755.9     731.5     702.2   -105.9    707.8  u_slice1/out_tdata[103]
+
+Flat timing still met every path across the boundary, by 47.0 ps or more at
+SS, because the inside of these paths is short.
+
+3.4 Where the outside time goes
+-------------------------------
+
+The top's own flops sat at a mean arrival of 430.0 ps, about 30 ps after the
+slice registers. Every input that a top register launches starts late by that
+much. The registers that feed ``u_slice3`` were later still.
+``u_slice3/in_data[188]`` is launched at 463.6 ps and crosses the top strip to
+the far slice through an inverter and two repeaters (229 ps). It uses 421.4
+ps.
+
+Each egress net passes the top's port buffer, and 538 of the 1,204 egress
+nets also carry one to four hold buffers. At ``u_slice1/out_tkeep[31]`` four
+of them take 153.7 ps at SS, and without them the pin would use about 605 ps.
+The flat analysis does not need that padding, since the egress groups kept 63
+to 100 ps of hold slack at FF. It is added by the top's own hold repair, which
+sees the slice through its timing views and counts the edge ports from the
+mean of the top's own flops. The status output ``u_slice2/reg_ready`` carries
+four hold buffers as well.
+
+4 Rebudget
+==========
+
+4.1 Rule
+--------
+
+A group whose first budget is below its worst use over the four instances
+plus 25 ps gets that sum, rounded up to 10 ps. A new budget must leave the
+slice positive slack on its own. This was checked by timing the slice's final
+layout alone with its own constraints and the new values. The budget and the
+slice's share of each path then stay within the 970 ps. The 25 ps margin
+covers the difference between the flat room and the slice's own analysis, which
+counts its ports from a reference register with its derated latency and not
+from the midway mean. That difference reached 19 ps at ``out_tready`` (48 ps
+of room at 650 ps in flat timing, 29.4 ps of slack in the slice alone). The
+rest of the margin is left for small changes of the top layout.
+
+A group that fits with 25 ps or more keeps its budget. The slice captures
+every input from the strip close to the pin and keeps 300 ps or more of slack
+behind it, so a tighter budget there would bind the top and give the slice
+nothing it needs. ``out_tready`` fits within 28 ps of its use and cannot be
+tightened.
+
+4.2 New set
+-----------
+
+The rebudget is listed in the next table, in ps. The slack is that of the
+group in the slice alone, on the layout of section 3.2, with the new value.
+
+============================== ===== ========== ===== ====== =====================================
+Group                          First Worst use  New   Slack  Reason
+============================== ===== ========== ===== ====== =====================================
+Ingress inputs (``in_*``)      350   421.4      450   206.0  Worst use plus margin
+Other inputs from the strip    350   277.4      350   403.3  Fits with 72.6 ps
+``clock_enable``               350   233.0      350   318.9  Fits with 117.0 ps
+``out_tready``                 650   622.1      650   29.4   Fits with 27.9 ps
+Egress outputs                 650   758.4      650   63.7   Kept, see section 4.3
+Status outputs                 450   447.3      480   282.9  Worst use plus margin
+============================== ===== ========== ===== ====== =====================================
+
+The ingress inputs now have a delay statement of their own in the slice
+constraints and an entry of their own in the sign-off configuration. The other
+inputs from the strip keep the 350 ps statement.
+
+4.3 Egress outputs
+------------------
+
+The rule gives the egress outputs 790 ps, which the slice cannot meet. Its
+room is 707.8 ps at ``out_tdata[49]``, and alone with 700 ps it kept 13.7 ps
+of slack there. A budget of 700 ps was tried by laying out both levels again
+from the same scripts. The slice met it (setup WNS 34.0 ps), but its faster
+egress paths drew more hold padding from the top. Hold buffers sat on 1,177 of
+the 1,204 egress nets, up to seven on one net, against 538 nets and four
+before. The egress use rose to 840.1 ps, and flat setup failed at
+``u_slice1``, ``u_slice2`` and ``u_slice3`` by 20.7, 32.3 and 16.1 ps.
+
+The egress budget therefore stays at 650 ps, the value derived from the edge
+delay, and the excess is left to the top. The hold padding that the top adds
+to the egress nets is what takes the egress use over the budget.
+
+5 Flat slack before and after
+=============================
+
+The worst flat slack of each instance is given in the next table, in ps,
+before the rebudget (section 3.2) and after it, with both levels laid out
+again from the same scripts and the new set. The first three figures cover
+every path that ends in the instance or leaves it, and the port figure the
+paths through its budgeted ports alone.
+
+========== ======== ======== ======= ======= ======= ======= ========== ==========
+Instance   Setup SS Setup SS Hold SS Hold SS Hold FF Hold FF Port setup Port setup
+           before   after    before  after   before  after   SS before  SS after
+========== ======== ======== ======= ======= ======= ======= ========== ==========
+u_slice0   26.8     26.6     27.9    27.9    8.9     8.3     70.1       26.6
+u_slice1   26.8     32.1     27.9    27.9    8.9     8.3     47.0       32.1
+u_slice2   26.8     14.5     27.9    27.9    8.9     8.3     62.7       14.5
+u_slice3   26.8     17.3     27.9    27.9    8.9     8.3     81.1       17.3
+========== ======== ======== ======= ======= ======= ======= ========== ==========
+
+After the rebudget the new layouts are listed in the next table.
+
+========== ====== ====== ================ ===============
+Level      Stage  Cells  Setup WNS (ps)   Hold WNS (ps)
+========== ====== ====== ================ ===============
+sab_slice  final  36,590 29.5             27.9
+sab_top    final  28,903 13.6             34.1
+========== ====== ====== ================ ===============
+
+In these layouts the ingress inputs and the status outputs fit their new
+budgets, with 29.5 and 133.3 ps of margin. The egress outputs used up to 790.1
+ps. The slice's clock tree came out about 45 ps shorter (mean arrival 344.4 to
+355.6 ps), while the top's flops sat at 417.7 ps. Two of the other inputs
+crossed 350 ps as a result (``reg_addr`` 391.4 ps, ``meta_time`` 355.1 ps).
+The flat timing check met setup in both modes and missed hold at SS by 2.0 ps
+at ``u_timestamp.time_west[3]``. That top register takes ``time_base[3]`` from
+its pin, whose hold is counted from the flat mean, and the slice registers now
+pull that mean earlier.
+
+The check was run again at the end on the slice of section 3.2 and a later
+top layout (29,859 cells, setup WNS 27.3 ps). Every group but the egress
+outputs fit the new set there, and the egress outputs used up to 785.1 ps at
+``u_slice1/out_tdata[101]``. Flat setup held by 26.8 ps or more at every
+instance, and by 29.7 ps or more through the ports.
+
+6 Open items
+============
+
+The port budget check fails on the egress outputs in every layout so far, by
+108 to 140 ps. The top must take out the hold padding that the flat analysis
+does not need, or make its own hold analysis of the edge ports agree with the
+flat one. The top's flops also sit 30 to 75 ps after the slice registers,
+where the specification (section 6.3) balances them to the slice registers,
+and every input that a top register launches carries that offset.
+
+The following was not checked. Mode ``shift``, whose port budgets follow the
+period, was not measured. The minimum budgets were not measured against their
+own use, and the flat port hold slack at FF (15.0 ps or more) stands for them.
+The slice laid out with the new set was judged by its flow's reports and the
+flat checks, not by the sign-off command. The internal setup slacks of
+section 5 rest on SRAM timing views that exist only at the typical corner and
+are estimates. No SRAM lies on a boundary path.

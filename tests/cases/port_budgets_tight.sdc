@@ -1,0 +1,13 @@
+# ============================================================================
+# port_budgets_tight.sdc  Case slice budgets, q below its use
+# ============================================================================
+
+# Times in ps
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+set_input_delay {*}$outside -max 350 [get_ports d]
+set_input_delay {*}$outside -min 0 [get_ports d]
+
+set_output_delay {*}$outside -max 20 [get_ports q]
+set_output_delay {*}$outside -min 0 [get_ports q]
