@@ -276,19 +276,22 @@ mean clock arrival at the slice registers, and are listed in the next table.
 =================================================================== ====== =========
 Slice ports                                                         Dir    Outside
 =================================================================== ====== =========
-``in_*``, ``meta_*``, ``time_base``, ``reg_valid``, ``reg_write``   in     350 ps
+``in_*``                                                            in     450 ps
+``meta_*``, ``time_base``, ``reg_valid``, ``reg_write``             in     350 ps
 ``reg_addr``, ``reg_wdata``, ``core_rst_n``                         in     350 ps
 ``clock_enable`` (at the entry gate)                                in     350 ps
 ``out_tready``                                                      in     650 ps
 ``out_t*`` other than ``out_tready``                                out    650 ps
-``idle``, ``reg_ready``, ``reg_rdata``                              out    450 ps
+``idle``, ``reg_ready``, ``reg_rdata``                              out    480 ps
 =================================================================== ====== =========
 
 The egress budget is the 550 ps output delay plus about 100 ps for the top's
-wire and port buffer. The inputs from the top strip get 350 ps: a register
-below the slice launches at the mean arrival, and about 50 um of wire and a
-buffer fit within it. The budgets are rebudgeted once from flat timing, and
-each change is recorded in the budget record.
+wire and port buffer. The inputs from the top strip first got 350 ps: a
+register below the slice launches at the mean arrival, and about 50 um of wire
+and a buffer fit within it. Flat timing showed the ingress words to the far
+slices and the status outputs using more, and they were rebudgeted once to
+the values above. The first set, the measurement and the change are kept in
+the budget record (*Stream alignment buffer: slice port budgets*).
 
 6.3 Clock insertion
 -------------------
