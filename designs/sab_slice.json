@@ -68,7 +68,7 @@
       "+test=registers",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=workload +seed=2"
+      "+test=flows"
     ],
     "instance": "dut.u_slice0"
   },
@@ -76,7 +76,8 @@
   "model": "model/sab_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram7_128x64"
   ],
   "platform": "asap7",
   "flow": {

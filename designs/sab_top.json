@@ -80,7 +80,7 @@
       "+test=registers",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=workload +seed=2"
+      "+test=flows"
     ]
   },
   "spec": "doc/spec.rst",

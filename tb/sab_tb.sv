@@ -59,6 +59,7 @@ module sab_tb;
   logic [7:0]   ring_out_data;
   logic         ring_out_frame;
   logic [8:0]   scan_out;
+  logic         test_mode;
 
   sab_top dut (
     .core_clk       (core_clk),
@@ -101,7 +102,7 @@ module sab_tb;
     .ring_out_data  (ring_out_data),
     .ring_out_frame (ring_out_frame),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (9'd0),
     .scan_out       (scan_out)
   );
@@ -199,6 +200,7 @@ module sab_tb;
   int           late_bound;
   int           latency_max;
   int           latency_samples;
+  bit           design_latency;
   int           words_out;
   bit           trace_packets;
   bit           trace_words;
@@ -237,11 +239,13 @@ module sab_tb;
     late_bound          = 20;
     latency_max         = 0;
     latency_samples     = 0;
+    design_latency      = 1'b0;
     words_out           = 0;
     trace_packets       = $test$plusargs("trace_packets");
     trace_words         = $test$plusargs("trace_words");
     ring_monitor_enable = 1'b0;
     hold_check_enable   = 1'b0;
+    test_mode           = 1'b0;
     for (int f = 0; f < 128; f++) begin
       last_first_word[f] = -1000;
       flow_rate[f]       = 1'b0;
@@ -457,6 +461,10 @@ module sab_tb;
         fail("in_tready high during core reset");
       return;
     end
+
+    // Test mode bypasses the synchronizer, and ready may rise at the release
+    if (test_mode === 1'b1)
+      return;
     if (core_resetting || cycle <= core_release_cycle + 1) begin
       if (in_tready)
         fail($sformatf("in_tready high %0d cycles after core reset release",
@@ -635,6 +643,9 @@ module sab_tb;
       if (test_name == "latency")
         $display("latency slice %0d flow %0d serial %0d: %0d cycles", s, p.flow, p.serial,
                  offer - p.due_cycle);
+      if (design_latency && offer - p.due_cycle > 8)
+        fail($sformatf("egress %0d: %s left %0d cycles after it was due, 8 by design", s,
+                       p.describe(), offer - p.due_cycle));
     end
   endfunction
 
@@ -957,9 +968,15 @@ module sab_tb;
     check_filters();
   endtask
 
+  // Timestamp skew of three hours, far beyond any offset limit
+  function automatic longint far_ahead(int flow);
+    return flow_rate[flow] ? 64'sd3 * 3600 * 48000 : 64'sd3 * 3600 * 90000;
+  endfunction
+
   // Release latency of lone heads in every slice
   task automatic run_latency();
     sab_stimulus s;
+    bit          streaming;
     start_up();
     map_standard(8);
 
@@ -989,6 +1006,38 @@ module sab_tb;
     for (int i = 4; i < 8; i++)
       send(packet(flow_list[i], 64));
     wait_drain(2000);
+
+    // Lone heads while a second flow of the slice streams discarded packets
+    // into the buffer. The first read after an idle spell meets only empty
+    // write holds, so these heads keep the design latency. The fast time
+    // base gives every head a timestamp tick of its own.
+    register_write(ADDR_MAX_OFFSET, 32'd800_000);
+    design_latency = 1'b1;
+    time_step      = 16;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      streaming = 1'b1;
+      fork
+        while (streaming) begin
+          if (send_queue.size() < 2) begin
+            s = packet(flow_list[slice + 4], 8 * 32, far_ahead(flow_list[slice + 4]));
+            s.gap_before = $urandom_range(3);
+            send(s);
+          end
+          @(posedge core_clk);
+        end
+        begin
+          for (int n = 0; n < 128; n++) begin
+            send(packet(flow_list[slice], 32 * (n % 8 == 7 ? 5 : 4),
+                        flow_rate[flow_list[slice]] ? 2 : 4));
+            wait_cycles(50 + $urandom_range(3));
+          end
+          streaming = 1'b0;
+        end
+      join
+      wait_drain(2000);
+    end
+    design_latency = 1'b0;
+    time_step      = 1;
 
     if (latency_samples == 0)
       fail("no latency sample taken");
@@ -1522,6 +1571,18 @@ module sab_tb;
     for (int s = 0; s < SLICES; s++)
       register_check(slice_address(s, SLICE_ID_REG));
     register_check(ADDR_ID);
+
+    // Test mode hands the reset pin straight to the core
+    register_write(ADDR_MAX_OFFSET, 32'h0000_4321);
+    register_write(ADDR_TB_EPOCH, 32'h0000_0077);
+    wait_cycles(10);
+    test_mode = 1'b1;
+    core_reset(16);
+    wait_cycles(8);
+    test_mode = 1'b0;
+    wait_cycles(40);
+    register_check(ADDR_MAX_OFFSET);
+    register_check(ADDR_TB_EPOCH);
   endtask
 
   // Ring reset alone, swept over a register write, and both resets together
@@ -1595,6 +1656,156 @@ module sab_tb;
     check_counters();
   endtask
 
+  // Every local flow of every slice, with global flow 32 s + f
+  function automatic int sweep_flow(int slice, int local_flow);
+    return 32 * slice + local_flow;
+  endfunction
+
+  task automatic map_every_flow(int delay);
+    flow_list.delete();
+    for (int s = 0; s < SLICES; s++)
+      for (int f = 0; f < FLOWS; f++) begin
+        map_flow(sweep_flow(s, f), f % 2, s, f, 2, delay, 3000);
+        flow_list.push_back(sweep_flow(s, f));
+      end
+  endtask
+
+  task automatic check_every_drops();
+    for (int s = 0; s < SLICES; s++)
+      for (int f = 0; f < FLOWS; f++)
+        register_check(flow_register(s, DROPS_REG, f));
+  endtask
+
+  // Stored heads of a few flows made due at once while a stream of packets
+  // pushes descriptors into the same slice
+  task automatic refill_burst(int slice, int first_flow);
+    int count;
+    count = FLOWS < 6 ? FLOWS : 6;
+    time_step = 0;
+    for (int n = 0; n < 3; n++)
+      for (int i = 0; i < count; i++)
+        send(packet(sweep_flow(slice, (first_flow + i) % FLOWS), 64 - 3 * n));
+    wait_sent();
+    wait_cycles(20);
+    fork
+      for (int n = 0; n < 40; n++)
+        send(packet(sweep_flow(slice, (first_flow + n % count) % FLOWS), 64));
+      begin
+        wait_cycles(40 + first_flow % 2);
+        jump_time(time_value + 48'd2000);
+        time_step = 1;
+      end
+    join
+    wait_drain(3000);
+  endtask
+
+  task automatic run_flows();
+    int          big;
+    int          length;
+    sab_stimulus stimulus;
+    start_up();
+    watchdog_cycles = 400000;
+    late_check      = 1'b0;
+    map_every_flow(400);
+
+    // Flow 0 takes most of flow 1's words and needs an eight-bit size.
+    // The other regions are in reverse order, and every flow gets an id.
+    big = 2 * REGION_WORDS - 32;
+    for (int s = 0; s < SLICES; s++) begin
+      register_write(flow_register(s, REGION_REG, 0), {5'd0, 11'(big), 6'd0, 10'd0});
+      register_write(flow_register(s, REGION_REG, 1),
+                     {5'd0, 11'(2 * REGION_WORDS - big), 6'd0, 10'(big)});
+      for (int f = 2; f < FLOWS; f++)
+        register_write(flow_register(s, REGION_REG, f),
+                       {5'd0, 11'(REGION_WORDS), 6'd0, 10'((FLOWS + 1 - f) * REGION_WORDS)});
+      for (int f = 0; f < FLOWS; f++)
+        register_write(flow_register(s, FLOW_ID_REG, f), 32'(sweep_flow(s, f) ^ 'h55));
+    end
+
+    // Writes to addresses without a flow register
+    for (int s = 0; s < SLICES; s++) begin
+      register_write(slice_address(s, SLICE_ID_REG), {5'd0, 11'd4, 6'd0, 10'd16});
+      register_write(slice_address(s, 'h204), {5'd0, 11'd8, 6'd0, 10'd20});
+      register_check(slice_address(s, SLICE_ID_REG));
+      for (int f = 0; f < FLOWS; f++) begin
+        register_check(flow_register(s, REGION_REG, f));
+        register_check(flow_register(s, FLOW_ID_REG, f));
+      end
+    end
+
+    // Discarded packets, a different count in every flow
+    register_write(ADDR_MAX_OFFSET, 32'h8000_0000);
+    for (int k = 0; k < FLOWS; k++)
+      for (int f = k; f < FLOWS; f++)
+        for (int s = 0; s < SLICES; s++)
+          send(packet(sweep_flow(s, f), k < 2 ? 32 * 32 - 5 : 64 - k));
+    wait_sent();
+    wait_cycles(60);
+    register_write(ADDR_MAX_OFFSET, 32'h7FFF_FFFF);
+    check_every_drops();
+
+    // Full rings and full regions, nothing due. Packets of one flow follow
+    // each other closer than a result takes.
+    time_step = 0;
+    for (int f = 0; f < FLOWS; f++)
+      for (int s = 0; s < SLICES; s++)
+        for (int n = 0; n < (f == 0 ? 4 : RING_DEPTH + 1); n++) begin
+          length = (f == 0) ? 40 * 32 - 7 : 64 - (n % 8);
+          stimulus = packet(sweep_flow(s, f), length);
+          stimulus.gap_before = n % 4;
+          send(stimulus);
+        end
+    wait_sent();
+    wait_cycles(40);
+    check_every_drops();
+    jump_time(time_value + 48'd2000);
+    time_step = 1;
+    wait_drain(8000);
+
+    // Full regions of eight-word packets, nothing due
+    time_step = 0;
+    for (int f = 0; f < FLOWS; f++)
+      for (int s = 0; s < SLICES; s++)
+        for (int n = 0; n < REGION_WORDS / 8 + 2; n++) begin
+          stimulus = packet(sweep_flow(s, f), 8 * 32 - (n % 8));
+          stimulus.gap_before = n % 3;
+          send(stimulus);
+        end
+    wait_sent();
+    wait_cycles(40);
+    check_every_drops();
+    jump_time(time_value + 48'd2000);
+    time_step = 1;
+    wait_drain(8000);
+
+    // Heads of several flows refilled in one cycle
+    for (int s = 0; s < SLICES; s++)
+      for (int first = 0; first < 2; first++)
+        refill_burst(s, 2 + 6 * first);
+
+    // Long packets across the end of the large region
+    for (int n = 0; n < 5; n++)
+      for (int s = 0; s < SLICES; s++)
+        send(packet(sweep_flow(s, 0), (24 + 8 * n) * 32 - 9));
+    wait_drain(4000);
+    check_counters();
+
+    // Writes to slice addresses 0x001 to 0x003, then every counter cleared
+    for (int s = 0; s < SLICES; s++)
+      for (int a = 1; a < 4; a++)
+        register_write(slice_address(s, a), 32'hFFFF_FFFF);
+    for (int s = 0; s < SLICES; s++) begin
+      register_check(flow_register(s, DROPS_REG, 0));
+      register_check(flow_register(s, FLOW_ID_REG, 0));
+      register_check(flow_register(s, RELEASED_REG, 0));
+      for (int f = 0; f < FLOWS; f++) begin
+        register_write(flow_register(s, DROPS_REG, f), 32'd0);
+        register_write(flow_register(s, RELEASED_REG, f), 32'd0);
+      end
+    end
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -1620,6 +1831,7 @@ module sab_tb;
       "registers":  run_registers();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
+      "flows":      run_flows();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
