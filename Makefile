@@ -239,8 +239,10 @@ test-fourstate: $(FOURSTATE_FILES)
 # ----------------------------------------------------------------------------
 SIGNOFF_JOBS ?= 4
 
+# Function checks of one level: lock, design, bench, coverage and mutants
 signoff-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/function-$*
 
 signoff-early-slice: $(SLICE)/place/sab_slice.def
 	signoff run signoff/sab_slice.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early-sab_slice
