@@ -15,18 +15,80 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # estimate for clock wires.
 set_wire_rc -clock -layer M5
 
+set db_block [ord::get_db_block]
+set dbu      [$db_block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder would put the flow table SRAMs on the slices' macro tree,
+# clocked about 250 ps ahead of the top's flops. Their pins are taken off
+# here and hung on the register tree below.
+set sram_clocks {}
+foreach inst [find_macros fakeram7_128x64] {
+    set pin [$inst findITerm clk]
+    lappend sram_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+}
+
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-# Views taken behind the slice's own tree give each slice clock pin the
-# slice insertion as a sink delay. The tree then reaches the slice pins that
-# much early and balances the top's flops to the slice registers.
+# The slice views carry the slice insertion as a sink delay, so the tree
+# reaches the slice pins that much early and balances the top's flops to
+# the slice registers.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set max_skew      25
 
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
     -max_skew $max_skew -sink_clustering_size 24
 global_connect
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ----------------------------------------------------------------------------
+# Each SRAM gets its own buffer, fed from the nearest leaf net of the
+# register tree and placed by that leaf's driver. The SRAM pin loads as
+# much as 40 flops, so it stays off the leaf net.
+set sram_buffer   BUFx12_ASAP7_75t_L
+set buffer_master [[ord::get_db] findMaster $sram_buffer]
+
+foreach entry $sram_clocks {
+    lassign $entry pin net
+    set macro [$pin getInst]
+    lassign [pin_center $pin] pin_x pin_y
+    set best_driver NULL
+    set best_span   0
+    foreach leaf [$db_block getNets] {
+        if {![string match "clknet_leaf_*_[$net getName]" [$leaf getName]]} continue
+        set driver [leaf_driver $leaf]
+        if {$driver eq "NULL"} continue
+        lassign [pin_center $driver] driver_x driver_y
+        set span [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+        if {$best_driver eq "NULL" || $span < $best_span} {
+            set best_driver $driver
+            set best_span   $span
+        }
+    }
+    if {$best_driver eq "NULL"} {
+        error "clock: no leaf of [$net getName] for [$macro getName]"
+    }
+    set feed [$best_driver getNet]
+
+    set name   [string map {. _} [$macro getName]]_clk
+    set buffer [odb::dbInst_create $db_block $buffer_master clkbuf_sram_$name]
+    set leaf   [odb::dbNet_create $db_block clknet_sram_$name]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $leaf
+    $pin connect $leaf
+    $buffer setLocation {*}[[$best_driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s fed from %s, %.1f um off" \
+        [$macro getName] [$feed getName] [expr {double($best_span) / $dbu}]]
+}
+global_connect
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -65,6 +127,7 @@ estimate_parasitics -placement
 report_stage_timing $report_dir
 report_clock_skew > $report_dir/clock_skew.txt
 report_clock_latency -include_internal_latency > $report_dir/clock_latency.txt
+report_top_insertion $report_dir/insertion.txt [view_insertion $view_dir/sab_slice_SS.lib core_clk]
 check_stage_integrity $report_dir
 
 write_db  $report_dir/$block.odb

@@ -159,6 +159,19 @@ foreach inst [$db_block getInsts] {
     }
 }
 
+# The slice abstract is drawn in detail along its pin edge, where the
+# router would otherwise run M6 and M4 wires inside the outline and drop
+# onto the pins from above, too close to the slice's own metal. These
+# layers are blocked over the slices, so every pin is reached on M5 from
+# below.
+foreach slice $slices {
+    set box [$slice getBBox]
+    foreach layer {M2 M3 M4 M6} {
+        odb::dbObstruction_create $db_block [$tech findLayer $layer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
@@ -206,10 +219,12 @@ foreach slice $slices {
 }
 
 # The ring logic alone would fill a sliver, so the region keeps the width
-# of the ingress area.
+# of the ingress area. It ends below the band of slice 3, since overlapping
+# regions leave the cells in both illegal.
+set ring_top   [expr {$band_top - $band}]
 set ring_area  [expr {[instance_area u_ring.*] + [instance_area u_cdc.*]}]
-set ring_width [snap_up [tcl::mathfunc::max [expr {$ring_area / ($band_top * $band_density)}] $ingress_depth] $grid_x]
-add_region ring [list [expr {$die_width - $ring_width}] 0 $die_width $band_top] {u_ring* u_cdc.*}
+set ring_width [snap_up [tcl::mathfunc::max [expr {$ring_area / ($ring_top * $band_density)}] $ingress_depth] $grid_x]
+add_region ring [list [expr {$die_width - $ring_width}] 0 $die_width $ring_top] {u_ring* u_cdc.*}
 
 # ----------------------------------------------------------------------------
 # Rows and taps
@@ -229,7 +244,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # M9 straps cover the whole die. Vias from M6 up are spaced by a cut pitch,
 # since the generated arrays break the V6 to V8 spacing rules. The rails
 # reach M7 through single-cut stacks, so the M7 straps stand every 5.4 um,
-# which keeps the drop in the timestamp logic within the top's 1.8%.
+# which keeps the drop in the timestamp logic within the top's 1.8%. M9 is
+# thin, and the bumps feed the slices' current along it, so the M8 and M9
+# straps stand at their widest, 2 um, every 10.8 um.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -242,8 +259,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.128 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $stack_cut_pitch

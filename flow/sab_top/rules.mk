@@ -1,30 +1,62 @@
 # ============================================================================
-# rules.mk  Top level views, floorplan, placement and clock tree
+# rules.mk  Top level views, layout stages and sign-off run
 # ============================================================================
 
 VIEWS        := $(TOP)/views
 VIEW_CORNERS := SS TT FF
 SLICE_VIEWS  := $(VIEWS)/sab_slice.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sab_slice_$(corner).lib)
-TOP_SETUP    := flow/sab_top/setup.tcl $(FLOW_LIB) constraints/sab_top.sdc $(LAYOUT_HOOKS)
+TOP_SETUP    := flow/sab_top/setup.tcl flow/sab_top/report.tcl $(FLOW_LIB) constraints/sab_top.sdc $(LAYOUT_HOOKS)
 
-# The top's clock tree balances against the slice insertion, which only
-# views taken behind the slice's own tree carry (SLICE_VIEW_STAGE=clock).
-SLICE_VIEW_STAGE ?= place
+# The routed slice's views are the default once it exists, and those of its
+# placement before, as in CI. Views of the slice's clock tree
+# (SLICE_VIEW_STAGE=clock) let the top start early, but only views taken
+# behind the slice's own tree carry the insertion that the top's tree
+# balances against.
+SLICE_VIEW_STAGE ?= $(if $(wildcard $(SLICE)/final/sab_slice.odb),final,place)
 
 TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
             $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(VIEWS)/sab_slice.lef
 
-.PHONY: views-slice floorplan-top place-top clock-top check-top test-channels
+.PHONY: views-slice floorplan-top place-top clock-top route-top eco-top final-top signoff-top \
+        check-top test-channels
 
 # ----------------------------------------------------------------------------
 # Slice views
 # ----------------------------------------------------------------------------
+views-slice: $(SLICE_VIEWS)
+
+ifeq ($(SLICE_VIEW_STAGE),final)
+
+# The routed slice's timing views are copied as they stand. They are no
+# prerequisites here, so that a top run never starts a slice rebuild, and
+# abstract-slice makes them. The abstract is written here from the routed
+# slice, with its pin edge in detail.
+SLICE_VIEW_FILES := $(SLICE)/final/sab_slice.odb \
+                    $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEW_DIR)/sab_slice_$(corner).lib)
+
+$(TOP)/views.stamp: flow/sab_top/abstract.tcl FORCE
+	@for view in $(SLICE_VIEW_FILES); do \
+	    test -f $$view || { echo "$$view is missing, run make abstract-slice"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	@{ sha256sum $(SLICE_VIEW_FILES) flow/sab_top/abstract.tcl; echo '$(VIEW_CORNERS) final'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(VIEWS)/sab_slice_%.lib: $(TOP)/views.stamp
+	@mkdir -p $(@D)
+	cp $(SLICE_VIEW_DIR)/sab_slice_$*.lib $@
+
+$(VIEWS)/sab_slice.lef: $(TOP)/views.stamp
+	@mkdir -p $(@D)
+	SLICE_DB=$(SLICE)/final/sab_slice.odb VIEW_DIR=$(VIEWS) \
+	$(call run_layout,flow/sab_top/abstract.tcl,$(VIEWS)/abstract.log)
+
+else
+
 # The views are timed without the slice's input driver. The model would
 # otherwise count that buffer into every arc, on top of the top's own
 # drivers.
-views-slice: $(SLICE_VIEWS)
-
 $(VIEWS)/sab_slice.sdc: constraints/sab_slice.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
@@ -39,6 +71,8 @@ $(VIEWS)/sab_slice_%.lib: $(TOP)/views.stamp
 	$(call run_layout,flow/sab_top/views.tcl,$(VIEWS)/views_$*.log)
 
 $(VIEWS)/sab_slice.lef: $(VIEWS)/sab_slice_SS.lib
+
+endif
 
 # ----------------------------------------------------------------------------
 # Top layout
@@ -74,6 +108,68 @@ $(TOP)/clock/sab_top.def: $(TOP)/clock.stamp $(TOP)/place/sab_top.def
 	@mkdir -p $(@D)
 	BUILD_DIR=$(TOP) \
 	$(call run_layout,flow/sab_top/clock.tcl,$(@D)/clock.log)
+
+route-top: $(TOP)/route/sab_top.def
+
+$(TOP)/route.stamp: $(TOP)/clock.stamp $(TOP_SETUP) flow/sab_top/route.tcl FORCE
+	$(call stamp,$(SIGNOFF_MODE) $(LAYOUT_FLAGS))
+
+$(TOP)/route/sab_top.def: $(TOP)/route.stamp $(TOP)/clock/sab_top.def
+	@mkdir -p $(@D)
+	BUILD_DIR=$(TOP) \
+	$(call run_layout,flow/sab_top/route.tcl,$(@D)/route.log)
+
+eco-top: $(TOP)/eco/sab_top.def
+
+$(TOP)/eco.stamp: $(TOP)/route.stamp $(TOP_SETUP) flow/sab_top/eco.tcl FORCE
+	$(call stamp,$(SIGNOFF_MODE) $(LAYOUT_FLAGS))
+
+$(TOP)/eco/sab_top.def: $(TOP)/eco.stamp $(TOP)/route/sab_top.def
+	@mkdir -p $(@D)
+	BUILD_DIR=$(TOP) \
+	$(call run_layout,flow/sab_top/eco.tcl,$(@D)/eco.log)
+
+TOP_FINAL := $(addprefix $(TOP)/final/sab_top.,def odb v gds)
+final-top: $(TOP_FINAL) $(TOP)/final/sab_top.png
+
+$(TOP)/final.stamp: $(TOP)/eco.stamp $(TOP_SETUP) flow/sab_top/final.tcl FORCE
+	$(call stamp,$(SIGNOFF_MODE) $(LAYOUT_FLAGS))
+
+$(TOP)/final/sab_top.def: $(TOP)/final.stamp $(TOP)/eco/sab_top.def
+	@mkdir -p $(@D)
+	BUILD_DIR=$(TOP) \
+	$(call run_layout,flow/sab_top/final.tcl,$(@D)/final.log)
+
+$(TOP)/final/sab_top.odb $(TOP)/final/sab_top.v: $(TOP)/final/sab_top.def
+
+$(TOP)/final/sab_top.png: $(TOP)/final/sab_top.def scripts/picture.tcl
+	DEF=$< IMAGE=$@ LEFS="$(TOP_LEFS)" \
+	$(call run_picture,scripts/picture.tcl,$(@D)/picture.log)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The routed slice's GDS is merged as it stands, like its views, so it is
+# hashed here and not made a prerequisite.
+SLICE_GDS := $(SLICE)/final/sab_slice.gds
+CELL_GDS  := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(TOP)/gds.stamp: $(TOP)/final/sab_top.def flow/sab_top/merge_gds.py FORCE
+	@test -f $(SLICE_GDS) || { echo "$(SLICE_GDS) is missing, run make final-slice"; exit 1; }
+	@{ sha256sum $(filter-out FORCE,$^) $(SLICE_GDS); echo '$(TOP_LEFS) $(CELL_GDS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(TOP)/final/sab_top.gds: $(TOP)/gds.stamp
+	klayout -b -r flow/sab_top/merge_gds.py -rd top=sab_top -rd def=$(TOP)/final/sab_top.def \
+	    -rd lefs="$(TOP_LEFS)" -rd blocks="$(SLICE_GDS)" -rd cells="$(CELL_GDS)" \
+	    -rd empty='fakeram.*' -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$@ > $(TOP)/final/gds.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole run needs most of the memory, so it never runs beside another.
+signoff-top: $(TOP_FINAL)
+	signoff run signoff/sab_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sab_top
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -12,6 +12,7 @@ set_thread_count $::env(THREADS)
 foreach library [lsort [glob [file join [file dirname [info script]] .. lib *.tcl]]] {
     source $library
 }
+source [file join [file dirname [info script]] report.tcl]
 
 # Router hooks named by the make include
 if {[info exists ::env(LAYOUT_HOOKS)]} {

@@ -54,6 +54,8 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 write_timing_model -library_name sab_slice_$corner -cell_name sab_slice $view_dir/sab_slice_$corner.lib
 
+# A fully blocked abstract would cover the pins, so the pin edge stays drawn
+# as it is, unmerged.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/sab_slice.lef
+    write_abstract_lef -bloat_factor 0 -edge_detail 1 $view_dir/sab_slice.lef
 }
