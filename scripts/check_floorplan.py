@@ -17,6 +17,10 @@ LAYER_NUMBER = re.compile(r"M(\d+)")
 # ----------------------------------------------------------------------------
 # LEF and DEF reading
 # ----------------------------------------------------------------------------
+# Buffers and inverters, clock ones included, that a tree may pass through
+REPEATER = r"(BUF|INV|HB|CKINV|CKBUF)"
+
+
 def read_lef(paths):
     masters = {}
     for path in paths:
@@ -297,7 +301,7 @@ def check_scan(report, targets, components, pins, nets, masters):
                 found.append(("PIN", pin))
                 continue
             master = components.get(inst, {}).get("master", "")
-            if re.match(r"(BUF|INV|HB)", master) and pin == "A":
+            if re.match(REPEATER, master) and pin == "A":
                 out_net = net_of.get((inst, output_pin(inst)))
                 if out_net and out_net not in seen:
                     seen.add(out_net)
@@ -357,7 +361,7 @@ def check_scan(report, targets, components, pins, nets, masters):
         seen.add(net)
         widest = max(widest, len(nets.get(net, [])) - 1)
         for inst, pin in nets.get(net, []):
-            if inst != "PIN" and re.match(r"(BUF|INV|HB)", components.get(inst, {}).get("master", "")) and pin == "A":
+            if inst != "PIN" and re.match(REPEATER, components.get(inst, {}).get("master", "")) and pin == "A":
                 stack.append(net_of.get((inst, output_pin(inst))))
     gated = sum(1 for sink in enable_loads if sink[0] in flops)
     report.check("scan_enable_reach", gated == len(flops), f"{gated} of {len(flops)} scan enables")

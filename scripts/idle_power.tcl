@@ -8,6 +8,12 @@ set corners        {TT SS}
 set flat_load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    foreach hook $::env(LAYOUT_HOOKS) {
+        source $hook
+    }
+}
+
 set limit_pct 15.0
 set groups    {Sequential Combinational Clock Macro}
 
@@ -58,8 +64,7 @@ foreach activity {load idle} {
     }
     lassign $window begin_ns end_ns
     with_output_to_variable annotation {
-        read_vcd -scope $scope -nets \
-            -begin_time [expr {round($begin_ns * $steps)}] -end_time [expr {round($end_ns * $steps)}] $vcd
+        read_activity_window $scope [expr {round($begin_ns * $steps)}] [expr {round($end_ns * $steps)}] $vcd
     }
     if {![regexp {Annotated (\d+) pin} $annotation -> annotated] || $annotated == 0} {
         say "FAIL: idle power: no pin took its activity from $vcd under $scope"

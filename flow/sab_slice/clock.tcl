@@ -62,8 +62,8 @@ foreach inst [$db_block getInsts] {
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set max_skew      25
 
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
-    -max_skew $max_skew -sink_clustering_size 32
+build_clock_tree $max_skew -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
+    -sink_clustering_size 32
 
 # The builder puts a root buffer between the pin and the entry gate. It is
 # taken out, so the pin drives the gate alone.

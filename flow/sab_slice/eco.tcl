@@ -52,8 +52,7 @@ set route_options   {-bottom_routing_layer M2 -top_routing_layer M6}
 set setup_margin    5
 set hold_margin     8
 
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args $extract_options -route_args $route_options
+repair_on_routed $setup_margin $hold_margin $extract_options $route_options
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -66,7 +65,7 @@ write_db  $report_dir/$block.odb
 write_def $report_dir/$block.def
 write_verilog $report_dir/$block.v
 
-extract_parasitics -for_timing {*}$extract_options
+extract_for_timing {*}$extract_options
 report_stage_timing $report_dir
 foreach corner {slow fast} {
     report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 \

@@ -33,7 +33,7 @@ set report_dir $build_dir/final
 file mkdir $report_dir
 
 check_placement -verbose
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 if {$wiring_faults} {
     error "final: $wiring_faults wiring faults"
 }
@@ -55,13 +55,12 @@ set cell_layouts {}
 foreach flavor $vt_flavors {
     lappend cell_layouts $platform/gds/asap7sc7p5t_28_${flavor}_220121a.gds
 }
-write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_layouts -allow_empty {fakeram.*} \
-    $report_dir/$block.gds
+write_layout_gds $platform/KLayout/asap7.lyt $cell_layouts {fakeram.*} $report_dir/$block.gds
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage_timing $report_dir
 report_insertion $report_dir/insertion.txt
 

@@ -11,6 +11,12 @@ set macros    {fakeram_256x128 fakeram_256x64}
 
 set_thread_count $::env(THREADS)
 
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    foreach hook $::env(LAYOUT_HOOKS) {
+        source $hook
+    }
+}
+
 foreach library [lsort [glob [file join [file dirname [info script]] .. lib *.tcl]]] {
     source $library
 }
@@ -38,7 +44,7 @@ if {$::env(SIGNOFF_MODE) eq "func"} {
 }
 
 source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Views

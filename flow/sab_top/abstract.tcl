@@ -6,6 +6,12 @@ set platform $::env(PLATFORM_DIR)
 
 set_thread_count $::env(THREADS)
 
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    foreach hook $::env(LAYOUT_HOOKS) {
+        source $hook
+    }
+}
+
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
@@ -19,7 +25,7 @@ read_db $::env(SLICE_DB)
 # kept as drawn, unmerged, within a micron of its edge, and the rest is
 # closed. Merged shapes would read as wide metal and ask for more spacing
 # than the pins have.
-write_abstract_lef -bloat_factor 0 -edge_detail 1 $::env(VIEW_DIR)/sab_slice.lef
+write_block_abstract $::env(VIEW_DIR)/sab_slice.lef
 
 # ----------------------------------------------------------------------------
 # Pin wires into the pins

@@ -40,8 +40,8 @@ foreach inst [find_macros fakeram7_128x64] {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set max_skew      25
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-    -max_skew $max_skew -sink_clustering_size 24
+build_clock_tree $max_skew -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+    -sink_clustering_size 24
 global_connect
 
 # ----------------------------------------------------------------------------

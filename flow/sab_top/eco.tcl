@@ -61,7 +61,7 @@ file mkdir $report_dir
 set setup_margin 5
 set hold_margin  8
 
-extract_parasitics -for_timing {*}$extract_options
+extract_for_timing {*}$extract_options
 report_stage_timing $report_dir/before
 
 proc cell_states {} {
@@ -135,7 +135,7 @@ write_db  $report_dir/$block.odb
 write_def $report_dir/$block.def
 write_verilog $report_dir/$block.v
 
-extract_parasitics -for_timing {*}$extract_options
+extract_for_timing {*}$extract_options
 report_stage_timing $report_dir
 foreach corner {slow fast} {
     report_checks -path_delay max -corner $corner -group_path_count 5 -digits 1 \

@@ -43,7 +43,7 @@ write_verilog -remove_cells $fillers $report_dir/$block.v
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage_timing $report_dir
 report_top_insertion $report_dir/insertion.txt [view_insertion $view_dir/sab_slice_SS.lib core_clk]
 

@@ -233,8 +233,7 @@ add_region ring [list [expr {$die_width - $ring_width}] 0 $die_width $ring_top] 
 # than the least row piece, so they stay free of cells.
 set tap_distance 24
 
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo \
-    -row_min_width 14 -row_min_height 5.4
+cut_rows_for_taps $macro_halo 14 5.4
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # ----------------------------------------------------------------------------

@@ -130,7 +130,7 @@ estimate_parasitics -placement
 # The test controls stay at 0 as in the functional mode, because at the core
 # period their paths into the slices and through the reset bypass exist in
 # neither mode. -case_ports still gives their nets a buffer tree.
-repair_design -case_ports
+repair_case_port_nets
 global_connect
 detailed_placement
 optimize_mirroring

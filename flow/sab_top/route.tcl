@@ -45,7 +45,7 @@ write_db  $report_dir/$block.odb
 write_def $report_dir/$block.def
 write_verilog $report_dir/$block.v
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage_timing $report_dir
 report_top_insertion $report_dir/insertion.txt [view_insertion $view_dir/sab_slice_SS.lib core_clk]
 check_stage_integrity $report_dir

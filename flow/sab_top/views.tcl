@@ -8,6 +8,12 @@ set view_dir $::env(VIEW_DIR)
 
 set_thread_count $::env(THREADS)
 
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    foreach hook $::env(LAYOUT_HOOKS) {
+        source $hook
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Libraries of one corner
 # ----------------------------------------------------------------------------
@@ -57,5 +63,5 @@ write_timing_model -library_name sab_slice_$corner -cell_name sab_slice $view_di
 # A fully blocked abstract would cover the pins, so the pin edge stays drawn
 # as it is, unmerged.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_factor 0 -edge_detail 1 $view_dir/sab_slice.lef
+    write_block_abstract $view_dir/sab_slice.lef
 }
