@@ -252,7 +252,8 @@ signoff-early-slice: $(SLICE)/place/sab_slice.def
 signoff-slice: $(SLICE_FINAL) $(SLICE)/synth/sab_slice.v
 	signoff run signoff/sab_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sab_slice
 
-signoff-early-top: $(TOP)/synth/sab_top.v views-slice
+signoff-early-top: $(TOP)/synth/sab_top.v
+	$(MAKE) --no-print-directory views-slice SLICE_VIEW_STAGE=place
 	signoff run signoff/sab_top.toml --early $< -D slice_views=$(TOP)/views -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/early-sab_top
 
@@ -309,7 +310,7 @@ check-slvt: $(SLICE)/final/sab_slice.v $(TOP)/final/sab_top.v
 # ----------------------------------------------------------------------------
 # Both levels to GDS, the sign-off command on the slice and then the top, and
 # the project's own checks. Every step runs, and the last line counts them.
-SIGNOFF_STEPS := signoff-slice signoff-top check-flat-timing check-port-budgets check-insertion check-slvt \
+SIGNOFF_STEPS := signoff-slice abstract-slice signoff-top check-flat-timing check-port-budgets check-insertion check-slvt \
                  check-idle-power check-scan-slice check-scan-top check-fourstate check-slice check-top
 
 signoff:

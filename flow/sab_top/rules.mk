@@ -7,12 +7,12 @@ VIEW_CORNERS := SS TT FF
 SLICE_VIEWS  := $(VIEWS)/sab_slice.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sab_slice_$(corner).lib)
 TOP_SETUP    := flow/sab_top/setup.tcl flow/sab_top/report.tcl $(FLOW_LIB) constraints/sab_top.sdc $(LAYOUT_HOOKS)
 
-# The routed slice's views are the default once it exists, and those of its
-# placement before, as in CI. Views of the slice's clock tree
-# (SLICE_VIEW_STAGE=clock) let the top start early, but only views taken
+# The routed slice's views are the default. CI's early check takes those of
+# the placed slice (SLICE_VIEW_STAGE=place), and views of the slice's clock
+# tree (SLICE_VIEW_STAGE=clock) let the top start early, but only views taken
 # behind the slice's own tree carry the insertion that the top's tree
 # balances against.
-SLICE_VIEW_STAGE ?= $(if $(wildcard $(SLICE)/final/sab_slice.odb),final,place)
+SLICE_VIEW_STAGE ?= final
 
 TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
