@@ -342,3 +342,14 @@ test-slvt:
 test-checks: test-slvt
 
 .PHONY: test-slvt
+
+# ----------------------------------------------------------------------------
+# README picture
+# ----------------------------------------------------------------------------
+# doc/images/sab_top.png is written by this target from the final top.
+readme-picture: $(TOP)/final/sab_top.def
+	@mkdir -p doc/images
+	DEF=$< IMAGE=doc/images/sab_top.png LEFS="$(TOP_LEFS)" RESOLUTION=0.75 \
+	$(call run_picture,scripts/picture.tcl,$(TOP)/final/readme_picture.log)
+
+.PHONY: readme-picture
