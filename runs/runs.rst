@@ -8,8 +8,9 @@ Runs
 
 Each run that reached a layout stage is listed in the next table with the
 figures of its last stage, at SS with 5% derates and 30 ps setup uncertainty.
-Slacks are in ps, areas are cell areas in um2, and a dash marks a figure that
-the stage does not give. The records beside this table give the causes and
+Slacks are in ps, areas are instance areas in um2 (the top's include the
+slices), and a dash marks a figure that the stage does not give or that was
+not read. The records beside this table give the causes and
 fixes.
 
 ==== ========= ========== =========== ====== ===== ====== ======== ===== ======= =========================
@@ -20,4 +21,9 @@ fixes.
 3    173ce11   sab_slice  clock tree  +1.8   0.0   +11.3  --       --    16,868  slice_first_layout.rst
 4    173ce11   sab_slice  routing     +18.1  0.0   +18.8  22       0     16,898  slice_first_layout.rst
 5    ce7e440   sab_top    placement   -0.3   -0.3  +27.7  --       --    --      top_first_placement.rst
+6    b7d4b16   sab_slice  final       +26.8  0.0   +27.9  --       0     --      slice_signoff_1.rst
+7    c020780   sab_top    final (4)   +42.9  0.0   +8.1   0        0     121,546 top_signoff_1.rst
+8    c020780   sab_top    final (9)   +27.4  0.0   +9.4   0        0     121,399 top_signoff_1.rst
+9    90fbbc9   sab_slice  final       +29.5  0.0   +27.9  --       0     17,157  rebudget_rebuild.rst
+10   90fbbc9   sab_top    final       -1.2   -1.2  +26.8  --       0     121,542 rebudget_rebuild.rst
 ==== ========= ========== =========== ====== ===== ====== ======== ===== ======= =========================

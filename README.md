@@ -13,11 +13,69 @@ window. It is built in ASAP7 for a 1.0 GHz core clock as a slice partition
 
 ## Status
 
-STATUS_TEXT
+The design is **not signed off**. The slice partition has passed every check
+of the sign-off command in one whole run (see below); the top level has had
+one whole run, which failed, and its open items are listed in
+`signoff/pending` with their figures. RTL freeze is declared at commit
+824056a: the RTL has not changed since, and later RTL changes need a reason
+from a report, a review finding or a failing test.
+
+Closed:
+
+- Specification, interface, design review (`doc/`), reference model and a
+  self-checking top-level bench of twelve runs that pass in the compiled and
+  the four-state simulator, with coverage and mutant bars met at both levels.
+- Both levels from synthesis to a merged GDS by a make-driven flow, with
+  floorplan, macro and pin placement, power grid, scan and clock structure
+  written as scripts; flat timing, insertion, SLVT, idle power, scan shift,
+  four-state reset, floorplan and channel checks of the project's own.
+- The slice's port budgets rebudgeted once from flat timing (budget record in
+  `doc/budgets.rst`).
+
+Open (rows of `signoff/pending`):
+
+- Top sign-off: the ring reset crossing (synthesis folds the test bypass of
+  the ring reset synchronizer into a complex gate), 70 undecided register
+  states in the RTL comparison, the levels check (the top has not been rerun
+  on the signed-off slice) and the record row.
+- Flat timing of the rebudgeted top as the committed flow rebuilds it: setup
+  -28.2 ps at SS on `out3_tkeep[0]` and hold -38.9 ps (SS) / -19.9 ps (FF) on
+  ingress registers. The top before the rebudget met flat timing.
+- Port budgets: the egress outputs use up to 785 ps of 650 ps because the top
+  pads those nets for hold, and the rebuilt top's flops sit late enough that
+  `reg_addr` exceeds its 350 ps.
+
+The figures below come from commit 90fbbc9: the project's own checks ran on
+both levels rebuilt from it (`make checks BUILD=...`), the slice sign-off run
+2 on the slice built from it. The top's sign-off figures come from its one
+whole run, on the top as it stood before the rebudget, and from later
+`--only` runs on that layout.
 
 ## Targets and results
 
-TARGET_TABLE
+The targets of the specification are listed against the measured results in
+the table below.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Core clock, slice | 1.0 GHz, SS, 5% OCV | setup +34.0 ps, hold +8.8 ps (FF) | slice sign-off run 2 |
+| Core clock, top | 1.0 GHz, SS, 5% OCV | setup +46.3 ps, hold +7.0 ps (FF) | top sign-off run 1 (before the rebudget) |
+| Flat timing, both levels | no negative slack | setup -28.2 ps, hold -38.9 ps (SS) | `check-flat-timing`, rebudgeted top |
+| Ingress throughput | 1 word per cycle | 1.000 | bench `workload` |
+| Release latency | at most 9 cycles | 8 | bench `latency` |
+| Compare-and-pick | two cycles | two (eligible vector, pick) | RTL, bench `release` |
+| Clock insertion | at most 595 ps | 500.4 ps | `check-insertion` |
+| SLVT share | at most 32% per level | slice 4.8%, top 5.1% | `check-slvt` |
+| Static IR drop | 1.2% slice, 1.8% top | slice 0.31%, top 1.23% (estimates) | slice run 2, top `--only ir` |
+| Idle power | at most 15% of full load | 13.3% at SS, 8.8% at TT | `check-idle-power` |
+| Slice outline | 1.6:1, 54% start | 135.0 x 216.0 um, 54.2% | `check-slice` |
+| Plain channels | at most 12 um | 10.15 um | `check-top` |
+| Scan | every chain shifts | 8 slice chains, 9 top chains | `check-scan-slice`, `check-scan-top` |
+| Cells | slice 24,000, top 15,000 | slice 25,005, top 16,743 (116,725 in all) | synthesis |
+| SRAM macros | 38 | 38 | netlists |
+
+Power and drop rest on the SRAMs' typical-only views and are estimates. The
+run records in `runs/` give the causes, fixes and figures of each run.
 
 ## Building and testing
 
