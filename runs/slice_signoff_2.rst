@@ -1,0 +1,47 @@
+.. ============================================================================
+.. slice_signoff_2.rst  Second whole sign-off run of the slice: PASS
+.. ============================================================================
+
+========================================
+Run record: slice sign-off, run 2
+========================================
+
+The slice was rebuilt from synthesis with the rebudgeted port constraints of
+commit 888bd3c (the RTL of commit 10e4aad) and signed off by one whole run of
+the sign-off command at four jobs, with ``--record``. The layout is byte for
+byte the one that commit 90fbbc9 rebuilds. The run took 40 minutes and ended
+as follows::
+
+    PASS  mutants      2 of 2 items passed, 2371 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sab_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The four failures of run 1 were closed: the unread write-data bits are listed
+with their reason, the design's macro list names the top's flow-table macro
+that the bench instantiates, the bench's new runs catch 26 of 30 drawn
+mutants and 16 of 20 in control logic, and this run wrote the record. The
+main figures are listed in the next table.
+
+=============================== ===================== ====================
+Figure                          Value                 Limit
+=============================== ===================== ====================
+Setup slack, SS                 +42.3 ps              0
+Hold slack, FF / SS             +7.4 / +16.1 ps       0
+Mean clock arrival, SS          196.7 ps              --
+Clock skew / port skew          22.4 / 11.9 ps        --
+Clock-pin slew, TT              33.0 ps               60 ps
+Power (macros)                  45.6 mW (43.3 mW)     --
+Static IR drop                  0.32%                 1.2%
+DRC violations                  0                     0
+Line / branch coverage          99.6% / 99.2%         90% / 90%
+Mutants caught, all / control   86.7% / 80.0%         85% / 70%
+Cells (synthesis)               24,955                72,000
+=============================== ===================== ====================
+
+The DRC deck ran on 62 of the die's 308 windows, and 26,825 markers lay in
+eleven rules that stock blocks break too, which are not judged. The RTL
+comparison rests on 20,000 random cycles for 608 of 23,660 compare points.
+Power and drop rest on the macros' typical views and are estimates. The
+surviving slice mutants are listed in the mutants table of the run; each is
+explained in the bench's record of them (unreachable without internal
+pipeline timing, power-only, or a saturation that needs 65,535 drops).

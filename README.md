@@ -13,8 +13,8 @@ window. It is built in ASAP7 for a 1.0 GHz core clock as a slice partition
 
 ## Status
 
-The design is **not signed off**. The slice partition has passed every check
-of the sign-off command in one whole run (see below); the top level has had
+The design is **not signed off**. The slice partition gave SIGNOFF PASS in
+its second whole run (`runs/slice_signoff_2.rst`); the top level has had
 one whole run, which failed, and its open items are listed in
 `signoff/pending` with their figures. RTL freeze is declared at commit
 824056a: the RTL has not changed since, and later RTL changes need a reason
@@ -58,7 +58,7 @@ the table below.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz, SS, 5% OCV | setup +34.0 ps, hold +8.8 ps (FF) | slice sign-off run 2 |
+| Core clock, slice | 1.0 GHz, SS, 5% OCV | setup +42.3 ps, hold +7.4 ps (FF), SIGNOFF PASS | slice sign-off run 2 |
 | Core clock, top | 1.0 GHz, SS, 5% OCV | setup +46.3 ps, hold +7.0 ps (FF) | top sign-off run 1 (before the rebudget) |
 | Flat timing, both levels | no negative slack | setup -28.2 ps, hold -38.9 ps (SS) | `check-flat-timing`, rebudgeted top |
 | Ingress throughput | 1 word per cycle | 1.000 | bench `workload` |
@@ -66,12 +66,12 @@ the table below.
 | Compare-and-pick | two cycles | two (eligible vector, pick) | RTL, bench `release` |
 | Clock insertion | at most 595 ps | 500.4 ps | `check-insertion` |
 | SLVT share | at most 32% per level | slice 4.8%, top 5.1% | `check-slvt` |
-| Static IR drop | 1.2% slice, 1.8% top | slice 0.31%, top 1.23% (estimates) | slice run 2, top `--only ir` |
+| Static IR drop | 1.2% slice, 1.8% top | slice 0.32%, top 1.23% (estimates) | slice run 2, top `--only ir` |
 | Idle power | at most 15% of full load | 13.3% at SS, 8.8% at TT | `check-idle-power` |
 | Slice outline | 1.6:1, 54% start | 135.0 x 216.0 um, 54.2% | `check-slice` |
 | Plain channels | at most 12 um | 10.15 um | `check-top` |
 | Scan | every chain shifts | 8 slice chains, 9 top chains | `check-scan-slice`, `check-scan-top` |
-| Cells | slice 24,000, top 15,000 | slice 25,005, top 16,743 (116,725 in all) | synthesis |
+| Cells | slice 24,000, top 15,000 | slice 24,955, top 16,743 | synthesis, sign-off runs |
 | SRAM macros | 38 | 38 | netlists |
 
 Power and drop rest on the SRAMs' typical-only views and are estimates. The
