@@ -41,7 +41,20 @@ Cells (synthesis)               24,955                72,000
 The DRC deck ran on 62 of the die's 308 windows, and 26,825 markers lay in
 eleven rules that stock blocks break too, which are not judged. The RTL
 comparison rests on 20,000 random cycles for 608 of 23,660 compare points.
-Power and drop rest on the macros' typical views and are estimates. The
-surviving slice mutants are listed in the mutants table of the run; each is
-explained in the bench's record of them (unreachable without internal
-pipeline timing, power-only, or a saturation that needs 65,535 drops).
+Power and drop rest on the macros' typical views and are estimates.
+
+The slice mutants that the bench does not catch are kept as survivors, and
+are listed with the reason found for each in the next table.
+
+================================================ ====================================================
+Mutant                                           Reason it survives
+================================================ ====================================================
+egress data reloads while ``out_tvalid`` is low  the interface sets no rule for data while valid is low
+hold-row compare and ``read_stall`` stuck at 0   a read and a write on one bank in two consecutive
+                                                 cycles, which no run lines up from the ports
+push register loses its reset                    it clears itself within two cycles of any legal reset
+rewind in the cycle of a first word              undone by that packet's commit
+write side ``busy`` stuck at 1                   keeps the clock gate open, so only power changes
+result queue full test stuck at 1                only the open packet can have a result waiting
+``DROPS`` saturation test stuck at 1             needs 65,535 drops of one flow, too long for a run
+================================================ ====================================================
