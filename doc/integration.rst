@@ -12,18 +12,23 @@ Stream alignment buffer: integration notes
 The block is handed over as the views listed in the next table, all built by
 ``make handoff`` into ``build/handoff/``.
 
-=================== ========================================================
-View                Content
-=================== ========================================================
-``sab_top.gds``     Top layout with the four slices and all cells merged
-``sab_slice.gds``   Slice layout, for a reader that keeps the hierarchy
-``sab_top.lef``     Abstract of the top: outline, pins, M1 to M9 blockages
-``sab_top_*.lib``   Timing views of the top at SS, TT and FF
-``sab_top.v``       Final top netlist, slices as instances
-``sab_slice.v``     Final slice netlist
-``*.spef``          Extracted parasitics of both levels, per corner
-``*.sdc``           The constraint set, modes ``func`` and ``shift``
-=================== ========================================================
+========================= ========================================================
+View                      Content
+========================= ========================================================
+``sab_top.gds``           Top layout with the four slices and all cells merged
+``sab_slice.gds``         Slice layout, for a reader that keeps the hierarchy
+``sab_top.lef``           Abstract of the top: outline, pins and blockages
+``sab_slice.lef``         Abstract of the slice
+``sab_top_*.lib``         Timing views of the top at SS, TT and FF, one corner
+                          a session, written without the ports' driving cells
+``sab_slice_*.lib``       Timing views of the slice at SS, TT and FF
+``sab_top.v``             Final top netlist, slices as instances
+``sab_slice.v``           Final slice netlist
+``*.spef``                Extracted parasitics of each level (one RC set serves
+                          every ASAP7 corner)
+``*.sdc``                 The constraint set of each level, modes ``func`` and
+                          ``shift``, and the top's copy without driving cells
+========================= ========================================================
 
 2 Placement and supplies
 ========================

@@ -53,4 +53,5 @@ write_timing_model -library_name ${block}_$corner -cell_name $block $view_dir/${
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$block.lef
+    write_spef $view_dir/$block.spef
 }

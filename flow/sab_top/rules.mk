@@ -190,3 +190,25 @@ test-channels:
 	fi
 
 test-checks: test-channels
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, abstract, timing views at SS, TT and FF, netlists, parasitics and the
+# constraint set of both levels, in one folder for chip integration.
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(TOP_FINAL) abstract-slice
+	@mkdir -p $(HANDOFF)
+	cp $(TOP)/final/sab_top.gds $(TOP)/final/sab_top.v $(HANDOFF)/
+	cp $(SLICE)/final/sab_slice.gds $(SLICE)/final/sab_slice.v $(HANDOFF)/
+	cp $(SLICE_VIEW_DIR)/sab_slice.lef $(SLICE_VIEW_DIR)/sab_slice_*.lib $(SLICE_VIEW_DIR)/sab_slice.spef $(HANDOFF)/
+	cp constraints/sab_top.sdc constraints/sab_slice.sdc $(HANDOFF)/
+	sed '/^set_driving_cell/d' constraints/sab_top.sdc > $(HANDOFF)/sab_top.view.sdc
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) HANDOFF_DIR=$(HANDOFF) TOP_DB=$(TOP)/final/sab_top.odb \
+	    SDC_COPY=$(HANDOFF)/sab_top.view.sdc \
+	    $(call run_layout,flow/sab_top/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) || exit 1; \
+	done
+
+.PHONY: handoff
