@@ -83,12 +83,15 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the lock, design and bench checks of the sign-off command at both
-levels, the slice flow through global placement with its floorplan, scan and
-equivalence checks, the early constraint checks of both levels and the
-project's own checks that need no layout. `make signoff` rebuilds both levels
-from a clean checkout to GDS and runs the sign-off command and the project's
-own scripts on them.
+It runs the lock, design, bench, coverage and mutant checks of the sign-off
+command at both levels, the slice flow through global placement with its
+floorplan, scan and equivalence checks, the early constraint checks of both
+levels, the four-state reset check, and each of the project's own checks on
+the bad input that it must reject. It takes about 40 minutes, most of it in
+the two mutant checks. `make signoff` rebuilds both levels from a clean
+checkout to GDS and runs the sign-off command on the slice and then the top,
+and the project's own scripts on the result. `make handoff` writes the
+integration views (`doc/integration.rst`).
 
 The project needs the sign-off command `signoff`, the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), OpenROAD, KLayout,
@@ -104,11 +107,11 @@ folder.
 | `doc/` | Specification (`spec.rst`), interface and registers (`interface.rst`), design review (`design_review.rst`), budget record |
 | `rtl/` | RTL: `common/` package and wrappers, `slice/` the slice partition, `top/` the top level |
 | `sram/` | Simulation models of the three SRAM macros |
-| `model/`, `tb/` | Reference model and self-checking top-level testbench; `tb/pending` lists bench misses |
+| `model/`, `tb/` | Reference model and self-checking top-level testbench |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | Layout flow: `lib/` shared Tcl, `sab_slice/` and `sab_top/` stage scripts |
 | `tools/` | Tool commands, synthesis script, hooks, tool versions |
 | `scripts/` | The project's own checks (floorplan, channels, flat timing, insertion, SLVT share, idle power, scan shift, four-state reset) |
-| `signoff/` | Sign-off configurations, locked limits and `pending` |
+| `signoff/` | Sign-off configurations, locked limits, `pending` (the one list of open items, bench misses included, since the sign-off command reads one) and `signoff.csv` figures in `runs/` |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Inputs that the project's checks are seen to fail on |
