@@ -191,7 +191,7 @@ $(TOP)/synth/vt_share.txt: $(TOP)/synth/sab_top.v scripts/vt_share.py
 # The slice through placement, with the constraints held strictly, then the
 # floorplan and scan check and the equivalence of the placed netlist.
 ci-flow: LAYOUT_FLAGS = $(LAYOUT_STRICT_FLAGS)
-ci-flow: place-slice check-slice test-checks equivalence-slice
+ci-flow: place-slice check-slice equivalence-slice
 
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --targets scripts/sab_slice.floorplan.toml \
                   --flow flow/sab_slice $(addprefix --lef ,$(SLICE_LEFS))
@@ -262,7 +262,9 @@ signoff-early-top: $(TOP)/synth/sab_top.v
 # ----------------------------------------------------------------------------
 # Each step runs even when an earlier one failed, and the last line counts
 # them.
-CI_STEPS := signoff-function-sab_top signoff-function-sab_slice ci-flow \
+# The own checks' bad-input tests run outside the strict layout flags, under
+# which a kit library read for a second corner stops the flat timing run.
+CI_STEPS := signoff-function-sab_top signoff-function-sab_slice ci-flow test-checks \
             signoff-early-slice signoff-early-top check-fourstate test-fourstate
 
 ci:
