@@ -87,7 +87,7 @@ It runs the lock, design, bench, coverage and mutant checks of the sign-off
 command at both levels, the slice flow through global placement with its
 floorplan, scan and equivalence checks, the early constraint checks of both
 levels, the four-state reset check, and each of the project's own checks on
-the bad input that it must reject. It takes about 40 minutes, most of it in
+the bad input that it must reject. It takes about 25 minutes, most of it in
 the two mutant checks. `make signoff` rebuilds both levels from a clean
 checkout to GDS and runs the sign-off command on the slice and then the top,
 and the project's own scripts on the result. `make handoff` writes the
