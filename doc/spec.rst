@@ -316,10 +316,24 @@ The macros dissipate 4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW per
 128x64 at full load (estimates). That is 34.5 mW per slice and 141 mW in all.
 The slice grid uses the M1 and M2 rails and M5 and M6 straps, with M5 straps
 over the macros joined to their M4 rails. Its M6 straps are its supply pins.
-The top adds M8 and M9 straps over the whole die, joined to the slice pins by
-via stacks through M7, and its drop analysis is fed at a bump array on M9. The
-3% static drop is shared as 1.2% in the slice and 1.8% at the top, since the
-drops of the two levels add.
+The top adds M8 and M9 straps over the whole die, 2 um wide at a 10.8 um
+pitch, joined to the slice pins by via stacks through M7. The 3% static drop
+is shared as 1.2% in the slice and 1.8% at the top, since the drops of the two
+levels add.
+
+The top's drop analysis is fed at a bump array on M9 of 16 um square pads,
+each rail on a 43.2 um grid, 78 pads per rail. The pad centres are listed in
+the next table, for i from 0 to 12 and j from 0 to 5.
+
+====== ===================== =====================
+Rail   x (um)                y (um)
+====== ===================== =====================
+VDD    14.4 + 43.2 i         32.4 + 43.2 j
+VSS    32.4 + 43.2 i         10.8 + 43.2 j
+====== ===================== =====================
+
+The VSS rows are offset so that one runs through the top strip. Each pad
+stands between two M9 straps of its rail.
 
 7.2 Idle power
 --------------
