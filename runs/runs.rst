@@ -25,6 +25,8 @@ fixes.
 7    c020780   sab_top    final (4)   +42.9  0.0   +8.1   0        0     121,546 top_signoff_1.rst
 8    c020780   sab_top    final (9)   +27.4  0.0   +9.4   0        0     121,399 top_signoff_1.rst
 9    888bd3c   sab_slice  sign-off    +42.3  0.0   +7.4   --       0     --      slice_signoff_2.rst
+10   90fbbc9   sab_slice  placement   -0.1   -0.1  +13.5  --       --    16,692  rebudget_rebuild.rst
 10   90fbbc9   sab_slice  final       +29.5  0.0   +27.9  --       0     17,157  rebudget_rebuild.rst
+11   90fbbc9   sab_top    placement   -38.9  -65.3 +28.5  --       --    120,898 rebudget_rebuild.rst
 11   90fbbc9   sab_top    final       -1.2   -1.2  +26.8  --       0     121,542 rebudget_rebuild.rst
 ==== ========= ========== =========== ====== ===== ====== ======== ===== ======= =========================

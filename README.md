@@ -34,7 +34,7 @@ Closed:
 - `FLOWS` is 12, set from the first synthesis to bring the slice nearest its
   planned 24,000 cells, so the block carries 48 flows (`runs/flows_choice.rst`).
 - Both levels placed on the designed floorplan within 5% of the period at SS:
-  placement WNS -0.1 ps for the slice and +14.1 ps for the top, on the rebuild
+  placement WNS -0.1 ps for the slice and -38.9 ps for the top, on the rebuild
   of commit 90fbbc9 (`runs/runs.rst`).
 
 Open (rows of `signoff/pending`):
