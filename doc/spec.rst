@@ -206,8 +206,12 @@ time than a register input, and is timed against the gate's own clock pin.
 ---------
 
 The slice outline is a rectangle 1.6 times as tall as wide, at 54% starting
-utilization of cells and macros over the core. The first estimate (about
-3,400 um2 of cells and 11,938 um2 of macros) gives a core of 133 x 213 um. The
+utilization of cells and macros over the core. The floorplan derives it from
+the synthesized netlist: 3,875 um2 of cells and 11,938 um2 of macros need
+29,284 um2 at 54%, which on the 1.35 um width step that keeps both sides on
+the row and site grid gives 135.0 x 216.0 um. The two macro tiers stand
+0.96 um apart, because abutted tiers break M4 spacing, so the buffer band is
+168.96 um deep. The
 eight packet-buffer macros sit in the north 168 um as two groups of four. The
 low halves of banks 0 to 3 are in the west group and the high halves in the
 east group, because the 4:1 mux joins the same half of every bank. In each
@@ -229,9 +233,12 @@ ingress logic, the flow table and the timestamp pipeline sit under slice 0 by
 the west pins. Under each slice sit its steering, time-base, reset and
 register-bus registers and its clock-enable register, so the four slices see
 identical short wires. The ring node sits at the east end, by the ring pins.
-The strip height comes from the horizontal bus to slice 3 (about 460 signals
-on M4 and M6) and from the west pin field. The first estimate of the die is
-562 x 263 um.
+The strip height comes from the horizontal bus to slice 3: its 467 signals,
+given a quarter of the M4 and M6 tracks, need 51.2 um, more than the 380 west
+pins (20.8 um) or the strip's cells (19.7 um). The floorplan rounds it to
+51.84 um on the row grid. With 10.152 um channels the die is 570.456 x
+267.840 um. Routing is blocked on M2 to M4 and M6 over the slices, so every
+slice pin is reached on M5 from the strip.
 
 5.3 Routing layers
 ------------------
