@@ -208,8 +208,8 @@ time than a register input, and is timed against the gate's own clock pin.
 The slice outline is a rectangle 1.6 times as tall as wide, at 54% starting
 utilization of cells and macros over the core. The floorplan derives it from
 the synthesized netlist: 3,875 um2 of cells and 11,938 um2 of macros need
-29,284 um2 at 54%, which on the 1.35 um width step that keeps both sides on
-the row and site grid gives 135.0 x 216.0 um. The two macro tiers stand
+29,284 um2 at 54%. Rounded to the 1.35 um width step that keeps both sides
+on the row and site grid, that gives 135.0 x 216.0 um at 54.2%. The two macro tiers stand
 0.96 um apart, because abutted tiers break M4 spacing, so the buffer band is
 168.96 um deep. The
 eight packet-buffer macros sit in the north 168 um as two groups of four. The
