@@ -28,3 +28,14 @@ name           = "core_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# 1.6:1 rectangle at 54% starting utilization: 135.0 x 216.0 um, one width
+# step of the row grid either way
+[[goal]]
+figure = "die_area_um2"
+min    = 28500
+max    = 29800

@@ -75,3 +75,9 @@ min    = 1.0
 [[goal]]
 figure = "bench_max_release_latency_cycles"
 max    = 9
+
+# Four slice outlines in a row, three channels of at most 12 um and the
+# south strip
+[[goal]]
+figure = "die_area_um2"
+max    = 155000
