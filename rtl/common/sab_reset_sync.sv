@@ -20,6 +20,24 @@ module sab_reset_sync (
     .sync_out (rst_n_synced)
   );
 
-  assign rst_n = test_mode ? rst_n_pin : rst_n_synced;
+  // Bypass mux
+  // The bypass is built from kit cells so that synthesis cannot merge it
+  // with the logic behind it. Held at 0, test_mode then cuts every timing
+  // arc from the pin, which a merged complex gate keeps through a
+  // consensus term.
+  logic test_mode_n;
+
+  INVx2_ASAP7_75t_R u_bypass_select (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_pin),
+    .B1 (test_mode_n),
+    .B2 (rst_n_synced),
+    .Y  (rst_n)
+  );
 
 endmodule
