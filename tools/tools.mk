@@ -46,6 +46,7 @@ endef
 # ----------------------------------------------------------------------------
 # run_fourstate FILES,TOP,PLUSARGS,LOG
 define run_fourstate
-	poppy sim $(1) -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	poppy sim $(1) $(foreach model,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 AO_RVT_TT_201020, \
+	    -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(model).v) \
 	    --top $(2) --seed 1 $(3) > $(4) 2>&1
 endef
