@@ -134,15 +134,13 @@ detailed_placement
 # Timing repair
 # ----------------------------------------------------------------------------
 # Port budgets follow the tree from here, so the constraints are read again.
-set ::clock_tree_built 1
-read_sdc constraints/$block.sdc
+estimate_parasitics -placement
+read_constraints constraints/$block.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
 
 # The SRAM inputs need about 50 ps of hold, which their Liberty carries.
 set hold_margin 10
 
-estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin
 global_connect
 detailed_placement

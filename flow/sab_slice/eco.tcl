@@ -29,10 +29,9 @@ read_kit_liberty $platform SS $macros slow
 read_kit_liberty $platform FF $macros fast
 
 read_db $build_dir/route/$block.odb
-set ::clock_tree_built 1
-read_sdc constraints/$block.sdc
 source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints constraints/$block.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 set_dont_use {
@@ -66,6 +65,7 @@ write_def $report_dir/$block.def
 write_verilog $report_dir/$block.v
 
 extract_for_timing {*}$extract_options
+read_constraints constraints/$block.sdc
 report_stage_timing $report_dir
 foreach corner {slow fast} {
     report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 \

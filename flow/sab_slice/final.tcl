@@ -61,6 +61,7 @@ write_layout_gds $platform/KLayout/asap7.lyt $cell_layouts {fakeram.*} $report_d
 # Reports
 # ----------------------------------------------------------------------------
 extract_for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints constraints/$block.sdc
 report_stage_timing $report_dir
 report_insertion $report_dir/insertion.txt
 

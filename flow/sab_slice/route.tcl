@@ -23,6 +23,8 @@ set_global_routing_layer_adjustment M4-M6 0.2
 
 global_route -congestion_report_file $build_dir/route/congestion.rpt
 estimate_parasitics -global_routing
+read_constraints constraints/$block.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -hold -hold_margin 10
 global_connect
 detailed_placement
@@ -45,6 +47,7 @@ write_def $report_dir/$block.def
 write_verilog $report_dir/$block.v
 
 extract_for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints constraints/$block.sdc
 report_stage_timing $report_dir
 check_stage_integrity $report_dir
 

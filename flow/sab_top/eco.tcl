@@ -34,12 +34,9 @@ read_kit_liberty $platform FF $macros fast
 read_liberty -corner fast $view_dir/sab_slice_FF.lib
 
 read_db $build_dir/route/$block.odb
-set ::clock_tree_built 1
-read_sdc constraints/$block.sdc
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set_propagated_clock [all_clocks]
 
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* SDF*_ASAP7*
@@ -56,12 +53,16 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 # Port buffers, slew and load come first, then setup and hold. The hold
 # margin covers what the sign-off extraction reads worse at the fast
-# corner. Cells that the repair adds or changes get their nets routed again,
-# and every other wire stays.
-set setup_margin 5
+# corner. With both corners loaded, the port delays take a reference flop
+# that lies up to 10 ps later at the slow corner than the one picked with
+# the slow corner alone, as sign-off times it, so setup keeps 15 ps. Cells
+# that the repair adds or changes get their nets routed again, and every
+# other wire stays.
+set setup_margin 15
 set hold_margin  8
 
 extract_for_timing {*}$extract_options
+read_constraints constraints/$block.sdc
 report_stage_timing $report_dir/before
 
 proc cell_states {} {
@@ -136,6 +137,7 @@ write_def $report_dir/$block.def
 write_verilog $report_dir/$block.v
 
 extract_for_timing {*}$extract_options
+read_constraints constraints/$block.sdc
 report_stage_timing $report_dir
 foreach corner {slow fast} {
     report_checks -path_delay max -corner $corner -group_path_count 5 -digits 1 \

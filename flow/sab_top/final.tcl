@@ -44,8 +44,9 @@ write_verilog -remove_cells $fillers $report_dir/$block.v
 # Reports
 # ----------------------------------------------------------------------------
 extract_for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints constraints/$block.sdc
 report_stage_timing $report_dir
-report_top_insertion $report_dir/insertion.txt [view_insertion $view_dir/sab_slice_SS.lib core_clk]
+report_top_insertion $report_dir/insertion.txt [view_latency $view_dir/sab_slice_SS.latency]
 
 if {[info commands layout_stage_checks] ne ""} {
     layout_stage_checks route

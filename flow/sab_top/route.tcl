@@ -24,6 +24,7 @@ set_global_routing_layer_adjustment M4-M7 0.15
 
 global_route -congestion_report_file $build_dir/route/congestion.rpt
 estimate_parasitics -global_routing
+read_constraints constraints/$block.sdc
 repair_timing -setup -hold -hold_margin 10
 global_connect
 detailed_placement
@@ -46,8 +47,9 @@ write_def $report_dir/$block.def
 write_verilog $report_dir/$block.v
 
 extract_for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints constraints/$block.sdc
 report_stage_timing $report_dir
-report_top_insertion $report_dir/insertion.txt [view_insertion $view_dir/sab_slice_SS.lib core_clk]
+report_top_insertion $report_dir/insertion.txt [view_latency $view_dir/sab_slice_SS.latency]
 check_stage_integrity $report_dir
 
 if {[info commands layout_stage_checks] ne ""} {
