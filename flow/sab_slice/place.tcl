@@ -35,6 +35,32 @@ place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v \
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $placement_density
+
+# Port buffers at the pins
+# The placer pulls each port buffer to its logic, up to 130 um inside, so
+# the top would drive or receive that wire through a slow edge that counts
+# against its own share of the budget. Each buffer is moved onto its pin
+# and the wire behind it is repaired inside the slice.
+set db_block [ord::get_db_block]
+set moved 0
+foreach bterm [$db_block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set buffer [[lindex $iterms 0] getInst]
+    if {![string match {input*} [$buffer getName]] && ![string match {output*} [$buffer getName]]} continue
+    set box [$bterm getBBox]
+    set master [$buffer getMaster]
+    set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+    set y [expr {[$box yMin] < 1 ? 0 : [$box yMax] - [$master getHeight]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr moved
+}
+puts "place: $moved port buffers moved onto their pins"
+detailed_placement
+
 estimate_parasitics -placement
 repair_design
 global_connect
