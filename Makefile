@@ -149,7 +149,8 @@ $(filter-out %.def,$(SLICE_FINAL)): $(SLICE)/final/sab_slice.def
 SLICE_VIEW_DIR     := $(SLICE)/views
 SLICE_VIEW_CORNERS := SS TT FF
 SLICE_FINAL_VIEWS  := $(SLICE_VIEW_DIR)/sab_slice.lef \
-                      $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEW_DIR)/sab_slice_$(corner).lib)
+                      $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEW_DIR)/sab_slice_$(corner).lib) \
+                      $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEW_DIR)/sab_slice_$(corner).latency)
 
 abstract-slice: $(SLICE_FINAL_VIEWS)
 
@@ -165,6 +166,9 @@ $(SLICE_VIEW_DIR)/sab_slice_%.lib: $(SLICE)/views.stamp $(SLICE)/final/sab_slice
 	$(call run_layout,flow/sab_slice/views.tcl,$(SLICE_VIEW_DIR)/views_$*.log)
 
 $(SLICE_VIEW_DIR)/sab_slice.lef: $(SLICE_VIEW_DIR)/sab_slice_SS.lib
+
+$(SLICE_VIEW_DIR)/sab_slice_%.latency: $(SLICE_VIEW_DIR)/sab_slice_%.lib
+	@test -f $@
 
 SLICE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
               $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -249,8 +253,11 @@ signoff-early-slice: $(SLICE)/place/sab_slice.def
 
 # The top is judged on its synthesized netlist, with the placed slice's views.
 # The whole run needs up to 36 GB, so it never runs beside another.
+# Whole runs write their figures to runs/signoff.csv.
+SIGNOFF_RECORD ?= --record
+
 signoff-slice: $(SLICE_FINAL) $(SLICE)/synth/sab_slice.v
-	signoff run signoff/sab_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sab_slice
+	signoff run signoff/sab_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sab_slice
 
 signoff-early-top: $(TOP)/synth/sab_top.v
 	$(MAKE) --no-print-directory views-slice SLICE_VIEW_STAGE=place

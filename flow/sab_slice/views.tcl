@@ -51,6 +51,12 @@ extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 # ----------------------------------------------------------------------------
 write_timing_model -library_name ${block}_$corner -cell_name $block $view_dir/${block}_$corner.lib
 
+# The model's clock tree path gives the latest register. Port budgets count
+# from the mean, so the top balances its own flops to this figure.
+set channel [open $view_dir/${block}_$corner.latency w]
+puts $channel [format %.1f [mean_clock_arrival core_clk]]
+close $channel
+
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$block.lef
     write_spef $view_dir/$block.spef

@@ -2,6 +2,9 @@
 # clock.tcl  Top clock trees and timing repair behind them
 # ============================================================================
 
+# The tree builder balances the top's flops to the slice's mean register
+# latency, which this copy of the slow view gives as its clock tree path.
+set slice_view sab_slice_SS.tree.lib
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/place/$block.odb
@@ -34,13 +37,16 @@ foreach inst [find_macros fakeram7_128x64] {
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-# The slice views carry the slice insertion as a sink delay, so the tree
-# reaches the slice pins that much early and balances the top's flops to
-# the slice registers.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The slice view carries the slice's mean register latency as a sink delay,
+# so the tree reaches the slice pins that much early and balances the top's
+# flops to the slice registers.
+# The slice's tree is built of SLVT buffers. The top's own tree takes the
+# same cells, so that both trees scale alike from the slow to the fast
+# corner and stay balanced at each.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set max_skew      25
 
-build_clock_tree $max_skew -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+build_clock_tree $max_skew -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
     -sink_clustering_size 24
 global_connect
 
@@ -50,7 +56,7 @@ global_connect
 # Each SRAM gets its own buffer, fed from the nearest leaf net of the
 # register tree and placed by that leaf's driver. The SRAM pin loads as
 # much as 40 flops, so it stays off the leaf net.
-set sram_buffer   BUFx12_ASAP7_75t_L
+set sram_buffer   BUFx12f_ASAP7_75t_SL
 set buffer_master [[ord::get_db] findMaster $sram_buffer]
 
 foreach entry $sram_clocks {
@@ -102,10 +108,8 @@ set hold_margin 10
 
 proc read_mode {mode} {
     set ::SIGNOFF_MODE $mode
-    delete_clock [all_clocks]
-    read_sdc constraints/$::block.sdc
-    set_propagated_clock [all_clocks]
     estimate_parasitics -placement
+    read_constraints constraints/$::block.sdc
 }
 
 read_mode func
@@ -127,7 +131,7 @@ estimate_parasitics -placement
 report_stage_timing $report_dir
 report_clock_skew > $report_dir/clock_skew.txt
 report_clock_latency -include_internal_latency > $report_dir/clock_latency.txt
-report_top_insertion $report_dir/insertion.txt [view_insertion $view_dir/sab_slice_SS.lib core_clk]
+report_top_insertion $report_dir/insertion.txt [view_latency $view_dir/sab_slice_SS.latency]
 check_stage_integrity $report_dir
 
 write_db  $report_dir/$block.odb

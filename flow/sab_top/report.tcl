@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Late rising arrival at each clock sink, counted from its clock port. The
-# slices' registers lie behind their pins by the insertion that the views
-# give, which the report takes from the slow view as the latest register.
+# slices' registers lie behind their pins by the mean latency that the
+# slice's views give.
 proc report_top_insertion {file_name {slice_inside 0.0}} {
     set groups {core_flops {} ring_flops {} srams {} slice_pins {}}
     foreach clock {core_clk ring_clk} {
@@ -44,8 +44,12 @@ proc report_top_insertion {file_name {slice_inside 0.0}} {
     if {$slice_inside > 0} {
         set values [lmap entry [dict get $groups slice_pins] { expr {[lindex $entry 1] + $slice_inside} }]
         set values [lsort -real $values]
-        puts $channel [format "%-12s %6d %9.1f %9s %9.1f" slice_regs [llength $values] \
-            [lindex $values 0] "" [lindex $values end]]
+        set total 0.0
+        foreach value $values {
+            set total [expr {$total + $value}]
+        }
+        puts $channel [format "%-12s %6d %9.1f %9.1f %9.1f" slice_regs [llength $values] \
+            [lindex $values 0] [expr {$total / [llength $values]}] [lindex $values end]]
     }
     puts $channel ""
     foreach group {slice_pins srams} {
@@ -61,20 +65,10 @@ proc report_top_insertion {file_name {slice_inside 0.0}} {
     puts [read [set channel [open $file_name]]][close $channel]
 }
 
-# Rising insertion behind a block's clock pin, the mean of the rising table of
-# its max_clock_tree_path arc in a timing view
-proc view_insertion {view_file clock_pin} {
-    set channel [open $view_file]
-    set text [read $channel]
+# Mean register latency behind a block's clock pin, from its views
+proc view_latency {latency_file} {
+    set channel [open $latency_file]
+    set latency [string trim [read $channel]]
     close $channel
-    set start [string first "pin(\"$clock_pin\")" $text]
-    set start [string first max_clock_tree_path $text $start]
-    regexp -start $start {cell_rise[^\n]*\n\s*values\("([^"]*)"} $text -> values
-    set values [split $values ,]
-    set total 0.0
-    foreach value $values {
-        set total [expr {$total + $value}]
-    }
-    expr {$total / [llength $values]}
+    return $latency
 }
-

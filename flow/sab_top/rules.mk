@@ -4,7 +4,8 @@
 
 VIEWS        := $(TOP)/views
 VIEW_CORNERS := SS TT FF
-SLICE_VIEWS  := $(VIEWS)/sab_slice.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sab_slice_$(corner).lib)
+SLICE_VIEWS  := $(VIEWS)/sab_slice.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sab_slice_$(corner).lib) \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sab_slice_$(corner).latency)
 TOP_SETUP    := flow/sab_top/setup.tcl flow/sab_top/report.tcl $(FLOW_LIB) constraints/sab_top.sdc $(LAYOUT_HOOKS)
 
 # The routed slice's views are the default. CI's early check takes those of
@@ -33,7 +34,8 @@ ifeq ($(SLICE_VIEW_STAGE),final)
 # abstract-slice makes them. The abstract is written here from the routed
 # slice, with its pin edge in detail.
 SLICE_VIEW_FILES := $(SLICE)/final/sab_slice.odb \
-                    $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEW_DIR)/sab_slice_$(corner).lib)
+                    $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEW_DIR)/sab_slice_$(corner).lib) \
+                    $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEW_DIR)/sab_slice_$(corner).latency)
 
 $(TOP)/views.stamp: flow/sab_top/abstract.tcl FORCE
 	@for view in $(SLICE_VIEW_FILES); do \
@@ -46,6 +48,10 @@ $(TOP)/views.stamp: flow/sab_top/abstract.tcl FORCE
 $(VIEWS)/sab_slice_%.lib: $(TOP)/views.stamp
 	@mkdir -p $(@D)
 	cp $(SLICE_VIEW_DIR)/sab_slice_$*.lib $@
+
+$(VIEWS)/sab_slice_%.latency: $(TOP)/views.stamp
+	@mkdir -p $(@D)
+	cp $(SLICE_VIEW_DIR)/sab_slice_$*.latency $@
 
 $(VIEWS)/sab_slice.lef: $(TOP)/views.stamp
 	@mkdir -p $(@D)
@@ -72,7 +78,17 @@ $(VIEWS)/sab_slice_%.lib: $(TOP)/views.stamp
 
 $(VIEWS)/sab_slice.lef: $(VIEWS)/sab_slice_SS.lib
 
+$(VIEWS)/sab_slice_%.latency: $(VIEWS)/sab_slice_%.lib
+	@test -f $@
+
 endif
+
+# The tree builder balances the top's flops to a block's clock tree path,
+# which the slice model gives as its latest register. The clock stage reads
+# a copy that gives the mean register latency instead, the reference of
+# every port budget.
+$(VIEWS)/sab_slice_SS.tree.lib: $(VIEWS)/sab_slice_SS.lib $(VIEWS)/sab_slice_SS.latency flow/sab_top/tree_view.py
+	$(PYTHON) flow/sab_top/tree_view.py $< $(word 2,$^) $@
 
 # ----------------------------------------------------------------------------
 # Top layout
@@ -101,7 +117,7 @@ $(TOP)/place/sab_top.png: $(TOP)/place/sab_top.def scripts/picture.tcl
 	DEF=$< IMAGE=$@ LEFS="$(TOP_LEFS)" \
 	$(call run_picture,scripts/picture.tcl,$(@D)/picture.log)
 
-$(TOP)/clock.stamp: $(TOP)/place.stamp $(TOP_SETUP) flow/sab_top/clock.tcl FORCE
+$(TOP)/clock.stamp: $(TOP)/place.stamp $(TOP_SETUP) flow/sab_top/clock.tcl $(VIEWS)/sab_slice_SS.tree.lib FORCE
 	$(call stamp,$(SIGNOFF_MODE) $(LAYOUT_FLAGS))
 
 $(TOP)/clock/sab_top.def: $(TOP)/clock.stamp $(TOP)/place/sab_top.def
@@ -169,7 +185,7 @@ $(TOP)/final/sab_top.gds: $(TOP)/gds.stamp
 # ----------------------------------------------------------------------------
 # The whole run needs most of the memory, so it never runs beside another.
 signoff-top: $(TOP_FINAL)
-	signoff run signoff/sab_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sab_top
+	signoff run signoff/sab_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sab_top
 
 # ----------------------------------------------------------------------------
 # Floorplan check

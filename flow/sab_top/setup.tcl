@@ -42,7 +42,10 @@ foreach vt $vt_names {
     read_liberty $liberty_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 read_liberty $liberty_dir/fakeram7_128x64.lib
-read_liberty $view_dir/sab_slice_SS.lib
+if {![info exists slice_view]} {
+    set slice_view sab_slice_SS.lib
+}
+read_liberty $view_dir/$slice_view
 
 # ----------------------------------------------------------------------------
 # Cells the flow adds

@@ -60,6 +60,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 write_timing_model -library_name sab_slice_$corner -cell_name sab_slice $view_dir/sab_slice_$corner.lib
 
+# Mean register latency, 0 before the slice's tree
+set channel [open $view_dir/sab_slice_$corner.latency w]
+puts $channel [format %.1f [mean_clock_arrival core_clk]]
+close $channel
+
 # A fully blocked abstract would cover the pins, so the pin edge stays drawn
 # as it is, unmerged.
 if {$corner eq "SS"} {
