@@ -101,7 +101,12 @@ check-flat-timing: $(FLAT_INPUTS)
 	exit $$status
 
 check-insertion: $(FLAT_INPUTS) scripts/insertion.tcl
-	@$(call check_command,scripts/insertion.tcl,CHECK_MODE=func $(FLAT_ENV),$(CHECKS)/insertion/insertion.txt)
+	@status=0; \
+	for corner in SS FF; do \
+	    $(call check_command,scripts/insertion.tcl,CHECK_MODE=func CHECK_CORNER=$$corner $(FLAT_ENV),$(CHECKS)/insertion/insertion_$$corner.txt) \
+	        || status=1; \
+	done; \
+	exit $$status
 
 # A slice path of 48 buffers must miss setup at 1 GHz.
 FLAT_CASE = $(call flat_env,tests/cases/flat_long_path_slice.v,tests/cases/flat_case_slice.spef, \

@@ -94,13 +94,17 @@ if {[llength $slice_instances] == 0} {
 }
 
 say [format "%-10s %-6s %s" level stage parasitics]
+# Each corner reads the files for itself, because parasitics read once for
+# both corners can leave fast-corner hold a few picoseconds off sign-off's.
 foreach {module netlist spef} $levels {
-    if {$module eq $slice_module} {
-        foreach instance $slice_instances {
-            read_spef -path $instance $spef
+    foreach corner $corners {
+        if {$module eq $slice_module} {
+            foreach instance $slice_instances {
+                read_spef -corner $corner -path $instance $spef
+            }
+        } else {
+            read_spef -corner $corner $spef
         }
-    } else {
-        read_spef $spef
     }
     if {[file readable $spef.source]} {
         set note [open $spef.source]
