@@ -267,27 +267,71 @@ signoff-early-top: $(TOP)/synth/sab_top.v
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Each step runs even when an earlier one failed, and the last line counts
+# The steps run in three lanes side by side, one after another within a
+# lane, and each step runs even when another failed. The last line counts
 # them.
 # The own checks' bad-input tests run outside the strict layout flags, under
 # which a kit library read for a second corner stops the flat timing run.
 CI_STEPS := signoff-function-sab_top signoff-function-sab_slice ci-flow test-checks \
             signoff-early-slice signoff-early-top check-fourstate test-fourstate
 
+# Lanes
+# The early checks read the slice that ci-flow placed, and two make calls
+# must never build one stage at once, so every layout step shares a lane.
+# The slice's function checks and all other steps make up the third lane.
+CI_FUNCTION_LANE := signoff-function-sab_top
+CI_LAYOUT_LANE   := ci-flow signoff-early-slice signoff-early-top
+
+CI_FUNCTION_STEPS := $(filter $(CI_STEPS),$(CI_FUNCTION_LANE))
+CI_LAYOUT_STEPS   := $(filter-out $(CI_FUNCTION_STEPS),$(filter $(CI_STEPS),$(CI_LAYOUT_LANE)))
+CI_CHECK_STEPS    := $(filter-out $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS),$(CI_STEPS))
+
+# Cores of each lane
+# A lane's share is both its THREADS and its SIGNOFF_JOBS, so the lanes
+# together stay within CI_CORES. The top's mutants take longest.
+CI_CORES          ?= $(shell nproc)
+ci_share           = $(shell echo $$(( $(1) > 1 ? $(1) : 1 )))
+CI_FUNCTION_CORES  = $(call ci_share,$(CI_CORES) * 2 / 5)
+CI_LAYOUT_CORES    = $(call ci_share,($(CI_CORES) - $(CI_FUNCTION_CORES)) / 2)
+CI_CHECK_CORES     = $(call ci_share,$(CI_CORES) - $(CI_FUNCTION_CORES) - $(CI_LAYOUT_CORES))
+CI_LOG_LINES      ?= 40
+
+# ci_lane CORES,STEPS
+# Each step writes its own log, whose tail is printed when the step ends. The
+# lock keeps the blocks of two lanes apart.
+ci_lane = for step in $(2); do \
+        { flock 9; echo "ci: $$step started"; } 9> $(BUILD)/ci/print.lock; \
+        start=$$(date +%s); \
+        if $(MAKE) --no-print-directory $$step THREADS=$(1) SIGNOFF_JOBS=$(1) > $(BUILD)/ci/$$step.log 2>&1; then \
+            verdict=passed; \
+        else \
+            verdict=failed; \
+        fi; \
+        touch $(BUILD)/ci/$$step.$$verdict; \
+        { flock 9; \
+          echo "ci: $$step ended after $$(( $$(date +%s) - start )) s, tail of $(BUILD)/ci/$$step.log:"; \
+          tail -n $(CI_LOG_LINES) $(BUILD)/ci/$$step.log | sed 's/^/    /'; \
+          echo "ci: $$step $$verdict"; } 9> $(BUILD)/ci/print.lock; \
+    done
+
+# A step counts as passed only by its own mark, so a lane that dies fails its
+# steps. The lanes ignore an interrupt in a script's shell, so the trap stops
+# the whole group.
 ci:
-	@mkdir -p $(BUILD)/ci
-	@rm -f $(BUILD)/ci/*.failed
-	@for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        echo "ci: $$step passed"; \
-	    else \
-	        echo "ci: $$step failed"; \
-	        touch $(BUILD)/ci/$$step.failed; \
-	    fi; \
+	@+mkdir -p $(BUILD)/ci
+	@+rm -f $(BUILD)/ci/*.passed $(BUILD)/ci/*.failed $(BUILD)/ci/*.log
+	@echo "ci: lanes of $(CI_FUNCTION_CORES), $(CI_LAYOUT_CORES) and $(CI_CHECK_CORES) cores"
+	@+trap 'trap - INT TERM; kill 0' INT TERM; \
+	( $(call ci_lane,$(CI_FUNCTION_CORES),$(CI_FUNCTION_STEPS)) ) & \
+	( $(call ci_lane,$(CI_LAYOUT_CORES),$(CI_LAYOUT_STEPS)) ) & \
+	( $(call ci_lane,$(CI_CHECK_CORES),$(CI_CHECK_STEPS)) ) & \
+	wait; \
+	passed=0; \
+	for step in $(CI_STEPS); do \
+	    test -f $(BUILD)/ci/$$step.passed && passed=$$(( passed + 1 )); \
 	done; \
-	failed=$$(ls $(BUILD)/ci/*.failed 2>/dev/null | wc -l); \
-	echo "ci: $$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed"; \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 clean-slice:
@@ -355,10 +399,13 @@ test-checks: test-slvt
 # ----------------------------------------------------------------------------
 # README picture
 # ----------------------------------------------------------------------------
-# doc/images/sab_top.png is written by this target from the final top.
-readme-picture: $(TOP)/final/sab_top.def
+# doc/images/sab_top.png and sab_slice.png are written by this target from
+# the final layouts.
+readme-picture: $(TOP)/final/sab_top.def $(SLICE)/final/sab_slice.def
 	@mkdir -p doc/images
 	DEF=$< IMAGE=doc/images/sab_top.png LEFS="$(TOP_LEFS)" RESOLUTION=0.75 \
 	$(call run_picture,scripts/picture.tcl,$(TOP)/final/readme_picture.log)
+	DEF=$(SLICE)/final/sab_slice.def IMAGE=doc/images/sab_slice.png LEFS="$(SLICE_LEFS)" RESOLUTION=0.25 \
+	$(call run_picture,scripts/picture.tcl,$(SLICE)/final/readme_picture.log)
 
 .PHONY: readme-picture
