@@ -70,3 +70,78 @@ With ``scan_en`` high, chains 0 to 7 shift on ``core_clk`` through the top's
 own segment and then slices 0 to 3, and chain 8 shifts on ``ring_clk``. Each
 chain ends on a lockup latch, so its output changes on the falling edge. The
 shift mode is timed at 100 MHz.
+
+6 Read-back of the views
+========================
+
+The top's views were read back as an integrator reads them. A wrapper netlist
+brings out every port of ``sab_top``, and the top's abstract and its Liberty
+of one corner are timed in it with the kit libraries and
+``constraints/sab_top.sdc`` in mode ``func``. No clock tree is built in the
+wrapper, so every port delay counts from the bare clock pin. The final top
+layout, extracted and with the slice views, was timed with the same
+constraints. ``make check-handoff`` runs both at SS and FF and compares them
+port by port.
+
+The next table gives the worst slack of each port group in ps, and the largest
+residual of one port once the clock reference is taken off, for layouts built
+from commit eed704f, ``make handoff``.
+
+================ ======== ======== ========= ======== ======== =========
+Port group       Setup SS Setup SS Setup SS  Hold FF  Hold FF  Hold FF
+                 view     layout   residual  view     layout   residual
+================ ======== ======== ========= ======== ======== =========
+``in_*``            426.7     86.9     -13.9   -173.4     16.4       5.7
+``time_base``       547.1    217.5     -16.8   -165.2     22.7       7.0
+``in_tready``      -123.3    203.5      -0.9    311.6    106.9       0.5
+``out*_t*``        -232.9     66.8      -1.7    275.5     58.3       0.7
+``out*_tready``     427.4     88.1      -0.7   -176.0     14.5      -0.9
+``ring_in_*``      6436.1   6304.3      -1.2    -54.5     14.1       0.7
+``ring_out_*``     6136.7   6255.4      -0.7    132.0     60.1       0.3
+================ ======== ======== ========= ======== ======== =========
+
+View and layout differ first by the clock arrival that the layout's port
+delays add. ``at_mean_arrival`` refers them to the register nearest the mean
+clock arrival of the top's registers, which the next table gives, while the
+wrapper refers them to the clock pin. An input therefore gains that arrival in
+setup and loses it in hold, and an output does the reverse.
+
+=========== ======== ========
+Clock       SS (ps)  FF (ps)
+=========== ======== ========
+core_clk       315.3    205.0
+ring_clk       122.2     74.1
+=========== ======== ========
+
+The layout also launches an input from the late arrival at that register and
+captures an output at its early arrival, which the derates put 24 ps either
+side of the mean of ``core_clk`` at SS and 15 ps at FF. On outputs it gives back the pessimism of
+the tree that the reference shares with the launching register, up to 35 ps
+on ``in_tready``. The residual is the difference left once these are taken
+off, port by port.
+
+An integrator who times the views from the bare clock pins therefore sees the
+view columns, in which the egress outputs miss setup by 233 ps at SS and the
+ingress inputs miss hold by 173 ps at FF. The port budgets hold in the chip
+only where the neighbouring registers are clocked at the mean arrival above,
+so the chip tree must deliver ``core_clk`` and ``ring_clk`` to the block that
+much ahead of them.
+
+The residual stays within 2 ps at every output, at ``out*_tready`` and at the
+ring ports. At the west edge it reaches 17 ps in setup and 7 ps in hold, and
+126 inputs exceed the check's limit of 5 ps (93 of ``in_*`` and 33 of
+``time_base``). Their input buffers sit behind a long pin wire, for example
+21.5 fF and 46 ps at SS on ``in_tdata[200]``. The view lumps that wire into
+the pin capacitance, so the driving cell of the constraints sees it whole,
+whereas in the layout it drives a resistive net. The view is then pessimistic
+in setup and optimistic in hold at these pins. With the driving cells left out
+on both sides, every port agrees within 1.1 ps. ``make check-handoff`` fails
+on these inputs until their buffers are placed at the pins or the limit is
+raised.
+
+The check was seen to fail on a wrong view. ``make test-handoff`` scales the
+delay tables of ``out0_tvalid`` by 5 % in the view, and the compare then
+reports that pin 29.8 ps off in setup at SS and 15.5 ps off in hold at FF,
+although the worst slack of its group does not move. The scan, test and reset
+ports, mode ``shift``, the TT corner and the slice's own views were not read
+back.

@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl  Slice abstract with its pin edge in detail
+# abstract.tcl  Block abstract with its pin edge in detail
 # ============================================================================
 
 set platform $::env(PLATFORM_DIR)
@@ -18,14 +18,19 @@ foreach flavor {L R SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
-read_db $::env(SLICE_DB)
+if {[info exists ::env(ABSTRACT_LEFS)]} {
+    foreach lef $::env(ABSTRACT_LEFS) {
+        read_lef $lef
+    }
+}
+read_db $::env(ABSTRACT_DB)
 
 # An abstract that blocks every used layer over the whole outline also
-# covers the pins, so the top's wires short to it. The slice's shapes are
-# kept as drawn, unmerged, within a micron of its edge, and the rest is
-# closed. Merged shapes would read as wide metal and ask for more spacing
-# than the pins have.
-write_block_abstract $::env(VIEW_DIR)/sab_slice.lef
+# covers the pins, so the wires of the level above short to it. The
+# block's shapes are kept as drawn, unmerged, within a micron of its edge,
+# and the rest is closed. Merged shapes would read as wide metal and ask for
+# more spacing than the pins have.
+write_block_abstract $::env(ABSTRACT_OUT)
 
 # ----------------------------------------------------------------------------
 # Pin wires into the pins
@@ -34,7 +39,7 @@ write_block_abstract $::env(VIEW_DIR)/sab_slice.lef
 # which a rule check reads as foreign metal at the end of every top wire.
 # Each obstruction that lies within a signal pin's track and overlaps the
 # pin on its layer is moved into that pin's port.
-set lef_file $::env(VIEW_DIR)/sab_slice.lef
+set lef_file $::env(ABSTRACT_OUT)
 set channel [open $lef_file]
 set lines [split [read $channel] \n]
 close $channel

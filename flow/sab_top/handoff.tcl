@@ -43,6 +43,5 @@ extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name ${block}_$corner -cell_name $block $out_dir/${block}_$corner.lib
 
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/$block.lef
     write_spef $out_dir/$block.spef
 }

@@ -55,7 +55,7 @@ $(VIEWS)/sab_slice_%.latency: $(TOP)/views.stamp
 
 $(VIEWS)/sab_slice.lef: $(TOP)/views.stamp
 	@mkdir -p $(@D)
-	SLICE_DB=$(SLICE)/final/sab_slice.odb VIEW_DIR=$(VIEWS) \
+	ABSTRACT_DB=$(SLICE)/final/sab_slice.odb ABSTRACT_OUT=$(VIEWS)/sab_slice.lef \
 	$(call run_layout,flow/sab_top/abstract.tcl,$(VIEWS)/abstract.log)
 
 else
@@ -218,7 +218,7 @@ handoff: $(TOP_FINAL) abstract-slice
 	@mkdir -p $(HANDOFF)
 	cp $(TOP)/final/sab_top.gds $(TOP)/final/sab_top.v $(HANDOFF)/
 	cp $(SLICE)/final/sab_slice.gds $(SLICE)/final/sab_slice.v $(HANDOFF)/
-	cp $(SLICE_VIEW_DIR)/sab_slice.lef $(SLICE_VIEW_DIR)/sab_slice_*.lib $(SLICE_VIEW_DIR)/sab_slice.spef $(HANDOFF)/
+	cp $(VIEWS)/sab_slice.lef $(SLICE_VIEW_DIR)/sab_slice_*.lib $(SLICE_VIEW_DIR)/sab_slice.spef $(HANDOFF)/
 	cp constraints/sab_top.sdc constraints/sab_slice.sdc $(HANDOFF)/
 	sed '/^set_driving_cell/d' constraints/sab_top.sdc > $(HANDOFF)/sab_top.view.sdc
 	for corner in $(VIEW_CORNERS); do \
@@ -226,5 +226,48 @@ handoff: $(TOP_FINAL) abstract-slice
 	    SDC_COPY=$(HANDOFF)/sab_top.view.sdc \
 	    $(call run_layout,flow/sab_top/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) || exit 1; \
 	done
+	ABSTRACT_DB=$(TOP)/final/sab_top.odb ABSTRACT_OUT=$(HANDOFF)/sab_top.lef \
+	ABSTRACT_LEFS="$(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(VIEWS)/sab_slice.lef" \
+	$(call run_layout,flow/sab_top/abstract.tcl,$(HANDOFF)/abstract.log)
 
-.PHONY: handoff
+# ----------------------------------------------------------------------------
+# Read-back of the top views
+# ----------------------------------------------------------------------------
+# The top's views in a wrapper and the final layout, both timed with the
+# top's constraints at SS and FF. The inputs are read as they stand, so the
+# check never starts a layout run.
+READBACK_DIR       ?= $(BUILD)/handoff_check
+READBACK_TOLERANCE ?= 5
+READBACK_INPUTS    := $(addprefix $(HANDOFF)/sab_top,.v .lef .sdc _SS.lib _FF.lib) $(TOP)/final/sab_top.odb \
+                      $(addprefix $(VIEWS)/sab_slice,.lef _SS.lib _FF.lib)
+
+# readback_command DIR,ENVIRONMENT
+# Passes only on a compare that ends with a PASS line, so a missing input,
+# a failed session or a missing report fails.
+readback_command = ( mkdir -p $(1) && rm -f $(1)/*.txt && \
+    for file in $(READBACK_INPUTS); do \
+        test -s $$file || { echo "FAIL: hand-off read-back: no $$file"; exit 1; }; \
+    done && \
+    for corner in SS FF; do \
+        for step in view layout; do \
+            $(2) READBACK_STEP=$$step READBACK_CORNER=$$corner READBACK_DIR=$(1) HANDOFF_DIR=$(HANDOFF) \
+            READBACK_VIEW_DIR=$(VIEWS) READBACK_DB=$(TOP)/final/sab_top.odb \
+            $(call run_layout,scripts/handoff_readback.tcl,$(1)/$${step}_$$corner.log) || \
+            { echo "FAIL: hand-off read-back: $$step at $$corner, see $(1)/$${step}_$$corner.log"; exit 1; }; \
+        done; \
+    done && \
+    READBACK_STEP=compare READBACK_DIR=$(1) READBACK_TOLERANCE=$(READBACK_TOLERANCE) \
+    READBACK_REPORT=$(1)/readback.txt $(call run_layout,scripts/handoff_readback.tcl,$(1)/compare.log); \
+    status=$$?; \
+    if [ -s $(1)/readback.txt ]; then cat $(1)/readback.txt; else echo "FAIL: hand-off read-back wrote no report"; fi; \
+    [ $$status -eq 0 ] && grep -q '^PASS' $(1)/readback.txt )
+
+check-handoff:
+	@$(call readback_command,$(READBACK_DIR))
+
+# A view with the arcs of out0_tvalid 5 % slow must fail at that pin.
+test-handoff:
+	@mkdir -p $(CHECKS)/tests
+	$(call expect_failure,handoff,$(call readback_command,$(READBACK_DIR)/test,READBACK_SCALE='out0_tvalid 1.05'),off the layout at out0_tvalid,a view with out0_tvalid 5 % slow)
+
+.PHONY: handoff check-handoff test-handoff
