@@ -50,11 +50,16 @@ are listed with the reason found for each in the next table.
 Mutant                                           Reason it survives
 ================================================ ====================================================
 egress data reloads while ``out_tvalid`` is low  the interface sets no rule for data while valid is low
-hold-row compare and ``read_stall`` stuck at 0   a read and a write on one bank in two consecutive
-                                                 cycles, which no run lines up from the ports
 push register loses its reset                    it clears itself within two cycles of any legal reset
 rewind in the cycle of a first word              undone by that packet's commit
 write side ``busy`` stuck at 1                   keeps the clock gate open, so only power changes
 result queue full test stuck at 1                only the open packet can have a result waiting
 ``DROPS`` saturation test stuck at 1             needs 65,535 drops of one flow, too long for a run
 ================================================ ====================================================
+
+After this run, the ``release`` run gained a bank-collision sequence. Two-word
+packets of ten flows are stored across the end of regions on bank 0 and read
+in one burst, and a packet of an eleventh flow is written into the burst, so
+that one word waits in the hold and one read waits a cycle. It catches the
+hold-row compare and ``read_stall`` stuck at 0, which this run left alive. A
+mutants-only run on the slice then caught 27 of 30 and 17 of 20.

@@ -205,6 +205,11 @@ module sab_tb;
   bit           trace_packets;
   bit           trace_words;
 
+  // Egress words of slice 0 during the bank collision burst
+  bit           burst_watch;
+  int           burst_cycles [$];
+  int           burst_serials[$];
+
   // Flows of a test
   int           flow_list[$];
   bit           used [SLICES][FLOWS];
@@ -243,6 +248,7 @@ module sab_tb;
     words_out           = 0;
     trace_packets       = $test$plusargs("trace_packets");
     trace_words         = $test$plusargs("trace_words");
+    burst_watch         = 1'b0;
     ring_monitor_enable = 1'b0;
     hold_check_enable   = 1'b0;
     test_mode           = 1'b0;
@@ -576,6 +582,10 @@ module sab_tb;
     p     = egress_packet[s];
     index = egress_index[s];
     egress_index[s]++;
+    if (burst_watch && s == 0) begin
+      burst_cycles.push_back(cycle);
+      burst_serials.push_back(p != null ? p.serial : -1);
+    end
     if (p != null) begin
       words = p.words.size();
       if (index >= words) begin
@@ -1089,7 +1099,106 @@ module sab_tb;
     check_counters();
   endtask
 
-  // Scheduler: due heads of one flow, pushes against refills, full rings
+  // --------------------------------------------------------------------------
+  // Bank collision
+  // --------------------------------------------------------------------------
+
+  // Ten flows of slice 0 hold a two-word packet each, stored across the end
+  // of a five-word region that starts on bank 0, so both words are on bank 0.
+  // They become due at once, and bank 0 is read in every cycle of the burst.
+  // A packet of an eleventh flow, laid out the same way and due on arrival,
+  // is written four cycles into the burst. Its first word meets a read and
+  // waits in the hold. Its second meets a read and the full hold, so that
+  // read waits one cycle and the second word takes the hold (interface
+  // 10.1). The flow is the highest of the slice, so the round robin reads
+  // its packet right after the burst, and the held word is read back. With
+  // ready high, the wait is seen at the egress as one cycle without a word.
+  localparam int BURST_FLOWS = 10;
+  localparam int HOLD_LOCAL  = 11;
+  localparam int BURST_FLOW  = 96;
+
+  // Local flow 3 of slice 0 carries flow_a of the release run
+  function automatic int burst_local(int index);
+    return (index < 3) ? index : index + 1;
+  endfunction
+
+  task automatic bank_collision();
+    int          local_flow;
+    sab_stimulus held;
+
+    // Regions of five words at bases 8 apart, write pointers on the fifth
+    for (int i = 0; i <= BURST_FLOWS; i++) begin
+      local_flow = (i == BURST_FLOWS) ? HOLD_LOCAL : burst_local(i);
+      register_write(flow_register(0, REGION_REG, local_flow),
+                     {5'd0, 11'd5, 6'd0, 10'(8 * i)});
+      map_flow(BURST_FLOW + local_flow, 1'b0, 0, local_flow, 2, 400, 2000);
+      send(packet(BURST_FLOW + local_flow, 4 * 32, -3));
+    end
+    wait_drain(1000);
+
+    // Packets that wait for a step of the time base
+    time_step = 0;
+    for (int i = 0; i < BURST_FLOWS; i++)
+      send(packet(BURST_FLOW + burst_local(i), 64 - i));
+    wait_sent();
+    wait_cycles(40);
+
+    // The step reaches the bank reads as late as a first word reaches the
+    // bank writes. Sent zero to eight cycles after the step, the packet
+    // collides as described, and four is the middle.
+    burst_cycles.delete();
+    burst_serials.delete();
+    burst_watch = 1'b1;
+    fork
+      jump_time(time_value + 48'd2000);
+      begin
+        wait_cycles(4);
+        held = packet(BURST_FLOW + HOLD_LOCAL, 64, -3);
+        send(held);
+      end
+    join
+    time_step = 1;
+    wait_drain(1000);
+    burst_watch = 1'b0;
+    check_burst(held.serial);
+  endtask
+
+  // The burst leaves back to back but for one cycle: the read that waited.
+  // Only the held packet is written during the burst, so a wait means that
+  // its second word met its first in the hold. The wait comes before the
+  // held packet, whose words follow the last burst word directly, so bank 0
+  // was read in every cycle from the write of the held word to its read, and
+  // the hold could not drain in between.
+  function void check_burst(int held_serial);
+    int words;
+    int waits;
+    int wait_index;
+    words      = burst_cycles.size();
+    waits      = 0;
+    wait_index = -1;
+    if (words != 2 * (BURST_FLOWS + 1)) begin
+      fail($sformatf("bank collision: %0d words left slice 0, expected %0d", words,
+                     2 * (BURST_FLOWS + 1)));
+      return;
+    end
+    for (int i = 1; i < words; i++)
+      if (burst_cycles[i] != burst_cycles[i - 1] + 1) begin
+        waits      += burst_cycles[i] - burst_cycles[i - 1] - 1;
+        wait_index  = i;
+      end
+    $display("bank collision: %0d words in %0d cycles, wait before word %0d", words,
+             burst_cycles[words - 1] - burst_cycles[0] + 1, wait_index);
+    if (burst_serials[words - 2] != held_serial || burst_serials[words - 1] != held_serial)
+      fail("bank collision: the held packet did not leave last");
+    else if (waits != 1)
+      fail($sformatf("bank collision: %0d cycles without a word, expected the one wait",
+                     waits));
+    else if (wait_index > words - 3)
+      fail("bank collision: the wait came at the held packet, so the hold had drained");
+  endfunction
+
+  // Scheduler: due heads of one flow, pushes against refills, full rings and
+  // a bank collision in the write hold
   task automatic run_release();
     sab_stimulus s;
     int flow_a;
@@ -1140,6 +1249,7 @@ module sab_tb;
     register_check(flow_register(3, DROPS_REG, 1));
     jump_time(time_value + 48'd8000);
     wait_drain(3000);
+    bank_collision();
     check_counters();
   endtask
 
