@@ -246,20 +246,78 @@ outputs fit the new set there, and the egress outputs used up to 785.1 ps at
 ``u_slice1/out_tdata[101]``. Flat setup held by 26.8 ps or more at every
 instance, and by 29.7 ps or more through the ports.
 
-6 Open items
-============
+6 Closure
+=========
 
-The port budget check fails on the egress outputs in every layout so far, by
-108 to 140 ps. The top must take out the hold padding that the flat analysis
-does not need, or make its own hold analysis of the edge ports agree with the
-flat one. The top's flops also sit 30 to 75 ps after the slice registers,
-where the specification (section 6.3) balances them to the slice registers,
-and every input that a top register launches carries that offset.
+6.1 Causes and fixes
+--------------------
+
+The misses of section 5 had three causes in the layouts, and none in the
+budgets. The set of section 4 stands unchanged, with one set for all four
+instances and no override.
+
+- The top's tree balanced its flops to the slice's latest register, which
+  the slice view gives as its clock tree path, and not to the mean register
+  latency (273 against 190 ps at SS). The top's flops sat about 80 ps after
+  the slice registers. The top's clock stage now reads a copy of the slow
+  view that holds the mean, and builds its tree from the same SLVT buffers
+  as the slice, so that the two trees scale alike between corners.
+- The port buffers of the slice stood up to 130 um inside it, so each egress
+  output left the slice through a 30 fF wire on a BUFx2 with a 173 ps edge,
+  and the first top buffer took up to 145 ps. They now stand at their pins.
+- Every layout stage read the constraints before any wire was extracted or
+  estimated, so the reference flop of the port delays lay up to 30 ps off
+  the mean, and hold repair padded egress and ``out_tready`` nets that the
+  flat analysis did not need padded. The constraints are now read after the
+  parasitics.
+
+6.2 Flat slack at closure
+-------------------------
+
+The worst flat slack of each instance is given in the next table, in ps,
+before the rebudget (section 3.2, commit 89f61b7) and at closure (the
+closing run, layouts of commit 6dd415c). The first three figures cover every
+path that ends in the instance or leaves it, and the port figures the paths
+through its budgeted ports alone.
+
+========== ======== ======== ======= ======= ======= ======= ========== ==========
+Instance   Setup SS Setup SS Hold SS Hold SS Hold FF Hold FF Port setup Port setup
+           before   closure  before  closure before  closure SS before  SS closure
+========== ======== ======== ======= ======= ======= ======= ========== ==========
+u_slice0   26.8     19.5     27.9    25.8    8.9     8.3     70.1       65.9
+u_slice1   26.8     19.5     27.9    25.8    8.9     8.3     47.0       67.4
+u_slice2   26.8     19.5     27.9    25.8    8.9     8.3     62.7       66.1
+u_slice3   26.8     19.5     27.9    25.8    8.9     8.3     81.1       66.8
+========== ======== ======== ======= ======= ======= ======= ========== ==========
+
+At closure the worst flat hold through the ports is 80.7 ps at SS and 29.9
+ps at FF. The top's own paths meet setup by 64.7 ps and hold by 37.7 ps (SS)
+and 8.3 ps (FF).
+
+6.3 Used delay at closure
+-------------------------
+
+Every group fits its budget at closure, as the next table gives in ps. The
+mean clock arrival at the slice registers was 344.5, 342.4, 337.9 and 337.8
+ps for ``u_slice0`` to ``u_slice3``, and that of the top's own flops 315.3 ps.
+
+============================== ====== ====== ====== ====== ====== ====== ======
+Group                          Budget Slice0 Slice1 Slice2 Slice3 Margin Room
+============================== ====== ====== ====== ====== ====== ====== ======
+Ingress inputs (``in_*``)      450    242.2  216.3  223.6  246.3  203.7  601.0
+Other inputs from the strip    350    229.3  181.9  186.8  236.5  113.5  725.9
+``clock_enable``               350    185.1  147.5  166.9  168.4  164.9  673.6
+``out_tready``                 650    629.3  622.4  628.3  628.2  20.7   689.5
+Egress outputs                 650    640.3  643.6  632.0  608.0  6.4    689.3
+Status outputs                 480    253.2  250.8  350.6  244.8  129.4  556.4
+============================== ====== ====== ====== ====== ====== ====== ======
+
+The egress outputs keep 6.4 ps at ``u_slice1/out_tkeep[28]``. Their use is
+now the slice's output buffer, the wire to the south edge and the top's port
+buffer, with no hold buffer.
 
 The following was not checked. Mode ``shift``, whose port budgets follow the
 period, was not measured. The minimum budgets were not measured against their
-own use, and the flat port hold slack at FF (15.0 ps or more) stands for them.
-The slice laid out with the new set was judged by its flow's reports and the
-flat checks, not by the sign-off command. The internal setup slacks of
-section 5 rest on SRAM timing views that exist only at the typical corner and
-are estimates. No SRAM lies on a boundary path.
+own use, and the flat port hold slack stands for them. The internal slacks
+rest on SRAM timing views that exist only at the typical corner and are
+estimates. No SRAM lies on a boundary path.

@@ -33,25 +33,77 @@ View                      Content
 2 Placement and supplies
 ========================
 
-The block is a rectangle with its ingress and time-base pins on the west edge,
-the four egress streams on the south edge under their slices, ``core_clk`` and
-``core_rst_n`` at the middle of the south edge, and the register ring, scan
-and test pins on the east edge. It routes signals on M1 to M7. M8 and M9 carry
-its power grid, which must be fed by the bump array stated in the
-specification, and the chip must leave M8 and M9 free over the block for it.
-The static drop limit of 3% is shared as 1.2% inside the slices and 1.8% at
-the top, so the chip grid above the bumps has no share of it.
+The block is a rectangle of 570.456 by 267.840 um. The four slices stand in a
+row along its north side, and the top logic fills the strip below them. Its
+pins lie on three edges, as the next table gives. Spans run along the edge
+from the south-west corner, in um, and are read from the final layout of
+commit 6dd415c.
+
+===== ================================================ ====== ======== =================
+Edge  Ports                                            Pins   Layers   Span (um)
+===== ================================================ ====== ======== =================
+West  ``in_tdata``, ``in_tkeep``, ``in_tlast``,        380    M4, M6   11.3-49.0
+      ``in_tvalid``, ``in_tuser``, ``time_base``
+      (inputs) and ``in_tready`` (output)
+South ``out0_*``, egress stream of slice 0             302    M5, M7   25.2-122.1
+South ``out1_*``, egress stream of slice 1             302    M5, M7   170.3-267.4
+South ``out2_*``, egress stream of slice 2             302    M5, M7   315.5-412.4
+South ``out3_*``, egress stream of slice 3             302    M5, M7   460.6-557.5
+South ``core_clk``, ``core_rst_n``                     2      M5       283.3-284.4
+East  ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,     40     M4, M6   0.7-49.6
+      ``ring_out_*``, ``scan_in``, ``scan_out``,
+      ``scan_en``, ``test_mode``
+===== ================================================ ====== ======== =================
+
+Each egress stream holds ``outN_tdata`` (256), ``outN_tkeep`` (32),
+``outN_tuser`` (11), ``outN_tlast`` and ``outN_tvalid`` as outputs and
+``outN_tready`` as an input. Every input is received by a buffer and every
+output is driven by one, so each pin loads or drives one cell.
+
+The block routes signals on M1 to M7. M8 and M9 carry its power grid, and the
+chip must leave M8 and M9 free over the whole block. The grid must be fed by
+the bump array of the specification: 16 um pads on M9, each rail on a 43.2 um
+grid, VDD at (14.4 + 43.2i, 32.4 + 43.2j) um and VSS at (32.4 + 43.2i, 10.8 +
+43.2j) um. The static drop limit of 3% is shared as 1.2% inside the slices and
+1.8% at the top, so the chip grid above the bumps has no share of it. The
+drop figures rest on the SRAMs' typical-only views and are estimates.
 
 3 Clocks and resets
 ===================
 
-``core_clk`` (1.0 GHz) enters at the south edge with about 280 ps of top
-tree before each slice, and the block's registers sit at about 540 ps. The
-port budgets count from the mean clock arrival at the registers, so the chip
-clock tree that feeds ``core_clk`` needs no balancing against the block's
-inside. ``ring_clk`` (100 MHz) is asynchronous to ``core_clk``. Both resets
-are asynchronous inputs, synchronized inside; each must be held for the
-minimum length given in the interface document while its clock runs.
+``core_clk`` (1.0 GHz) enters at the middle of the south edge. The top's tree
+balances the top's own flops to the mean register latency of the slices, and
+every port budget counts from the mean clock arrival at the registers. The
+chip must therefore clock the neighbouring registers of every port at the
+block's mean insertion, given in the next table. The figures were measured by
+``make check-insertion`` on the final layouts of both levels built from commit
+6dd415c (the closing run), midway between early and late arrival with the 5%
+derates and the port's driving cell, over the flops of ``core_clk``.
+
+=========== ====== ======= =========== ======= ===========
+Level       Flops  Mean SS Spread SS   Mean FF Spread FF
+=========== ====== ======= =========== ======= ===========
+Top         5,476  315.3   302.0-337.9 205.0   193.1-226.3
+u_slice0    7,379  344.5   331.9-356.2 227.0   220.7-239.0
+u_slice1    7,379  342.4   329.9-354.1 224.1   217.8-236.0
+u_slice2    7,379  337.9   325.3-349.6 220.8   214.4-232.7
+u_slice3    7,379  337.8   325.3-349.5 224.3   218.0-236.2
+All flops   34,992 336.7               221.1
+=========== ====== ======= =========== ======= ===========
+
+All figures are in ps. The latest flop is clocked at 382.0 ps at SS, late derate included, within
+the 595 ps insertion limit. ``ring_clk`` (100 MHz) is asynchronous to
+``core_clk`` and its flops sit at a mean of 122 ps (SS) and 74 ps (FF).
+Both resets are active low and asynchronous. Assertion and release each pass
+through the two-flop synchronizer of their own domain, and each reset must be
+held while its clock runs for the length given in the next table.
+
+============== ======================== ======================================
+Reset          Minimum length           Clears
+============== ======================== ======================================
+``core_rst_n`` 16 ``core_clk`` cycles   Every register clocked by ``core_clk``
+``ring_rst_n`` 8 ``ring_clk`` cycles    Every register clocked by ``ring_clk``
+============== ======================== ======================================
 
 4 Register ring
 ===============
