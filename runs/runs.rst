@@ -29,4 +29,8 @@ fixes.
 10   90fbbc9   sab_slice  final       +29.5  0.0   +27.9  --       0     17,157  rebudget_rebuild.rst
 11   90fbbc9   sab_top    placement   -38.9  -65.3 +28.5  --       --    120,898 rebudget_rebuild.rst
 11   90fbbc9   sab_top    final       -1.2   -1.2  +26.8  --       0     121,542 rebudget_rebuild.rst
+12   6dd415c   sab_slice  final       +19.5  0.0   +25.8  --       0     17,129  closure.rst
+12   6dd415c   sab_slice  sign-off    +27.6  0.0   +8.0   --       0     --      closure.rst
+12   6dd415c   sab_top    final       +66.8  0.0   +37.7  --       0     121,398 closure.rst
+12   6dd415c   sab_top    sign-off    +86.4  0.0   +5.8   --       0     --      closure.rst
 ==== ========= ========== =========== ====== ===== ====== ======== ===== ======= =========================

@@ -7,80 +7,83 @@ packet with a 48-bit presentation time in 27 MHz units, holds it in one of four
 slices and releases it on that slice's egress stream when the time base
 reaches it, tagging a frame drop or repeat when a flow's offset leaves its
 window. It is built in ASAP7 for a 1.0 GHz core clock as a slice partition
-(`sab_slice`, 9 SRAM macros) placed four times plus top logic (2 SRAM macros).
+(`sab_slice`, 9 SRAM macros) placed four times plus top logic (2 SRAM macros),
+about 111,000 cells in all, and carries 48 flows (`FLOWS` = 12 a slice).
 
-![Placed top level](doc/images/sab_top.png)
+![Routed top level](doc/images/sab_top.png)
+
+![Routed slice](doc/images/sab_slice.png)
 
 ## Status
 
-The design is **not signed off**. The slice partition gave SIGNOFF PASS in
-its second whole run (`runs/slice_signoff_2.rst`); the top level has had
-one whole run, which failed, and its open items are listed in
-`signoff/pending` with their figures. RTL freeze is declared at commit
-824056a: the RTL has not changed since, and later RTL changes need a reason
-from a report, a review finding or a failing test.
+The design is **signed off**. The closing run gave SIGNOFF PASS at both
+levels, `sab_slice` and `sab_top`, and every check of the project's own
+passed in the same run. Release 1.0 has not been made yet: the release runs
+(`signoff run --release` at both levels, after the recorded run) were still
+going when these figures were committed, and commit 6dd415c is the release
+candidate.
 
 Closed:
 
 - Specification, interface, design review (`doc/`), reference model and a
   self-checking top-level bench of twelve runs that pass in the compiled and
   the four-state simulator, with coverage and mutant bars met at both levels.
-- Both levels from synthesis to a merged GDS by a make-driven flow, with
-  floorplan, macro and pin placement, power grid, scan and clock structure
-  written as scripts; flat timing, insertion, SLVT, idle power, scan shift,
-  four-state reset, floorplan and channel checks of the project's own.
-- The slice's port budgets rebudgeted once from flat timing (budget record in
-  `doc/budgets.rst`).
-- `FLOWS` is 12, set from the first synthesis to bring the slice nearest its
-  planned 24,000 cells, so the block carries 48 flows (`runs/flows_choice.rst`).
-- Both levels placed on the designed floorplan within 5% of the period at SS:
-  placement WNS -0.1 ps for the slice and -38.9 ps for the top, on the rebuild
-  of commit 90fbbc9 (`runs/runs.rst`).
+- Both levels from synthesis to a merged GDS by a make-driven flow, signed off
+  at both levels by the sign-off command, with flat timing, port budgets,
+  clock insertion and balance, SLVT share, idle power, scan shift, four-state
+  reset, floorplan, outline and channel checks of the project's own, each seen
+  to fail on a bad input.
+- Clock balance: the top's tree balances its flops to the slices' mean
+  register latency, which the slice views now carry, and is built of the
+  slice's SLVT buffers (`runs/closure.rst`).
+- Port budgets: one set for all four slices, rebudgeted once, every group
+  within its budget at closure (`doc/budgets.rst`).
+- Hand-off views of both levels by `make handoff`, with pin-safe abstracts
+  and integration notes (`doc/integration.rst`).
 
-Open (rows of `signoff/pending`):
+Open:
 
-- Top sign-off: the ring reset crossing (synthesis folds the test bypass of
-  the ring reset synchronizer into a complex gate), 70 undecided register
-  states in the RTL comparison, the levels check (the top has not been rerun
-  on the signed-off slice) and the record row.
-- Flat timing of the rebudgeted top as the committed flow rebuilds it: setup
-  -28.2 ps at SS on `out3_tkeep[0]` and hold -38.9 ps (SS) / -19.9 ps (FF) on
-  ingress registers. The top before the rebudget met flat timing.
-- Port budgets: the egress outputs use up to 785 ps of 650 ps because the top
-  pads those nets for hold, and the rebuilt top's flops sit late enough that
-  `reg_addr` exceeds its 350 ps.
+- The top's timing views (row `handoff_readback` of `signoff/pending`), read back in a wrapper by `make check-handoff`,
+  differ from the layout by up to 16.8 ps (setup, SS) and 7.0 ps (hold, FF) at
+  126 west-edge inputs, whose input buffers sit behind long pin wires. Every
+  other port agrees within 2 ps.
+- Release 1.0, as stated above.
 
-The figures below come from commit 90fbbc9: the project's own checks ran on
-both levels rebuilt from it (`make checks BUILD=...`), the slice sign-off run
-2 on the slice built from it. The top's sign-off figures come from its one
-whole run, on the top as it stood before the rebudget, and from later
-`--only` runs on that layout.
+
+The figures below come from the closing run at commit 6dd415c: `make signoff`
+on a clean checkout, which rebuilt both levels to GDS, ran the sign-off
+command on the slice and then the top with `--record`, and ran every check of
+the project's own on the result (`runs/closure.rst`). A second build of the
+same commit outside that checkout gave identical DEFs for both levels. Later
+commits change documents only.
 
 ## Targets and results
 
 The targets of the specification are listed against the measured results in
-the table below.
+the next table.
 
-| Target | Limit | Result | Run |
+| Target | Limit | Result | Check |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz, SS, 5% OCV | setup +42.3 ps, hold +7.4 ps (FF), SIGNOFF PASS | slice sign-off run 2 |
-| Core clock, top | 1.0 GHz, SS, 5% OCV | setup +46.3 ps, hold +7.0 ps (FF) | top sign-off run 1 (before the rebudget) |
-| Flat timing, both levels | no negative slack | setup -28.2 ps, hold -38.9 ps (SS) | `check-flat-timing`, rebudgeted top |
+| Core clock, slice | 1.0 GHz, SS, 5% OCV | setup +27.6 ps (SS), hold +8.0 ps (FF), SIGNOFF PASS | sign-off `sab_slice` |
+| Core clock, top | 1.0 GHz, SS, 5% OCV | setup +86.4 ps (SS), hold +5.8 ps (FF), SIGNOFF PASS | sign-off `sab_top` |
+| Flat timing, every instance | no negative slack, func and shift | setup +19.5 ps (SS), hold +25.8 ps (SS), +8.3 ps (FF) | `check-flat-timing` |
+| Slice port budgets | each group within its budget | every group fits, least margin 6.4 ps (egress) | `check-port-budgets` |
+| Clock insertion | at most 595 ps | 382.0 ps (SS), level means within 21.4 ps (SS) and 16.1 ps (FF) of the mean | `check-insertion` |
+| SLVT share | at most 32% per level | slice 6.1%, top 8.5% | `check-slvt` |
+| Static IR drop | 1.2% slice, 1.8% top | slice 0.31%, top 1.23% (estimates) | sign-off `ir` |
+| Idle power | at most 15% of full load | 13.8% at SS, 8.5% at TT | `check-idle-power` |
 | Ingress throughput | 1 word per cycle | 1.000 | bench `workload` |
 | Release latency | at most 9 cycles | 8 | bench `latency` |
 | Compare-and-pick | two cycles | two (eligible vector, pick) | RTL, bench `release` |
-| Clock insertion | at most 595 ps | 500.4 ps | `check-insertion` |
-| SLVT share | at most 32% per level | slice 4.8%, top 5.1% | `check-slvt` |
-| Static IR drop | 1.2% slice, 1.8% top | slice 0.32%, top 1.23% (estimates) | slice run 2, top `--only ir` |
-| Idle power | at most 15% of full load | 13.3% at SS, 8.8% at TT | `check-idle-power` |
-| Slice outline | 1.6:1, 54% start | 135.0 x 216.0 um, 54.2% | `check-slice` |
-| Plain channels | at most 12 um | 10.15 um | `check-top` |
+| Slice outline | 1.6:1 at 54% start, 28,500 to 29,800 um2 | 135.0 x 216.0 um, 29,160 um2 | `check-slice`, sign-off `goals` |
+| Top outline | four slices, channels of at most 12 um, strip, at most 155,000 um2 | 570.456 x 267.840 um, 152,790 um2, channels 10.152 um | `check-top`, sign-off `goals` |
 | Scan | every chain shifts | 8 slice chains, 9 top chains | `check-scan-slice`, `check-scan-top` |
-| Cells | slice 24,000, top 15,000 | slice 24,955, top 16,743 | synthesis, sign-off runs |
+| Four-state reset | no unknown control output after reset | 270 checks pass | `check-fourstate` |
+| Mutants | 85% of all, 70% of control | slice 27 of 30, 17 of 20; top 29 of 30, 20 of 20 | sign-off `mutants` |
+| Cells | slice 24,000, top 15,000 | slice 24,955, top 16,870 (synthesis) | sign-off `size` |
 | SRAM macros | 38 | 38 | netlists |
 
-Power and drop rest on the SRAMs' typical-only views and are estimates. The
-run records in `runs/` give the causes, fixes and figures of each run.
+Power and drop rest on the SRAMs' typical-only views and are estimates.
 
 ## Building and testing
 
@@ -92,11 +95,14 @@ It runs the lock, design, bench, coverage and mutant checks of the sign-off
 command at both levels, the slice flow through global placement with its
 floorplan, scan and equivalence checks, the early constraint checks of both
 levels, the four-state reset check, and each of the project's own checks on
-the bad input that it must reject. It takes about 25 minutes, most of it in
-the two mutant checks. `make signoff` rebuilds both levels from a clean
-checkout to GDS and runs the sign-off command on the slice and then the top,
-and the project's own scripts on the result. `make handoff` writes the
-integration views (`doc/integration.rst`).
+the bad input that it must reject. The steps run in three lanes side by side
+within the machine's cores. On a clean checkout of commit 6dd415c it passed 8
+of 8 steps in 8.5 minutes, with a sign-off run going on beside it.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+sign-off command on the slice and then the top with `--record`, and runs the
+project's own checks on the result. `make handoff` writes the integration
+views, and `make check-handoff` reads the top's views back against its layout
+(`doc/integration.rst`).
 
 The project needs the sign-off command `signoff`, the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), OpenROAD, KLayout,
@@ -109,14 +115,14 @@ folder.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification (`spec.rst`), interface and registers (`interface.rst`), design review (`design_review.rst`), budget record |
+| `doc/` | Specification (`spec.rst`), interface and registers (`interface.rst`), design review (`design_review.rst`), budget record (`budgets.rst`), integration notes (`integration.rst`), layout pictures |
 | `rtl/` | RTL: `common/` package and wrappers, `slice/` the slice partition, `top/` the top level |
 | `sram/` | Simulation models of the three SRAM macros |
 | `model/`, `tb/` | Reference model and self-checking top-level testbench |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | Layout flow: `lib/` shared Tcl, `sab_slice/` and `sab_top/` stage scripts |
 | `tools/` | Tool commands, synthesis script, hooks, tool versions |
-| `scripts/` | The project's own checks (floorplan, channels, flat timing, insertion, SLVT share, idle power, scan shift, four-state reset) |
+| `scripts/` | The project's own checks (floorplan, channels, flat timing, port budgets, insertion and balance, SLVT share, idle power, scan shift, four-state reset, hand-off read-back) |
 | `signoff/` | Sign-off configurations, locked limits, `pending` (the one list of open items, bench misses included, since the sign-off command reads one) and `signoff.csv` figures in `runs/` |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Inputs that the project's checks are seen to fail on |
