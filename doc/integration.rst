@@ -105,7 +105,33 @@ Reset          Minimum length           Clears
 ``ring_rst_n`` 8 ``ring_clk`` cycles    Every register clocked by ``ring_clk``
 ============== ======================== ======================================
 
-4 Register ring
+4 Edge budgets
+==============
+
+The chip may use the part of the period given in the next table outside the
+block, counted from the mean clock arrival of section 3. The values are the
+port delays of ``constraints/sab_top.sdc`` in mode ``func``, and every
+minimum delay is 0. The slice's own port budgets, which the top meets inside
+the block, are recorded in ``doc/budgets.rst``.
+
+================================================ === ========= ===========
+Ports                                            Dir Clock     Budget
+================================================ === ========= ===========
+``in_*``, ``time_base``                          in  core_clk  450 ps
+``in_tready``                                    out core_clk  450 ps
+``outN_tdata``, ``_tkeep``, ``_tlast``,          out core_clk  550 ps
+``_tvalid``, ``_tuser``
+``outN_tready``                                  in  core_clk  550 ps
+``ring_in_*``, ``ring_out_*``                    in, ring_clk  3,500 ps
+                                                 out
+``scan_in``, ``scan_en``, ``test_mode``          in  both      35% of period
+``scan_out``                                     out both      25% of period
+================================================ === ========= ===========
+
+Both resets are bounded by one core period from their pins, with no hold
+check, and the crossings between the two clocks by one core period.
+
+5 Register ring
 ===============
 
 The block is one node of the chip's register ring. The ring master addresses
@@ -114,7 +140,7 @@ frame, because frames that arrive while the node is busy are discarded and
 counted. After a core reset the flow mappings must be written again, since the
 mapped bits are cleared while the flow table keeps its contents.
 
-5 Test
+6 Test
 ======
 
 ``test_mode`` opens every clock gate and bypasses the reset synchronizers.
@@ -123,7 +149,7 @@ own segment and then slices 0 to 3, and chain 8 shifts on ``ring_clk``. Each
 chain ends on a lockup latch, so its output changes on the falling edge. The
 shift mode is timed at 100 MHz.
 
-6 Read-back of the views
+7 Read-back of the views
 ========================
 
 The top's views were read back as an integrator reads them. A wrapper netlist
