@@ -33,4 +33,6 @@ fixes.
 12   6dd415c   sab_slice  sign-off    +27.6  0.0   +8.0   --       0     --      closure.rst
 12   6dd415c   sab_top    final       +66.8  0.0   +37.7  --       0     121,398 closure.rst
 12   6dd415c   sab_top    sign-off    +86.4  0.0   +5.8   --       0     --      closure.rst
+13   6dd415c   sab_top    release     +86.4  0.0   +5.8   --       0     --      release_1_0.rst
+13   6dd415c   sab_slice  release     +27.6  0.0   +8.0   --       0     --      release_1_0.rst
 ==== ========= ========== =========== ====== ===== ====== ======== ===== ======= =========================

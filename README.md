@@ -16,12 +16,12 @@ about 111,000 cells in all, and carries 48 flows (`FLOWS` = 12 a slice).
 
 ## Status
 
-The design is **signed off**. The closing run gave SIGNOFF PASS at both
-levels, `sab_slice` and `sab_top`, and every check of the project's own
-passed in the same run. Release 1.0 has not been made yet: the release runs
-(`signoff run --release` at both levels, after the recorded run) were still
-going when these figures were committed, and commit 6dd415c is the release
-candidate.
+The design is **signed off** and this is **release 1.0**, commit 6dd415c.
+The closing run gave SIGNOFF PASS at both levels, `sab_slice` and `sab_top`,
+and every check of the project's own passed in the same run. The release runs
+(`signoff run --release` at both levels, in the checkout of the closing run)
+gave SIGNOFF PASS with nothing open, and reproduced every recorded figure
+(`runs/release_1_0.rst`).
 
 Closed:
 
@@ -38,19 +38,20 @@ Closed:
   slice's SLVT buffers (`runs/closure.rst`).
 - Port budgets: one set for all four slices, rebudgeted once, every group
   within its budget at closure (`doc/budgets.rst`).
-- Hand-off views of both levels by `make handoff`, with pin-safe abstracts
-  and integration notes (`doc/integration.rst`).
+- Hand-off views of both levels by `make handoff` from the signed-off
+  databases, with pin-safe abstracts and integration notes
+  (`doc/integration.rst`).
+- Release 1.0 (`runs/release_1_0.rst`).
 
 Open:
 
-- The top's timing views (row `handoff_readback` of `signoff/pending`), read back in a wrapper by `make check-handoff`,
-  differ from the layout by up to 16.8 ps (setup, SS) and 7.0 ps (hold, FF) at
+- The top's timing views, read back in a wrapper by `make check-handoff` (row
+  `handoff_readback` of `signoff/pending`), differ from the layout by up to 16.8 ps (setup, SS) and 7.0 ps (hold, FF) at
   126 west-edge inputs, whose input buffers sit behind long pin wires. Every
   other port agrees within 2 ps.
-- Release 1.0, as stated above.
 
-
-The figures below come from the closing run at commit 6dd415c: `make signoff`
+The figures below come from the closing run at commit 6dd415c, the release
+commit, and the release runs gave the same recorded figures: `make signoff`
 on a clean checkout, which rebuilt both levels to GDS, ran the sign-off
 command on the slice and then the top with `--record`, and ran every check of
 the project's own on the result (`runs/closure.rst`). A second build of the
