@@ -65,3 +65,9 @@ proc write_block_abstract {path} {
 proc read_activity_window {scope begin end dump} {
     read_vcd -scope $scope -nets -begin_time $begin -end_time $end $dump
 }
+
+# Timing repair whose hold part pads only the ends under the hold margin.
+# By default the router also pads ends that already meet it.
+proc repair_timing_to_margin {args} {
+    repair_timing {*}$args -hold_missed_only
+}
