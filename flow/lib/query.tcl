@@ -26,3 +26,36 @@ proc port_net {port} {
     }
     return [$bterm getNet]
 }
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# {port buffer} of each signal port whose net reaches one buffer alone
+proc find_port_buffers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} continue
+        set buffer [[lindex $iterms 0] getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+        lappend found [list $bterm $buffer]
+    }
+    return $found
+}
+
+# Timing-driven placement and timing repair take out port buffers that they
+# find slow and buffer the port net again near the logic, which leaves the
+# pin wire outside the buffer, where the timing views can only lump it into
+# the pin. The buffers and their port nets are kept as they are.
+proc keep_port_buffers {} {
+    set kept 0
+    foreach entry [find_port_buffers] {
+        lassign $entry bterm buffer
+        set_dont_touch [get_cells [$buffer getName]]
+        set_dont_touch [get_nets [[$bterm getNet] getName]]
+        incr kept
+    }
+    puts "ports: $kept port buffers kept in place"
+}

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/place/$block.odb
+keep_port_buffers
 read_sdc constraints/$block.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells

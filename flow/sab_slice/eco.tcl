@@ -29,6 +29,7 @@ read_kit_liberty $platform SS $macros slow
 read_kit_liberty $platform FF $macros fast
 
 read_db $build_dir/route/$block.odb
+keep_port_buffers
 source $platform/setRC.tcl
 extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 read_constraints constraints/$block.sdc

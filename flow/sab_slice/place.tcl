@@ -27,6 +27,7 @@ set placement_density 0.62
 global_placement -skip_io -density $placement_density
 stitch_scan_chains scan_in scan_out 8 $lockup_latch
 buffer_ports
+keep_port_buffers
 global_connect
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v \
     -exclude left:* -exclude right:* -exclude top:*

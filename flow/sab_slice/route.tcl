@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/clock/$block.odb
+keep_port_buffers
 set ::clock_tree_built 1
 read_sdc constraints/$block.sdc
 source $platform/setRC.tcl

@@ -8,6 +8,7 @@ set slice_view sab_slice_SS.tree.lib
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/place/$block.odb
+keep_port_buffers
 read_sdc constraints/$block.sdc
 source $platform/setRC.tcl
 set_power_layer_rc
@@ -112,11 +113,13 @@ proc read_mode {mode} {
     read_constraints constraints/$::block.sdc
 }
 
+# Hold repair pads only the ends under the margin. Padding ends that meet
+# it put hold buffers on egress nets and pushed them over their budget.
 read_mode func
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing_to_margin -setup -hold -hold_margin $hold_margin
 
 read_mode shift
-repair_timing -hold -hold_margin $hold_margin
+repair_timing_to_margin -hold -hold_margin $hold_margin
 
 read_mode func
 global_connect

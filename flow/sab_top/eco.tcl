@@ -34,6 +34,7 @@ read_kit_liberty $platform FF $macros fast
 read_liberty -corner fast $view_dir/sab_slice_FF.lib
 
 read_db $build_dir/route/$block.odb
+keep_port_buffers
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -102,7 +103,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing_to_margin -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 global_connect
 detailed_placement
 

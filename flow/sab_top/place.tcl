@@ -119,12 +119,43 @@ set order [move_first_stages_back $order]
 drive_port "scan_out\[$ring_chain\]" [link_chain $ring_chain [$ring_in getNet] $order $lockup_latch]
 
 buffer_ports
+keep_port_buffers
 global_connect
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $placement_density
+
+# Port buffers at the pins
+# The placer pulls each port buffer towards its logic, so the neighbour
+# outside would drive or receive the wire between pin and buffer, which the
+# timing views can only lump into the pin. Each buffer is moved onto its
+# pin, on the edge that the pin lies on, and the wire behind it is repaired
+# inside the top.
+set die   [$db_block getDieArea]
+set moved 0
+foreach entry [find_port_buffers] {
+    lassign $entry bterm buffer
+    set box    [$bterm getBBox]
+    set master [$buffer getMaster]
+    set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+    if {[$box xMin] <= [$die xMin]} {
+        set x [$die xMin]
+    } elseif {[$box xMax] >= [$die xMax]} {
+        set x [expr {[$die xMax] - [$master getWidth]}]
+    } elseif {[$box yMin] <= [$die yMin]} {
+        set y [$die yMin]
+    } else {
+        set y [expr {[$die yMax] - [$master getHeight]}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr moved
+}
+puts "place: $moved port buffers moved onto their pins"
+detailed_placement
 estimate_parasitics -placement
 
 # The test controls stay at 0 as in the functional mode, because at the core

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/clock/$block.odb
+keep_port_buffers
 set ::clock_tree_built 1
 read_sdc constraints/$block.sdc
 source $platform/setRC.tcl
@@ -25,7 +26,7 @@ set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_report_file $build_dir/route/congestion.rpt
 estimate_parasitics -global_routing
 read_constraints constraints/$block.sdc
-repair_timing -setup -hold -hold_margin 10
+repair_timing_to_margin -setup -hold -hold_margin 10
 global_connect
 detailed_placement
 global_route -start_incremental
