@@ -103,11 +103,22 @@ set status_outputs [get_ports {idle reg_ready reg_rdata*}]
 set_output_delay {*}$outside -max 480 $status_outputs
 set_output_delay {*}$outside -min 0 $status_outputs
 
-# Scan budgets follow the period of the mode. The lockup latch launches the
-# scan output on the falling edge, so the output keeps a quarter period.
-set_input_delay {*}$outside -max [expr {0.35 * $core_period}] [get_ports scan_in*]
+# Scan budgets follow the period of the mode. In shift every chain segment
+# ends on a lockup latch, which launches on the falling edge, so the link
+# into a scan input takes over half a period outside. A scan output leaves
+# the last slice for the top's scan output, which keeps a quarter period,
+# through the top's port buffer. In func the scan ports carry nothing, and
+# the layout times them with the plain shares.
+if {$mode eq "shift"} {
+    set scan_in_budget  [expr {0.60 * $core_period}]
+    set scan_out_budget [expr {0.27 * $core_period}]
+} else {
+    set scan_in_budget  [expr {0.35 * $core_period}]
+    set scan_out_budget [expr {0.25 * $core_period}]
+}
+set_input_delay {*}$outside -max $scan_in_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max [expr {0.25 * $core_period}] [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # The test controls are constants under case analysis here. The layout flow

@@ -316,8 +316,73 @@ The egress outputs keep 6.4 ps at ``u_slice1/out_tkeep[28]``. Their use is
 now the slice's output buffer, the wire to the south edge and the top's port
 buffer, with no hold buffer.
 
-The following was not checked. Mode ``shift``, whose port budgets follow the
-period, was not measured. The minimum budgets were not measured against their
+The following was not checked at closure. Mode ``shift`` was not measured,
+and section 7 gives it on the release layouts. The minimum budgets were not measured against their
 own use, and the flat port hold slack stands for them. The internal slacks
 rest on SRAM timing views that exist only at the typical corner and are
 estimates. No SRAM lies on a boundary path.
+
+7 Mode shift
+============
+
+7.1 Budgets
+-----------
+
+In mode ``shift`` both levels hold ``scan_en`` and ``test_mode`` at 1 and the
+core clock period is 10,000 ps. Every functional group keeps its func budget,
+as the top's edge delays do, because the kit's scan flops keep their D setup
+check whatever their scan enable holds. The scan budgets follow the period.
+``make check-port-budgets`` measures shift as it measures func, with the scan
+inputs timed, and it passes only when both modes pass. ``make
+test-port-budgets`` shows it rejecting a case slice whose output budget holds
+in func and is below its use in shift
+(``tests/cases/port_budgets_tight_shift.sdc``).
+
+Each slice chain starts behind a lockup latch, the top's for ``u_slice0`` and
+the previous slice's for the others, and ends in one of its own. The latch
+(``DLLx1``) is open while the clock is low, so it launches on the falling
+edge, half a period after the registers. The scan outputs of ``u_slice3``
+drive the top's ``scan_out`` ports through the top's port buffers, and those
+ports keep a quarter period (``constraints/sab_top.sdc``). The scan budgets
+are therefore set as follows.
+
+=============== ================= ================= ==========================================
+Port            Budget until 1.0  Budget from 1.1   Reason
+=============== ================= ================= ==========================================
+``scan_in``     0.35 T (3,500)    0.60 T (6,000)    launched half a period late by the latch
+``scan_out``    0.25 T (2,500)    0.27 T (2,700)    top's quarter period plus its port buffer
+=============== ================= ================= ==========================================
+
+The slice still keeps 4,000 ps from ``scan_in`` to its first scan flop, where
+it needs about 215 ps, and 2,300 ps from the falling edge to ``scan_out``,
+where it needs about 180 ps. In func the scan ports carry nothing, and the
+layout times them at the core period with the old shares, so the func
+budgets and the slice layout are unchanged.
+
+7.2 Used delay in shift
+-----------------------
+
+On the release 1.0 layouts the check failed on both scan groups: the scan
+inputs arrived 5,117.3 to 5,441.7 ps after the mean against 3,500 ps, and
+the scan outputs of ``u_slice3`` used 2,578.9 ps against 2,500 ps. Every
+functional group fitted as in func.
+
+The next table gives the delay used in ps on the layouts of the flow of
+release 1.1, with the budgets of 7.1.
+
+============================== ====== ====== ====== ====== ====== ====== ======
+Group                          Budget Slice0 Slice1 Slice2 Slice3 Margin Room
+============================== ====== ====== ====== ====== ====== ====== ======
+Ingress inputs (``in_*``)      450    248.5  174.8  191.4  265.3  184.7  9680.6
+Other inputs from the strip    350    239.8  265.5  198.8  265.6  84.4   9783.1
+``clock_enable``               350    155.3  269.9  157.4  160.3  80.1   9703.1
+``out_tready``                 650    602.2  604.3  612.4  607.6  37.6   9692.3
+Scan inputs (``scan_in``)      6000   5328.9 5453.6 5426.0 5391.4 546.4  9804.3
+Egress outputs                 650    609.3  593.7  607.6  612.6  37.4   9704.7
+Status outputs                 480    320.5  255.9  411.1  306.6  68.9   9671.3
+Scan outputs (``scan_out``)    2700   447.9  423.7  387.4  2564.0 136.0  4799.4
+============================== ====== ====== ====== ====== ====== ====== ======
+
+Flat timing met every shift path across the boundary, with a setup slack of
+2,243.2 ps or more at SS. The minimum budgets of shift were not measured, and
+chain 8, which does not cross the slices, has no slice port.

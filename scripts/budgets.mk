@@ -7,18 +7,30 @@
 checks: check-port-budgets
 test-checks: test-port-budgets
 
-BUDGET_SDC := constraints/sab_slice.sdc
+BUDGET_SDC   := constraints/sab_slice.sdc
+BUDGET_MODES := func shift
 
-# Flat design at SS against the slice budgets
+# budget_report MODE: func keeps the plain name
+budget_report = $(CHECKS)/budgets/port_budgets$(if $(filter-out func,$(1)),_$(1)).txt
+
+# Flat design at SS against the slice budgets, every mode in turn
 check-port-budgets: $(FLAT_INPUTS) $(BUDGET_SDC) scripts/port_budgets.tcl
-	@$(call check_command,scripts/port_budgets.tcl,CHECK_MODE=func $(FLAT_ENV) CHECK_SLICE_SDC=$(BUDGET_SDC),$(CHECKS)/budgets/port_budgets.txt)
+	@status=0; \
+	$(foreach mode,$(BUDGET_MODES), \
+	    $(call check_command,scripts/port_budgets.tcl,CHECK_MODE=$(mode) $(FLAT_ENV) CHECK_SLICE_SDC=$(BUDGET_SDC),$(call budget_report,$(mode))) \
+	        || status=1;) \
+	exit $$status
 
 # The case slices are chained, so each q drives the next slice's d. The case
-# budget on q is below what that link uses, while d keeps room.
-BUDGET_CASE = $(call flat_env,tests/cases/idle_power_slice.v,tests/cases/flat_case_slice.spef, \
-              tests/cases/flat_case_top.v,tests/cases/flat_case_top.spef,tests/cases/flat_case.sdc) \
-              CHECK_SLICE_SDC=tests/cases/port_budgets_tight.sdc
+# budget on q is below what that link uses, while d keeps room. The shift
+# case holds q within its func budget and below its use in shift alone.
+BUDGET_CASE_FLAT = $(call flat_env,tests/cases/idle_power_slice.v,tests/cases/flat_case_slice.spef, \
+                   tests/cases/flat_case_top.v,tests/cases/flat_case_top.spef,tests/cases/flat_case.sdc)
+BUDGET_CASE       = $(BUDGET_CASE_FLAT) CHECK_SLICE_SDC=tests/cases/port_budgets_tight.sdc
+BUDGET_SHIFT_CASE = $(BUDGET_CASE_FLAT) CHECK_SLICE_SDC=tests/cases/port_budgets_tight_shift.sdc
 
-test-port-budgets: scripts/port_budgets.tcl scripts/flat_timing.tcl tests/cases/port_budgets_tight.sdc
+test-port-budgets: scripts/port_budgets.tcl scripts/flat_timing.tcl tests/cases/port_budgets_tight.sdc \
+                   tests/cases/port_budgets_tight_shift.sdc
 	@mkdir -p $(CHECKS)/tests
 	$(call expect_failure,port_budgets,$(call check_command,scripts/port_budgets.tcl,CHECK_MODE=func $(BUDGET_CASE),$(CHECKS)/tests/port_budgets.txt),^FAIL: port budgets: q uses [0-9.]* ps over its budget at u_slice[0-3]/q$$,tests/cases/port_budgets_tight.sdc)
+	$(call expect_failure,port_budgets_shift,$(call check_command,scripts/port_budgets.tcl,CHECK_MODE=shift $(BUDGET_SHIFT_CASE),$(CHECKS)/tests/port_budgets_shift.txt),^FAIL: shift port budgets: q uses [0-9.]* ps over its budget at u_slice[0-3]/q$$,tests/cases/port_budgets_tight_shift.sdc)

@@ -6,17 +6,25 @@ set corners        {SS FF}
 set flat_load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 
-if {$mode ne "func"} {
-    say "FAIL: port budgets are measured in func, not $mode"
-    exit 1
+# Verdict name of each mode
+switch -- $mode {
+    func    { set check_name "port budgets" }
+    shift   { set check_name "shift port budgets" }
+    default {
+        say "FAIL: port budgets are measured in func and shift, not $mode"
+        exit 1
+    }
 }
 
 # Scan inputs are untimed in func, as in the flat timing check, because the
-# scan flops ignore SI while scan_en is held at 0.
-foreach instance $slice_instances {
-    set scan_inputs [get_pins -quiet $instance/scan_in*]
-    if {[llength $scan_inputs]} {
-        set_false_path -through $scan_inputs
+# scan flops ignore SI while scan_en is held at 0. In shift they carry the
+# links between chains.
+if {$mode eq "func"} {
+    foreach instance $slice_instances {
+        set scan_inputs [get_pins -quiet $instance/scan_in*]
+        if {[llength $scan_inputs]} {
+            set_false_path -through $scan_inputs
+        }
     }
 }
 
@@ -26,10 +34,10 @@ foreach instance $slice_instances {
 # The slice SDC runs in an interpreter of its own, in which every command but
 # the port delays does nothing. A port takes the last -max delay that names
 # it, as in the timer.
-proc read_budgets {sdc} {
+proc read_budgets {sdc mode} {
     set reader [interp create]
+    $reader eval [list set ::SIGNOFF_MODE $mode]
     $reader eval {
-        set ::SIGNOFF_MODE     func
         set ::clock_tree_built 1
         set ::budgets          {}
 
@@ -76,10 +84,10 @@ if {[info exists ::env(CHECK_SLICE_SDC)]} {
     set slice_sdc constraints/sab_slice.sdc
 }
 if {![file readable $slice_sdc]} {
-    say "FAIL: port budgets: no readable $slice_sdc"
+    say "FAIL: $check_name: no readable $slice_sdc"
     exit 1
 }
-set budgets [read_budgets $slice_sdc]
+set budgets [read_budgets $slice_sdc $mode]
 
 # ----------------------------------------------------------------------------
 # Mean clock arrival at each slice
@@ -111,7 +119,7 @@ foreach instance $slice_instances {
         }
     }
     if {$count == 0} {
-        say "FAIL: port budgets: no clock arrival at the flops of $instance"
+        say "FAIL: $check_name: no clock arrival at the flops of $instance"
         exit 1
     }
     dict set mean_arrival $instance [expr {$total / $count}]
@@ -192,7 +200,7 @@ foreach pin [get_pins -of_objects [get_cells $reference]] {
     dict lappend bus_ports $bus [list $port $budget]
 }
 
-set pin_file [open [file join $::env(CHECK_DIR) port_budgets_pins.txt] w]
+set pin_file [open [file rootname $::env(CHECK_REPORT)]_pins.txt w]
 puts $pin_file [format "%-10s %-16s %9s %9s %9s  %s" instance pin used_ps budget_ps room_ps "worst path"]
 set untimed  {}
 set failures {}
@@ -243,7 +251,7 @@ dict for {bus group} $groups {
 close $pin_file
 
 if {![dict size $groups]} {
-    say "FAIL: port budgets: no slice port has a timed path"
+    say "FAIL: $check_name: no slice port has a timed path"
     exit 1
 }
 
@@ -286,7 +294,7 @@ foreach instance $slice_instances {
 # Verdict
 # ----------------------------------------------------------------------------
 say ""
-say "slice budgets from $slice_sdc, flat timing at SS in func"
+say "slice budgets from $slice_sdc, flat timing at SS in $mode"
 say [format "%-10s %7s %12s" instance flops mean_clk_ps]
 foreach instance $slice_instances {
     say [format "%-10s %7d %12.1f" $instance [dict get $flop_count $instance] [dict get $mean_arrival $instance]]
@@ -324,7 +332,7 @@ foreach bus $order {
     say $line
 }
 if {[llength $untimed]} {
-    say "budgeted ports without a timed path in func: [join $untimed {, }]"
+    say "budgeted ports without a timed path in $mode: [join $untimed {, }]"
 }
 
 say ""
@@ -353,7 +361,7 @@ foreach instance $slice_instances {
 
 say ""
 if {[llength $failures]} {
-    say "FAIL: port budgets: [join $failures {, }]"
+    say "FAIL: $check_name: [join $failures {, }]"
     exit 1
 }
 set tightest ""
@@ -362,5 +370,5 @@ dict for {bus group} $groups {
         set tightest [list [dict get $group margin] $bus]
     }
 }
-say [format "PASS: port budgets hold at every slice, least margin %.1f ps on %s" {*}$tightest]
+say [format "PASS: %s hold at every slice, least margin %.1f ps on %s" $check_name {*}$tightest]
 exit 0
