@@ -208,13 +208,35 @@ test-channels:
 test-checks: test-channels
 
 # ----------------------------------------------------------------------------
+# Slice views of mode shift
+# ----------------------------------------------------------------------------
+# The shift views stand beside the functional ones under names of their own,
+# so the views that the top layout hashes never change for them. Like those,
+# they are taken from the routed slice as it stands, which is hashed here and
+# not made a prerequisite.
+SLICE_SHIFT_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEW_DIR)/sab_slice_shift_$(corner).lib)
+
+$(SLICE)/shift_views.stamp: $(SLICE_VIEW_DIR)/sab_slice.sdc $(FLOW_LIB) flow/sab_slice/shift_views.tcl FORCE
+	@test -f $(SLICE)/final/sab_slice.odb || { echo "$(SLICE)/final/sab_slice.odb is missing, run make final-slice"; exit 1; }
+	@mkdir -p $(@D)
+	@{ sha256sum $(SLICE)/final/sab_slice.odb $(filter-out FORCE,$^); echo '$(VIEW_CORNERS) shift'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(SLICE_VIEW_DIR)/sab_slice_shift_%.lib: $(SLICE)/shift_views.stamp
+	VIEW_CORNER=$* VIEW_DIR=$(SLICE_VIEW_DIR) SLICE_DB=$(SLICE)/final/sab_slice.odb \
+	$(call run_layout,flow/sab_slice/shift_views.tcl,$(SLICE_VIEW_DIR)/shift_views_$*.log)
+
+shift-views-slice: $(SLICE_SHIFT_VIEWS)
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# GDS, abstract, timing views at SS, TT and FF, netlists, parasitics and the
-# constraint set of both levels, in one folder for chip integration.
+# GDS, abstract, timing views at SS, TT and FF in modes func and shift,
+# netlists, parasitics and the constraint set of both levels, in one folder
+# for chip integration.
 HANDOFF := $(BUILD)/handoff
 
-handoff: $(TOP_FINAL) abstract-slice
+handoff: $(TOP_FINAL) abstract-slice $(SLICE_SHIFT_VIEWS)
 	@mkdir -p $(HANDOFF)
 	cp $(TOP)/final/sab_top.gds $(TOP)/final/sab_top.v $(HANDOFF)/
 	cp $(SLICE)/final/sab_slice.gds $(SLICE)/final/sab_slice.v $(HANDOFF)/
@@ -222,52 +244,75 @@ handoff: $(TOP_FINAL) abstract-slice
 	cp constraints/sab_top.sdc constraints/sab_slice.sdc $(HANDOFF)/
 	sed '/^set_driving_cell/d' constraints/sab_top.sdc > $(HANDOFF)/sab_top.view.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) HANDOFF_DIR=$(HANDOFF) TOP_DB=$(TOP)/final/sab_top.odb \
-	    SDC_COPY=$(HANDOFF)/sab_top.view.sdc \
+	    VIEW_MODE=func VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) HANDOFF_DIR=$(HANDOFF) \
+	    TOP_DB=$(TOP)/final/sab_top.odb SDC_COPY=$(HANDOFF)/sab_top.view.sdc \
+	    SLICE_LIBERTY=$(VIEWS)/sab_slice_$$corner.lib \
 	    $(call run_layout,flow/sab_top/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) || exit 1; \
+	    VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) HANDOFF_DIR=$(HANDOFF) \
+	    TOP_DB=$(TOP)/final/sab_top.odb SDC_COPY=$(HANDOFF)/sab_top.view.sdc \
+	    SLICE_LIBERTY=$(SLICE_VIEW_DIR)/sab_slice_shift_$$corner.lib \
+	    $(call run_layout,flow/sab_top/handoff.tcl,$(HANDOFF)/handoff_shift_$$corner.log) || exit 1; \
 	done
 	ABSTRACT_DB=$(TOP)/final/sab_top.odb ABSTRACT_OUT=$(HANDOFF)/sab_top.lef \
 	ABSTRACT_LEFS="$(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(VIEWS)/sab_slice.lef" \
 	$(call run_layout,flow/sab_top/abstract.tcl,$(HANDOFF)/abstract.log)
 
 # ----------------------------------------------------------------------------
-# Read-back of the top views
+# Read-back of the views
 # ----------------------------------------------------------------------------
-# The top's views in a wrapper and the final layout, both timed with the
-# top's constraints at SS and FF. The inputs are read as they stand, so the
-# check never starts a layout run.
+# The views of each level in a wrapper and its final layout, both timed with
+# the level's constraints at SS and FF, in modes func and shift. A run is a
+# level and a mode. The inputs are read as they stand, so the check never
+# starts a layout run.
 READBACK_DIR       ?= $(BUILD)/handoff_check
 READBACK_TOLERANCE ?= 5
-READBACK_INPUTS    := $(addprefix $(HANDOFF)/sab_top,.v .lef .sdc _SS.lib _FF.lib) $(TOP)/final/sab_top.odb \
-                      $(addprefix $(VIEWS)/sab_slice,.lef _SS.lib _FF.lib)
+READBACK_RUNS      ?= sab_top:func sab_top:shift sab_slice:func sab_slice:shift
+READBACK_INPUTS    := $(addprefix $(HANDOFF)/sab_top,.v .lef .sdc _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib) \
+                      $(addprefix $(HANDOFF)/sab_slice,.v .sdc) $(TOP)/final/sab_top.odb $(SLICE)/final/sab_slice.odb \
+                      $(addprefix $(VIEWS)/sab_slice,.lef _SS.lib _FF.lib) \
+                      $(addprefix $(SLICE_VIEW_DIR)/sab_slice,_SS.lib _FF.lib _shift_SS.lib _shift_FF.lib)
 
-# readback_command DIR,ENVIRONMENT
+# readback_command DIR,ENVIRONMENT,RUNS
 # Passes only on a compare that ends with a PASS line, so a missing input,
 # a failed session or a missing report fails.
 readback_command = ( mkdir -p $(1) && rm -f $(1)/*.txt && \
     for file in $(READBACK_INPUTS); do \
         test -s $$file || { echo "FAIL: hand-off read-back: no $$file"; exit 1; }; \
     done && \
-    for corner in SS FF; do \
-        for step in view layout; do \
-            $(2) READBACK_STEP=$$step READBACK_CORNER=$$corner READBACK_DIR=$(1) HANDOFF_DIR=$(HANDOFF) \
-            READBACK_VIEW_DIR=$(VIEWS) READBACK_DB=$(TOP)/final/sab_top.odb \
-            $(call run_layout,scripts/handoff_readback.tcl,$(1)/$${step}_$$corner.log) || \
-            { echo "FAIL: hand-off read-back: $$step at $$corner, see $(1)/$${step}_$$corner.log"; exit 1; }; \
+    for run in $(3); do \
+        level=$${run%:*}; mode=$${run\#*:}; \
+        for corner in SS FF; do \
+            for step in view layout; do \
+                log=$(1)/$${level}_$${mode}_$${step}_$$corner.log; \
+                $(2) READBACK_LEVEL=$$level READBACK_MODE=$$mode READBACK_STEP=$$step READBACK_CORNER=$$corner \
+                READBACK_DIR=$(1) HANDOFF_DIR=$(HANDOFF) READBACK_VIEW_DIR=$(VIEWS) \
+                READBACK_SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) READBACK_TOP_DB=$(TOP)/final/sab_top.odb \
+                READBACK_SLICE_DB=$(SLICE)/final/sab_slice.odb \
+                $(call run_layout,scripts/handoff_readback.tcl,$$log) || \
+                { echo "FAIL: hand-off read-back: $$level $$mode $$step at $$corner, see $$log"; exit 1; }; \
+            done; \
         done; \
     done && \
-    READBACK_STEP=compare READBACK_DIR=$(1) READBACK_TOLERANCE=$(READBACK_TOLERANCE) \
+    READBACK_STEP=compare READBACK_DIR=$(1) READBACK_TOLERANCE=$(READBACK_TOLERANCE) READBACK_RUNS='$(3)' \
     READBACK_REPORT=$(1)/readback.txt $(call run_layout,scripts/handoff_readback.tcl,$(1)/compare.log); \
     status=$$?; \
     if [ -s $(1)/readback.txt ]; then cat $(1)/readback.txt; else echo "FAIL: hand-off read-back wrote no report"; fi; \
     [ $$status -eq 0 ] && grep -q '^PASS' $(1)/readback.txt )
 
 check-handoff:
-	@$(call readback_command,$(READBACK_DIR))
+	@$(call readback_command,$(READBACK_DIR),,$(READBACK_RUNS))
 
-# A view with the arcs of out0_tvalid 5 % slow must fail at that pin.
+# Each run must fail at the pin whose tables a view copy scales: a data
+# output of the top, a scan output of the top in shift, an egress output and
+# the core reset of the slice, and a scan output of the slice in shift. The
+# reset's checks are scaled by 10 %, because 5 % of its hold check is about
+# the tolerance.
 test-handoff:
 	@mkdir -p $(CHECKS)/tests
-	$(call expect_failure,handoff,$(call readback_command,$(READBACK_DIR)/test,READBACK_SCALE='out0_tvalid 1.05'),off the layout at out0_tvalid,a view with out0_tvalid 5 % slow)
+	$(call expect_failure,handoff,$(call readback_command,$(READBACK_DIR)/test,READBACK_SCALE='out0_tvalid 1.05',sab_top:func),off the layout at out0_tvalid,a view with out0_tvalid 5 % slow)
+	$(call expect_failure,handoff_shift,$(call readback_command,$(READBACK_DIR)/test_shift,READBACK_SCALE='scan_out[3] 1.05',sab_top:shift),off the layout at scan_out\[3\],a shift view with scan_out[3] 5 % slow)
+	$(call expect_failure,handoff_slice,$(call readback_command,$(READBACK_DIR)/test_slice,READBACK_SCALE='out_tvalid 1.05',sab_slice:func),off the layout at out_tvalid,a slice view with out_tvalid 5 % slow)
+	$(call expect_failure,handoff_slice_reset,$(call readback_command,$(READBACK_DIR)/test_slice_reset,READBACK_SCALE='core_rst_n 1.10',sab_slice:func),off the layout at core_rst_n,a slice view with the core_rst_n checks 10 % longer)
+	$(call expect_failure,handoff_slice_shift,$(call readback_command,$(READBACK_DIR)/test_slice_shift,READBACK_SCALE='scan_out[2] 1.05',sab_slice:shift),off the layout at scan_out\[2\],a slice shift view with scan_out[2] 5 % slow)
 
-.PHONY: handoff check-handoff test-handoff
+.PHONY: shift-views-slice handoff check-handoff test-handoff
