@@ -45,17 +45,19 @@ proc find_port_buffers {} {
     return $found
 }
 
-# Timing-driven placement and timing repair take out port buffers that they
+# Timing-driven placement and timing repair take out input buffers that they
 # find slow and buffer the port net again near the logic, which leaves the
 # pin wire outside the buffer, where the timing views can only lump it into
-# the pin. The buffers and their port nets are kept as they are.
+# the pin. Input buffers and their port nets are kept as they are. Output
+# buffers stay free, so that repair can size them for the egress budget.
 proc keep_port_buffers {} {
     set kept 0
     foreach entry [find_port_buffers] {
         lassign $entry bterm buffer
+        if {[$bterm getIoType] ne "INPUT"} continue
         set_dont_touch [get_cells [$buffer getName]]
         set_dont_touch [get_nets [[$bterm getNet] getName]]
         incr kept
     }
-    puts "ports: $kept port buffers kept in place"
+    puts "ports: $kept input buffers kept in place"
 }

@@ -26,7 +26,11 @@ set placement_density 0.62
 
 global_placement -skip_io -density $placement_density
 stitch_scan_chains scan_in scan_out 8 $lockup_latch
-buffer_ports
+# Input buffers are kept as inserted, so they are the RVT buffer that the
+# constraints name as driving cell. The default is an SLVT buffer, whose
+# leakage at SS took idle power over its limit.
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
+buffer_ports -outputs
 keep_port_buffers
 global_connect
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v \

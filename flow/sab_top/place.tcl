@@ -118,7 +118,11 @@ set order [lmap entry [lsort -integer -index 2 $ring_flops] { lindex $entry 0 }]
 set order [move_first_stages_back $order]
 drive_port "scan_out\[$ring_chain\]" [link_chain $ring_chain [$ring_in getNet] $order $lockup_latch]
 
-buffer_ports
+# Input buffers are kept as inserted, so they are the RVT buffer that the
+# constraints name as driving cell. The default is an SLVT buffer, whose
+# leakage at SS took idle power over its limit.
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
+buffer_ports -outputs
 keep_port_buffers
 global_connect
 
