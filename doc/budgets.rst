@@ -367,22 +367,23 @@ inputs arrived 5,117.3 to 5,441.7 ps after the mean against 3,500 ps, and
 the scan outputs of ``u_slice3`` used 2,578.9 ps against 2,500 ps. Every
 functional group fitted as in func.
 
-The next table gives the delay used in ps on the layouts of the flow of
-release 1.1, with the budgets of 7.1.
+The next table gives the delay used in ps on the layouts of release 1.1
+(commit 9b6f46f), with the budgets of 7.1. In func the functional groups use
+the same delay, and the least margin is 15.1 ps, on ``out_tkeep``.
 
 ============================== ====== ====== ====== ====== ====== ====== ======
 Group                          Budget Slice0 Slice1 Slice2 Slice3 Margin Room
 ============================== ====== ====== ====== ====== ====== ====== ======
-Ingress inputs (``in_*``)      450    248.5  174.8  191.4  265.3  184.7  9680.6
-Other inputs from the strip    350    239.8  265.5  198.8  265.6  84.4   9783.1
-``clock_enable``               350    155.3  269.9  157.4  160.3  80.1   9703.1
-``out_tready``                 650    602.2  604.3  612.4  607.6  37.6   9692.3
-Scan inputs (``scan_in``)      6000   5328.9 5453.6 5426.0 5391.4 546.4  9804.3
-Egress outputs                 650    609.3  593.7  607.6  612.6  37.4   9704.7
-Status outputs                 480    320.5  255.9  411.1  306.6  68.9   9671.3
-Scan outputs (``scan_out``)    2700   447.9  423.7  387.4  2564.0 136.0  4799.4
+Ingress inputs (``in_*``)      450    233.1  204.3  189.9  264.2  185.8  9605.6
+Other inputs from the strip    350    232.7  234.8  189.0  261.3  88.7   9740.9
+``clock_enable``               350    163.4  165.5  147.9  128.5  184.5  9679.6
+``out_tready``                 650    631.7  625.5  631.8  627.1  18.2   9665.9
+Scan inputs (``scan_in``)      6000   5315.5 5475.1 5462.6 5401.4 524.9  9783.0
+Egress outputs                 650    610.7  634.9  630.3  629.6  15.1   9679.4
+Status outputs                 480    235.6  223.8  326.5  237.9  153.5  9592.5
+Scan outputs (``scan_out``)    2700   471.9  478.5  427.5  2605.0 95.0   4798.8
 ============================== ====== ====== ====== ====== ====== ====== ======
 
 Flat timing met every shift path across the boundary, with a setup slack of
-2,243.2 ps or more at SS. The minimum budgets of shift were not measured, and
+2,206.6 ps or more at SS. The minimum budgets of shift were not measured, and
 chain 8, which does not cross the slices, has no slice port.

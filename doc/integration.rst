@@ -21,7 +21,9 @@ View                      Content
 ``sab_slice.lef``         Abstract of the slice
 ``sab_top_*.lib``         Timing views of the top at SS, TT and FF, one corner
                           a session, written without the ports' driving cells
+``sab_top_shift_*.lib``   Timing views of the top in mode ``shift``
 ``sab_slice_*.lib``       Timing views of the slice at SS, TT and FF
+``sab_slice_shift_*.lib`` Timing views of the slice in mode ``shift``
 ``sab_top.v``             Final top netlist, slices as instances
 ``sab_slice.v``           Final slice netlist
 ``*.spef``                Extracted parasitics of each level (one RC set serves
@@ -37,12 +39,12 @@ The block is a rectangle of 570.456 by 267.840 um. The four slices stand in a
 row along its north side, and the top logic fills the strip below them. Its
 pins lie on three edges, as the next table gives. Spans run along the edge
 from the south-west corner, in um, and are read from the final layout of
-commit 6dd415c.
+release 1.1 (commit 9b6f46f).
 
 ===== ================================================ ====== ======== =================
 Edge  Ports                                            Pins   Layers   Span (um)
 ===== ================================================ ====== ======== =================
-West  ``in_tdata``, ``in_tkeep``, ``in_tlast``,        380    M4, M6   11.3-49.0
+West  ``in_tdata``, ``in_tkeep``, ``in_tlast``,        380    M4, M6   11.6-49.0
       ``in_tvalid``, ``in_tuser``, ``time_base``
       (inputs) and ``in_tready`` (output)
 South ``out0_*``, egress stream of slice 0             302    M5, M7   25.2-122.1
@@ -58,7 +60,10 @@ East  ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,     40     M4, M6   0.7-49.6
 Each egress stream holds ``outN_tdata`` (256), ``outN_tkeep`` (32),
 ``outN_tuser`` (11), ``outN_tlast`` and ``outN_tvalid`` as outputs and
 ``outN_tready`` as an input. Every input is received by a buffer and every
-output is driven by one, so each pin loads or drives one cell.
+output is driven by one, so each pin loads or drives one cell. These buffers
+stand at their pins, so no wire of the block lies between a pin and its
+buffer. Input buffers are ``BUFx4_ASAP7_75t_R``, the driving cell of the
+constraints.
 
 The block routes signals on M1 to M7. M8 and M9 carry its power grid, and the
 chip must leave M8 and M9 free over the whole block. The grid must be fed by
@@ -77,23 +82,24 @@ every port budget counts from the mean clock arrival at the registers. The
 chip must therefore clock the neighbouring registers of every port at the
 block's mean insertion, given in the next table. The figures were measured by
 ``make check-insertion`` on the final layouts of both levels built from commit
-6dd415c (the closing run), midway between early and late arrival with the 5%
-derates and the port's driving cell, over the flops of ``core_clk``.
+9b6f46f (the closing run of release 1.1), midway between early and late
+arrival with the 5% derates and the port's driving cell, over the flops of
+``core_clk``.
 
 =========== ====== ======= =========== ======= ===========
 Level       Flops  Mean SS Spread SS   Mean FF Spread FF
 =========== ====== ======= =========== ======= ===========
-Top         5,476  315.3   302.0-337.9 205.0   193.1-226.3
-u_slice0    7,379  344.5   331.9-356.2 227.0   220.7-239.0
-u_slice1    7,379  342.4   329.9-354.1 224.1   217.8-236.0
-u_slice2    7,379  337.9   325.3-349.6 220.8   214.4-232.7
-u_slice3    7,379  337.8   325.3-349.5 224.3   218.0-236.2
-All flops   34,992 336.7               221.1
+Top         5,476  313.0   296.3-331.2 202.4   191.4-217.3
+u_slice0    7,379  323.7   315.6-340.6 212.6   204.5-224.6
+u_slice1    7,379  330.7   322.6-347.5 215.4   207.3-227.4
+u_slice2    7,379  323.9   315.8-340.7 208.5   200.3-220.5
+u_slice3    7,379  329.7   321.6-346.5 219.2   211.0-231.2
+All flops   34,992 324.8               212.1
 =========== ====== ======= =========== ======= ===========
 
-All figures are in ps. The latest flop is clocked at 382.0 ps at SS, late derate included, within
+All figures are in ps. The latest flop is clocked at 374.5 ps at SS, late derate included, within
 the 595 ps insertion limit. ``ring_clk`` (100 MHz) is asynchronous to
-``core_clk`` and its flops sit at a mean of 122 ps (SS) and 74 ps (FF).
+``core_clk`` and its flops sit at a mean of 126 ps (SS) and 77 ps (FF).
 Both resets are active low and asynchronous. Assertion and release each pass
 through the two-flop synchronizer of their own domain, and each reset must be
 held while its clock runs for the length given in the next table.
@@ -147,79 +153,95 @@ mapped bits are cleared while the flow table keeps its contents.
 With ``scan_en`` high, chains 0 to 7 shift on ``core_clk`` through the top's
 own segment and then slices 0 to 3, and chain 8 shifts on ``ring_clk``. Each
 chain ends on a lockup latch, so its output changes on the falling edge. The
-shift mode is timed at 100 MHz.
+shift mode is timed at 100 MHz. The shift views carry the scan ports and are
+written with ``scan_en`` free, so the chip's shift mode must hold ``scan_en``
+and ``test_mode`` at 1 by case analysis, as ``constraints/sab_top.sdc`` does.
 
 7 Read-back of the views
 ========================
 
-The top's views were read back as an integrator reads them. A wrapper netlist
-brings out every port of ``sab_top``, and the top's abstract and its Liberty
-of one corner are timed in it with the kit libraries and
-``constraints/sab_top.sdc`` in mode ``func``. No clock tree is built in the
-wrapper, so every port delay counts from the bare clock pin. The final top
-layout, extracted and with the slice views, was timed with the same
-constraints. ``make check-handoff`` runs both at SS and FF and compares them
-port by port.
-
-The next table gives the worst slack of each port group in ps, and the largest
-residual of one port once the clock reference is taken off, for layouts built
-from commit eed704f, ``make handoff``.
-
-================ ======== ======== ========= ======== ======== =========
-Port group       Setup SS Setup SS Setup SS  Hold FF  Hold FF  Hold FF
-                 view     layout   residual  view     layout   residual
-================ ======== ======== ========= ======== ======== =========
-``in_*``            426.7     86.9     -13.9   -173.4     16.4       5.7
-``time_base``       547.1    217.5     -16.8   -165.2     22.7       7.0
-``in_tready``      -123.3    203.5      -0.9    311.6    106.9       0.5
-``out*_t*``        -232.9     66.8      -1.7    275.5     58.3       0.7
-``out*_tready``     427.4     88.1      -0.7   -176.0     14.5      -0.9
-``ring_in_*``      6436.1   6304.3      -1.2    -54.5     14.1       0.7
-``ring_out_*``     6136.7   6255.4      -0.7    132.0     60.1       0.3
-================ ======== ======== ========= ======== ======== =========
+The views were read back as an integrator reads them. A wrapper netlist
+brings out every port of a level, and its abstract and its Liberty of one
+corner and mode are timed in it with the kit libraries and the level's SDC.
+No clock tree is built in the wrapper, so every port delay counts from the
+bare clock pin. The final layout of the level, extracted, with the slice
+views at the top, is timed with the same constraints. ``make check-handoff``
+runs both at SS and FF, in modes ``func`` and ``shift``, for the top and for
+the slice, and compares them port by port, each path group of a port apart.
 
 View and layout differ first by the clock arrival that the layout's port
 delays add. ``at_mean_arrival`` refers them to the register nearest the mean
-clock arrival of the top's registers, which the next table gives, while the
-wrapper refers them to the clock pin. An input therefore gains that arrival in
-setup and loses it in hold, and an output does the reverse.
+clock arrival of the level's registers, which the next table gives for the
+top, while the wrapper refers them to the clock pin. An input therefore gains
+that arrival in setup and loses it in hold, and an output does the reverse.
 
 =========== ======== ========
 Clock       SS (ps)  FF (ps)
 =========== ======== ========
-core_clk       315.3    205.0
-ring_clk       122.2     74.1
+core_clk       313.0    202.4
+ring_clk       126.1     77.2
 =========== ======== ========
 
 The layout also launches an input from the late arrival at that register and
-captures an output at its early arrival, which the derates put 24 ps either
-side of the mean of ``core_clk`` at SS and 15 ps at FF. On outputs it gives back the pessimism of
-the tree that the reference shares with the launching register, up to 35 ps
-on ``in_tready``. The residual is the difference left once these are taken
+captures an output at its early arrival, which the derates put 22 ps either
+side of the mean of ``core_clk`` at SS and 14 ps at FF, and on outputs it
+gives back the pessimism of the tree that the reference shares with the
+launching register. The residual is the difference left once these are taken
 off, port by port.
 
 An integrator who times the views from the bare clock pins therefore sees the
-view columns, in which the egress outputs miss setup by 233 ps at SS and the
-ingress inputs miss hold by 173 ps at FF. The port budgets hold in the chip
+view columns, in which the egress outputs miss setup by 252 ps at SS and the
+ingress inputs miss hold by 182 ps at FF. The port budgets hold in the chip
 only where the neighbouring registers are clocked at the mean arrival above,
 so the chip tree must deliver ``core_clk`` and ``ring_clk`` to the block that
 much ahead of them.
 
-The residual stays within 2 ps at every output, at ``out*_tready`` and at the
-ring ports. At the west edge it reaches 17 ps in setup and 7 ps in hold, and
-126 inputs exceed the check's limit of 5 ps (93 of ``in_*`` and 33 of
-``time_base``). Their input buffers sit behind a long pin wire, for example
-21.5 fF and 46 ps at SS on ``in_tdata[200]``. The view lumps that wire into
-the pin capacitance, so the driving cell of the constraints sees it whole,
-whereas in the layout it drives a resistive net. The view is then pessimistic
-in setup and optimistic in hold at these pins. With the driving cells left out
-on both sides, every port agrees within 1.1 ps. ``make check-handoff`` fails
-on these inputs until their buffers are placed at the pins or the limit is
-raised.
+The next table gives the top's worst slack of each port group in mode
+``func`` in ps, and the largest residual of one port, for release 1.0 and
+release 1.1 (layouts of commit 9b6f46f, ``make handoff``).
 
-The check was seen to fail on a wrong view. ``make test-handoff`` scales the
-delay tables of ``out0_tvalid`` by 5 % in the view, and the compare then
-reports that pin 29.8 ps off in setup at SS and 15.5 ps off in hold at FF,
-although the worst slack of its group does not move. The scan, test and reset
-ports, mode ``shift``, the TT corner and the slice's own views were not read
-back.
+================ ======== ======== ========= ========= ======== ======== ========= =========
+Port group       Setup SS Setup SS Residual  Residual  Hold FF  Hold FF  Residual  Residual
+                 view     layout   1.0       1.1       view     layout   1.0       1.1
+================ ======== ======== ========= ========= ======== ======== ========= =========
+``in_*``            438.4    102.0     -13.9       1.1   -181.6      8.7       5.7      -1.8
+``time_base``       568.7    232.4     -16.8       1.1   -182.2      8.0       7.0      -1.8
+``in_tready``      -182.0    129.5      -0.9      -2.1    311.0    112.1       0.5       1.3
+``out*_t*``        -252.1     51.8      -1.7      -2.0    267.9     54.0       0.7       1.4
+``out*_tready``     387.2     50.8      -0.7       1.1   -164.9     25.4      -0.9      -1.8
+``ring_in_*``      6461.3   6325.2      -1.2      -0.5    -56.9     14.6       0.7      -0.1
+``ring_out_*``     6126.2   6247.6      -0.7      -0.7    142.8     62.3       0.3       0.3
+``scan_in[0-7]``    736.6    401.0        --       0.6   -180.2      9.4        --      -1.5
+``scan_in[8]``     6459.5   6323.4        --      -0.4    -55.3     16.2        --      -0.0
+``core_rst_n``      210.8    211.2        --     267.3       --       --        --        --
+``ring_rst_n``     1018.4    909.1        --     109.3       --       --        --        --
+================ ======== ======== ========= ========= ======== ======== ========= =========
+
+In release 1.0 the west-edge inputs reached 17 ps because their input buffers
+sat behind pin wires of up to 21.5 fF, which a view can only lump into the
+pin. Every port buffer now stands at its pin. In mode ``shift`` the top's
+groups give the same residuals, and ``scan_out[0-7]`` and ``scan_out[8]``,
+which are false paths in ``func``, agree within 2.8 ps. Every group of the
+slice, in both modes, agrees within 0.8 ps, ``scan_in`` and ``scan_out``
+among them. ``scan_en`` and ``test_mode`` are held by case analysis in both
+modes and have no timed path in view or layout, and the resets have no hold
+check.
+
+The reset inputs are the one disagreement. They are bounded by
+``set_max_delay -ignore_clock_latency``, and the view folds the clock latency
+of the synchronizer's first stage into the check arc of the reset input,
+which a latency-free bound cannot take off. The view therefore gives the
+reset bound more slack than the layout: 267.3 ps more for ``core_rst_n`` and
+109.3 ps more for ``ring_rst_n`` at SS. The path from ``core_rst_n`` to
+``in_tready`` agrees. The chip's reset bound must be taken from the layout,
+whose worst reset slack at SS is 211.2 ps (``core_rst_n``) and 909.1 ps
+(``ring_rst_n``) against one core period, or from the views less those
+latencies. ``make check-handoff`` fails on these two ports, and the item is
+listed in ``signoff/pending``.
+
+The check was seen to fail on wrong views. ``make test-handoff`` scales the
+tables of one pin in a copy of a view, in five runs: ``out0_tvalid`` of the
+top, ``scan_out[3]`` of the top's shift view, ``out_tvalid`` and
+``core_rst_n`` (10 %) of the slice, and ``scan_out[2]`` of the slice's shift
+view, and each run reports that pin off the layout. The TT corner was not
+read back.

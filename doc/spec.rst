@@ -300,6 +300,12 @@ slices and the status outputs using more, and they were rebudgeted once to
 the values above. The first set, the measurement and the change are kept in
 the budget record (*Stream alignment buffer: slice port budgets*).
 
+In mode ``shift`` these budgets stand as they are, and the scan ports follow
+the 10 ns period. ``scan_in`` gets 60% of the period, because every chain
+segment ends on a lockup latch that launches on the falling edge, and
+``scan_out`` gets 27%, the top's 25% plus its port buffer. In ``func`` the
+scan ports carry nothing and keep 35% and 25%.
+
 6.3 Clock insertion
 -------------------
 

@@ -35,4 +35,10 @@ fixes.
 12   6dd415c   sab_top    sign-off    +86.4  0.0   +5.8   --       0     --      closure.rst
 13   6dd415c   sab_top    release     +86.4  0.0   +5.8   --       0     --      release_1_0.rst
 13   6dd415c   sab_slice  release     +27.6  0.0   +8.0   --       0     --      release_1_0.rst
+14   663576d   sab_slice  sign-off    +33.2  0.0   +10.1  --       0     --      release_1_1.rst
+14   663576d   sab_top    sign-off    +89.2  0.0   +6.4   --       0     --      release_1_1.rst
+15   9b6f46f   sab_slice  final       +15.3  0.0   +32.4  --       0     17,080  release_1_1.rst
+15   9b6f46f   sab_slice  sign-off    +18.4  0.0   +8.8   --       0     --      release_1_1.rst
+15   9b6f46f   sab_top    final       +27.3  0.0   +24.7  --       0     121,238 release_1_1.rst
+15   9b6f46f   sab_top    sign-off    +40.7  0.0   +6.1   --       0     --      release_1_1.rst
 ==== ========= ========== =========== ====== ===== ====== ======== ===== ======= =========================

@@ -1,30 +1,30 @@
 name,figure,value
 sab_slice,bench_ingress_words_per_cycle,1
 sab_slice,bench_release_latency_cycles,8
-sab_slice,cell_area_um2,5059.97
+sab_slice,cell_area_um2,5011.69
 sab_slice,core_area_um2,25077.6
 sab_slice,die_area_um2,29160
 sab_slice,excepted_endpoints,0
 sab_slice,exceptions,4
-sab_slice,hold_slack_ns,0.008029
+sab_slice,hold_slack_ns,0.008768
 sab_slice,period_ns,1
-sab_slice,power_mw,45.6898
-sab_slice,setup_slack_ns,0.027609
+sab_slice,power_mw,45.644
+sab_slice,setup_slack_ns,0.018423
 sab_slice,synth_cells,24955
 sab_slice,timed_endpoints,32926
-sab_slice,wire_length_um,354482
+sab_slice,wire_length_um,344475
 sab_top,bench_ingress_words_per_cycle,1
 sab_top,bench_release_latency_cycles,8
-sab_top,cell_area_um2,3958.95
+sab_top,cell_area_um2,3799.55
 sab_top,core_area_um2,28340.3
 sab_top,die_area_um2,152791
 sab_top,excepted_endpoints,2625
 sab_top,exceptions,11
-sab_top,hold_slack_ns,0.005756
+sab_top,hold_slack_ns,0.006111
 sab_top,max_delays_ns,11
 sab_top,period_ns,1
-sab_top,power_mw,197.781
-sab_top,setup_slack_ns,0.086366
+sab_top,power_mw,197.804
+sab_top,setup_slack_ns,0.040711
 sab_top,synth_cells,16870
 sab_top,timed_endpoints,29119
-sab_top,wire_length_um,519980
+sab_top,wire_length_um,517714

@@ -16,12 +16,19 @@ about 111,000 cells in all, and carries 48 flows (`FLOWS` = 12 a slice).
 
 ## Status
 
-The design is **signed off** and this is **release 1.0**, commit 6dd415c.
-The closing run gave SIGNOFF PASS at both levels, `sab_slice` and `sab_top`,
-and every check of the project's own passed in the same run. The release runs
-(`signoff run --release` at both levels, in the checkout of the closing run)
-gave SIGNOFF PASS with nothing open, and reproduced every recorded figure
-(`runs/release_1_0.rst`).
+The design is **signed off** at both levels from the closing run of release
+1.1, commit 9b6f46f: `make signoff` on a clean checkout rebuilt both levels
+to GDS, gave SIGNOFF PASS for `sab_slice` and `sab_top` with `--record`, and
+passed every check of the project's own (`runs/release_1_1.rst`). The release
+runs of 1.1 (`signoff run --release` at both levels) have not been made yet,
+so **release 1.0** (commit 6dd415c) is the latest release.
+
+| Release | Commit | Changes | Verdict |
+|---|---|---|---|
+| 1.0 | 6dd415c | First signed-off layout of both levels, hand-off views | SIGNOFF PASS at both levels, release runs passed (`runs/release_1_0.rst`) |
+| 1.1 | 9b6f46f | Port buffers kept at their pins, hold padding only under the margin, shift port budgets, read-back of both levels and modes | SIGNOFF PASS at both levels in the recorded run; release runs not yet made (`runs/release_1_1.rst`) |
+
+A checkout of 6dd415c still rebuilds release 1.0 with `make signoff`.
 
 Closed:
 
@@ -34,29 +41,30 @@ Closed:
   reset, floorplan, outline and channel checks of the project's own, each seen
   to fail on a bad input.
 - Clock balance: the top's tree balances its flops to the slices' mean
-  register latency, which the slice views now carry, and is built of the
-  slice's SLVT buffers (`runs/closure.rst`).
-- Port budgets: one set for all four slices, rebudgeted once, every group
-  within its budget at closure (`doc/budgets.rst`).
-- Hand-off views of both levels by `make handoff` from the signed-off
-  databases, with pin-safe abstracts and integration notes
-  (`doc/integration.rst`).
-- Release 1.0 (`runs/release_1_0.rst`).
+  register latency, which the slice views carry, and is built of the slice's
+  SLVT buffers (`runs/closure.rst`).
+- Port budgets: one set for all four slices, every group within its budget
+  in modes `func` and `shift` (`doc/budgets.rst`).
+- Hand-off views of both levels and both modes by `make handoff`, with
+  pin-safe abstracts and integration notes (`doc/integration.rst`). Read back
+  in a wrapper, every port of both levels agrees with the layout within
+  2.8 ps in both modes, except the top's two reset inputs.
 
 Open:
 
-- The top's timing views, read back in a wrapper by `make check-handoff` (row
-  `handoff_readback` of `signoff/pending`), differ from the layout by up to 16.8 ps (setup, SS) and 7.0 ps (hold, FF) at
-  126 west-edge inputs, whose input buffers sit behind long pin wires. Every
-  other port agrees within 2 ps.
+- The top's reset inputs (row `handoff_readback` of `signoff/pending`): the
+  timing views fold the synchronizer's clock latency into the reset's check
+  arc, which the reset bound (`set_max_delay -ignore_clock_latency`) cannot
+  take off, so the views give `core_rst_n` 267.3 ps and `ring_rst_n`
+  109.3 ps more slack at SS than the layout. `make check-handoff` fails on
+  these two ports, and `doc/integration.rst` (section 7) tells the chip how
+  to time the reset bound.
+- The release runs of 1.1, the hand-off views built in the checkout of the
+  closing run, and their read-back.
 
-The figures below come from the closing run at commit 6dd415c, the release
-commit, and the release runs gave the same recorded figures: `make signoff`
-on a clean checkout, which rebuilt both levels to GDS, ran the sign-off
-command on the slice and then the top with `--record`, and ran every check of
-the project's own on the result (`runs/closure.rst`). A second build of the
-same commit outside that checkout gave identical DEFs for both levels. Later
-commits change documents only.
+The figures below come from the closing run at commit 9b6f46f, except the
+hand-off read-back, which was made on a build of the same commit outside that
+checkout whose DEFs are identical to it. Later commits change documents only.
 
 ## Targets and results
 
@@ -65,14 +73,14 @@ the next table.
 
 | Target | Limit | Result | Check |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz, SS, 5% OCV | setup +27.6 ps (SS), hold +8.0 ps (FF), SIGNOFF PASS | sign-off `sab_slice` |
-| Core clock, top | 1.0 GHz, SS, 5% OCV | setup +86.4 ps (SS), hold +5.8 ps (FF), SIGNOFF PASS | sign-off `sab_top` |
-| Flat timing, every instance | no negative slack, func and shift | setup +19.5 ps (SS), hold +25.8 ps (SS), +8.3 ps (FF) | `check-flat-timing` |
-| Slice port budgets | each group within its budget | every group fits, least margin 6.4 ps (egress) | `check-port-budgets` |
-| Clock insertion | at most 595 ps | 382.0 ps (SS), level means within 21.4 ps (SS) and 16.1 ps (FF) of the mean | `check-insertion` |
-| SLVT share | at most 32% per level | slice 6.1%, top 8.5% | `check-slvt` |
+| Core clock, slice | 1.0 GHz, SS, 5% OCV | setup +18.4 ps (SS), hold +8.8 ps (FF), SIGNOFF PASS | sign-off `sab_slice` |
+| Core clock, top | 1.0 GHz, SS, 5% OCV | setup +40.7 ps (SS), hold +6.1 ps (FF), SIGNOFF PASS | sign-off `sab_top` |
+| Flat timing, every instance | no negative slack, func and shift | setup +19.1 ps (SS), hold +24.7 ps (SS), +8.1 ps (FF) | `check-flat-timing` |
+| Slice port budgets | each group within its budget | every group fits in func and shift, least margin 15.1 ps (egress) | `check-port-budgets` |
+| Clock insertion | at most 595 ps | 374.5 ps (SS), level means within 11.8 ps (SS) and 9.7 ps (FF) of the mean | `check-insertion` |
+| SLVT share | at most 32% per level | slice 6.2%, top 7.7% | `check-slvt` |
 | Static IR drop | 1.2% slice, 1.8% top | slice 0.31%, top 1.23% (estimates) | sign-off `ir` |
-| Idle power | at most 15% of full load | 13.8% at SS, 8.5% at TT | `check-idle-power` |
+| Idle power | at most 15% of full load | 13.7% at SS, 8.7% at TT | `check-idle-power` |
 | Ingress throughput | 1 word per cycle | 1.000 | bench `workload` |
 | Release latency | at most 9 cycles | 8 | bench `latency` |
 | Compare-and-pick | two cycles | two (eligible vector, pick) | RTL, bench `release` |
@@ -83,6 +91,7 @@ the next table.
 | Mutants | 85% of all, 70% of control | slice 27 of 30, 17 of 20; top 29 of 30, 20 of 20 | sign-off `mutants` |
 | Cells | slice 24,000, top 15,000 | slice 24,955, top 16,870 (synthesis) | sign-off `size` |
 | SRAM macros | 38 | 38 | netlists |
+| Hand-off views | agree with the layout within 5 ps | within 2.8 ps at every port of both levels and modes, except the top's resets (267.3 and 109.3 ps) | `check-handoff` |
 
 Power and drop rest on the SRAMs' typical-only views and are estimates.
 
@@ -97,13 +106,14 @@ command at both levels, the slice flow through global placement with its
 floorplan, scan and equivalence checks, the early constraint checks of both
 levels, the four-state reset check, and each of the project's own checks on
 the bad input that it must reject. The steps run in three lanes side by side
-within the machine's cores. On a clean checkout of commit 6dd415c it passed 8
-of 8 steps in 8.5 minutes, with a sign-off run going on beside it.
+within the machine's cores. On a clean checkout of commit 9b6f46f, with 6
+cores given to it (`CI_CORES=6`) and a sign-off run going on beside it, it
+passed 8 of 8 steps in 21 minutes.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on the slice and then the top with `--record`, and runs the
 project's own checks on the result. `make handoff` writes the integration
-views, and `make check-handoff` reads the top's views back against its layout
-(`doc/integration.rst`).
+views of both levels in modes `func` and `shift`, and `make check-handoff`
+reads them back against the layouts (`doc/integration.rst`).
 
 The project needs the sign-off command `signoff`, the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), OpenROAD, KLayout,
