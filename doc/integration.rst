@@ -20,7 +20,9 @@ View                      Content
 ``sab_top.lef``           Abstract of the top: outline, pins and blockages
 ``sab_slice.lef``         Abstract of the slice
 ``sab_top_*.lib``         Timing views of the top at SS, TT and FF, one corner
-                          a session, written without the ports' driving cells
+                          a session, written without the ports' driving cells,
+                          the resets' check arcs moved to their bound
+                          (section 7)
 ``sab_top_shift_*.lib``   Timing views of the top in mode ``shift``
 ``sab_slice_*.lib``       Timing views of the slice at SS, TT and FF
 ``sab_slice_shift_*.lib`` Timing views of the slice in mode ``shift``
@@ -134,8 +136,10 @@ Ports                                            Dir Clock     Budget
 ``scan_out``                                     out both      25% of period
 ================================================ === ========= ===========
 
-Both resets are bounded by one core period from their pins, with no hold
-check, and the crossings between the two clocks by one core period.
+Both resets are bounded by one core period from their pins
+(``set_max_delay -ignore_clock_latency``), with no hold check, and the
+crossings between the two clocks by one core period. The top's views carry
+the reset bound without the registers' clock latency (section 7).
 
 5 Register ring
 ===============
@@ -198,7 +202,8 @@ much ahead of them.
 
 The next table gives the top's worst slack of each port group in mode
 ``func`` in ps, and the largest residual of one port, for release 1.0 and
-release 1.1 (layouts of commit 9b6f46f, ``make handoff``).
+release 1.1 (layouts of commit 9b6f46f, views of ``make handoff`` with the
+reset arcs moved, ``make check-handoff``).
 
 ================ ======== ======== ========= ========= ======== ======== ========= =========
 Port group       Setup SS Setup SS Residual  Residual  Hold FF  Hold FF  Residual  Residual
@@ -213,8 +218,8 @@ Port group       Setup SS Setup SS Residual  Residual  Hold FF  Hold FF  Residua
 ``ring_out_*``     6126.2   6247.6      -0.7      -0.7    142.8     62.3       0.3       0.3
 ``scan_in[0-7]``    736.6    401.0        --       0.6   -180.2      9.4        --      -1.5
 ``scan_in[8]``     6459.5   6323.4        --      -0.4    -55.3     16.2        --      -0.0
-``core_rst_n``      210.8    211.2        --     267.3       --       --        --        --
-``ring_rst_n``     1018.4    909.1        --     109.3       --       --        --        --
+``core_rst_n``      210.8    211.2        --      -0.4       --       --        --        --
+``ring_rst_n``      908.4    909.1        --      -0.7       --       --        --        --
 ================ ======== ======== ========= ========= ======== ======== ========= =========
 
 In release 1.0 the west-edge inputs reached 17 ps because their input buffers
@@ -227,21 +232,29 @@ among them. ``scan_en`` and ``test_mode`` are held by case analysis in both
 modes and have no timed path in view or layout, and the resets have no hold
 check.
 
-The reset inputs are the one disagreement. They are bounded by
-``set_max_delay -ignore_clock_latency``, and the view folds the clock latency
-of the synchronizer's first stage into the check arc of the reset input,
-which a latency-free bound cannot take off. The view therefore gives the
-reset bound more slack than the layout: 267.3 ps more for ``core_rst_n`` and
-109.3 ps more for ``ring_rst_n`` at SS. The path from ``core_rst_n`` to
-``in_tready`` agrees. The chip's reset bound must be taken from the layout,
-whose worst reset slack at SS is 211.2 ps (``core_rst_n``) and 909.1 ps
-(``ring_rst_n``) against one core period, or from the views less those
-latencies. ``make check-handoff`` fails on these two ports, and the item is
-listed in ``signoff/pending``.
+The reset inputs are bounded by ``set_max_delay -ignore_clock_latency``.
+The timing model writes their check arc at the clock pin, and so takes the
+clock latency of the registers behind them off the path, which a
+latency-free bound cannot put back: as written, the views gave the reset
+bound 267.3 ps more slack than the layout at ``core_rst_n`` and 109.3 ps at
+``ring_rst_n`` (SS, mode ``func``). ``flow/sab_top/handoff.tcl`` therefore
+moves each row of a reset input's check arc, which stands for one transition
+at the clock pin, by the latency credit that the layout gives with that
+transition: the worst need of the input's registers under the bound
+(arrival and setup) less the worst need with each register's latency taken
+off. At SS in ``func`` the rows of ``core_rst_n`` move by 260.6 to 280.7 ps
+and those of ``ring_rst_n`` by 104.8 to 127.7 ps; in ``shift``, where the
+reset bypass passes the input to 1,067 registers of ``core_clk`` and 69 of
+``ring_clk``, by 258.5 to 278.6 ps and 104.5 to 127.5 ps. The reset inputs
+now agree within 0.8 ps in both modes, and the path from ``core_rst_n`` to
+``in_tready`` agrees as before. A chip that times the reset bound on the
+views applies the same ``set_max_delay -ignore_clock_latency`` to these
+inputs, and no other arc of the views is moved.
 
-The check was seen to fail on wrong views. ``make test-handoff`` scales the
-tables of one pin in a copy of a view, in five runs: ``out0_tvalid`` of the
-top, ``scan_out[3]`` of the top's shift view, ``out_tvalid`` and
-``core_rst_n`` (10 %) of the slice, and ``scan_out[2]`` of the slice's shift
-view, and each run reports that pin off the layout. The TT corner was not
+The check was seen to fail on wrong views: on the views as written before
+the reset arcs were moved (above), and in ``make test-handoff``, which scales
+the tables of one pin in a copy of a view, in six runs: ``out0_tvalid`` and
+``core_rst_n`` (10 %) of the top, ``scan_out[3]`` of the top's shift view,
+``out_tvalid`` and ``core_rst_n`` (10 %) of the slice, and ``scan_out[2]`` of
+the slice's shift view, and each run reports that pin off the layout. The TT corner was not
 read back.

@@ -99,11 +99,18 @@ other checks at the scan flops' D pins. The shift view is now written with
 ``scan_en`` free, and the chip's shift mode holds it.
 
 The top's reset ports are bounded by ``set_max_delay -ignore_clock_latency``.
-The views fold the synchronizer's clock latency into the check arc of the
-reset input, and the bound cannot take it off in a wrapper, so the views give
-the reset bound more slack than the layout, by the latency of the first
-synchronizer stage. The port-to-port path from ``core_rst_n`` to
-``in_tready`` agrees. This stays listed in ``signoff/pending``.
+The timing model writes their check arc at the clock pin, with the clock
+latency of the registers behind them taken off the path, and the bound cannot
+put it back in a wrapper, so the views gave the reset bound more slack than
+the layout: 267.3 ps at ``core_rst_n`` and 109.3 ps at ``ring_rst_n`` (SS,
+layouts of commit 9b6f46f). The port-to-port path from ``core_rst_n`` to
+``in_tready`` agreed. The hand-off now moves each row of a reset input's
+check arc by the latency credit that the layout gives with that row's clock
+transition (``flow/sab_top/handoff.tcl``). A first version moved every row
+by the credit at an ideal clock edge and left ``core_rst_n`` 6.7 ps off,
+since the wrapper's clock pin has the driving cell's transition; per row,
+the resets agree within 0.8 ps in both modes (``doc/integration.rst``,
+section 7), on the same layouts.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes, at
 both levels, and have no timed path in view or layout. The report gives the
@@ -184,7 +191,6 @@ Floorplan           slice outline, macros, pins, scan; slice row and channels
 
 The release runs of 1.1 (``signoff run --release`` at both levels) have not
 been made, and the hand-off views have not been built in the checkout of the
-closing run. ``make check-handoff`` fails on the top's two reset inputs
-(section 3), as ``signoff/pending`` lists. The TT corner was not read back.
+closing run. The TT corner was not read back.
 The minimum port budgets of shift were not measured. Power and drop rest on
 the SRAMs' typical-only views and are estimates.

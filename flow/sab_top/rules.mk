@@ -303,13 +303,14 @@ check-handoff:
 	@$(call readback_command,$(READBACK_DIR),,$(READBACK_RUNS))
 
 # Each run must fail at the pin whose tables a view copy scales: a data
-# output of the top, a scan output of the top in shift, an egress output and
-# the core reset of the slice, and a scan output of the slice in shift. The
-# reset's checks are scaled by 10 %, because 5 % of its hold check is about
-# the tolerance.
+# output and the core reset of the top, a scan output of the top in shift,
+# an egress output and the core reset of the slice, and a scan output of the
+# slice in shift. The resets' checks are scaled by 10 %, because 5 % of the
+# slice's reset hold check is about the tolerance.
 test-handoff:
 	@mkdir -p $(CHECKS)/tests
 	$(call expect_failure,handoff,$(call readback_command,$(READBACK_DIR)/test,READBACK_SCALE='out0_tvalid 1.05',sab_top:func),off the layout at out0_tvalid,a view with out0_tvalid 5 % slow)
+	$(call expect_failure,handoff_reset,$(call readback_command,$(READBACK_DIR)/test_reset,READBACK_SCALE='core_rst_n 1.10',sab_top:func),off the layout at core_rst_n,a view with the core_rst_n checks 10 % longer)
 	$(call expect_failure,handoff_shift,$(call readback_command,$(READBACK_DIR)/test_shift,READBACK_SCALE='scan_out[3] 1.05',sab_top:shift),off the layout at scan_out\[3\],a shift view with scan_out[3] 5 % slow)
 	$(call expect_failure,handoff_slice,$(call readback_command,$(READBACK_DIR)/test_slice,READBACK_SCALE='out_tvalid 1.05',sab_slice:func),off the layout at out_tvalid,a slice view with out_tvalid 5 % slow)
 	$(call expect_failure,handoff_slice_reset,$(call readback_command,$(READBACK_DIR)/test_slice_reset,READBACK_SCALE='core_rst_n 1.10',sab_slice:func),off the layout at core_rst_n,a slice view with the core_rst_n checks 10 % longer)

@@ -16,17 +16,19 @@ about 111,000 cells in all, and carries 48 flows (`FLOWS` = 12 a slice).
 
 ## Status
 
-The design is **signed off** at both levels from the closing run of release
-1.1, commit 9b6f46f: `make signoff` on a clean checkout rebuilt both levels
-to GDS, gave SIGNOFF PASS for `sab_slice` and `sab_top` with `--record`, and
-passed every check of the project's own (`runs/release_1_1.rst`). The release
-runs of 1.1 (`signoff run --release` at both levels) have not been made yet,
-so **release 1.0** (commit 6dd415c) is the latest release.
+The layout of commit 9b6f46f is **signed off** at both levels: `make signoff`
+on a clean checkout rebuilt both levels to GDS, gave SIGNOFF PASS for
+`sab_slice` and `sab_top` with `--record`, and passed every check of the
+project's own (`runs/release_1_1.rst`). The hand-off views of the top's reset
+inputs were put right after that run, with no input of the layout changed.
+Release 1.1 is to be the closing run and the release runs
+(`signoff run --release` at both levels) of that later commit, which have not
+been made yet, so **release 1.0** (commit 6dd415c) is the latest release.
 
 | Release | Commit | Changes | Verdict |
 |---|---|---|---|
 | 1.0 | 6dd415c | First signed-off layout of both levels, hand-off views | SIGNOFF PASS at both levels, release runs passed (`runs/release_1_0.rst`) |
-| 1.1 | 9b6f46f | Port buffers kept at their pins, hold padding only under the margin, shift port budgets, read-back of both levels and modes | SIGNOFF PASS at both levels in the recorded run; release runs not yet made (`runs/release_1_1.rst`) |
+| 1.1 | not yet made | Port buffers kept at their pins, hold padding only under the margin, shift port budgets, read-back of both levels and modes, reset arcs of the top's views | layout of 9b6f46f: SIGNOFF PASS at both levels in the recorded run (`runs/release_1_1.rst`) |
 
 A checkout of 6dd415c still rebuilds release 1.0 with `make signoff`.
 
@@ -48,17 +50,11 @@ Closed:
 - Hand-off views of both levels and both modes by `make handoff`, with
   pin-safe abstracts and integration notes (`doc/integration.rst`). Read back
   in a wrapper, every port of both levels agrees with the layout within
-  2.8 ps in both modes, except the top's two reset inputs.
+  2.8 ps in both modes; the top's reset inputs carry their bound, with the
+  registers' clock latency put back into their check arcs.
 
 Open:
 
-- The top's reset inputs (row `handoff_readback` of `signoff/pending`): the
-  timing views fold the synchronizer's clock latency into the reset's check
-  arc, which the reset bound (`set_max_delay -ignore_clock_latency`) cannot
-  take off, so the views give `core_rst_n` 267.3 ps and `ring_rst_n`
-  109.3 ps more slack at SS than the layout. `make check-handoff` fails on
-  these two ports, and `doc/integration.rst` (section 7) tells the chip how
-  to time the reset bound.
 - The release runs of 1.1, the hand-off views built in the checkout of the
   closing run, and their read-back.
 
@@ -91,7 +87,7 @@ the next table.
 | Mutants | 85% of all, 70% of control | slice 27 of 30, 17 of 20; top 29 of 30, 20 of 20 | sign-off `mutants` |
 | Cells | slice 24,000, top 15,000 | slice 24,955, top 16,870 (synthesis) | sign-off `size` |
 | SRAM macros | 38 | 38 | netlists |
-| Hand-off views | agree with the layout within 5 ps | within 2.8 ps at every port of both levels and modes, except the top's resets (267.3 and 109.3 ps) | `check-handoff` |
+| Hand-off views | agree with the layout within 5 ps | within 2.8 ps at every port of both levels and modes, resets within 0.8 ps | `check-handoff` |
 
 Power and drop rest on the SRAMs' typical-only views and are estimates.
 
