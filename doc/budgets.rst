@@ -368,8 +368,9 @@ the scan outputs of ``u_slice3`` used 2,578.9 ps against 2,500 ps. Every
 functional group fitted as in func.
 
 The next table gives the delay used in ps on the layouts of release 1.1
-(commit 9b6f46f), with the budgets of 7.1. In func the functional groups use
-the same delay, and the least margin is 15.1 ps, on ``out_tkeep``.
+(commit b7ed5cc, whose layouts are those of commit 9b6f46f), with the
+budgets of 7.1. In func the functional groups use the same delay, and the
+least margin is 15.1 ps, on ``out_tkeep``.
 
 ============================== ====== ====== ====== ====== ====== ====== ======
 Group                          Budget Slice0 Slice1 Slice2 Slice3 Margin Room

@@ -41,7 +41,7 @@ The block is a rectangle of 570.456 by 267.840 um. The four slices stand in a
 row along its north side, and the top logic fills the strip below them. Its
 pins lie on three edges, as the next table gives. Spans run along the edge
 from the south-west corner, in um, and are read from the final layout of
-release 1.1 (commit 9b6f46f).
+release 1.1 (commit b7ed5cc).
 
 ===== ================================================ ====== ======== =================
 Edge  Ports                                            Pins   Layers   Span (um)
@@ -84,7 +84,7 @@ every port budget counts from the mean clock arrival at the registers. The
 chip must therefore clock the neighbouring registers of every port at the
 block's mean insertion, given in the next table. The figures were measured by
 ``make check-insertion`` on the final layouts of both levels built from commit
-9b6f46f (the closing run of release 1.1), midway between early and late
+b7ed5cc (the closing run of release 1.1), midway between early and late
 arrival with the 5% derates and the port's driving cell, over the flops of
 ``core_clk``.
 
@@ -202,8 +202,8 @@ much ahead of them.
 
 The next table gives the top's worst slack of each port group in mode
 ``func`` in ps, and the largest residual of one port, for release 1.0 and
-release 1.1 (layouts of commit 9b6f46f, views of ``make handoff`` with the
-reset arcs moved, ``make check-handoff``).
+release 1.1 (``make handoff`` and ``make check-handoff`` in the checkout of
+the closing run of commit b7ed5cc).
 
 ================ ======== ======== ========= ========= ======== ======== ========= =========
 Port group       Setup SS Setup SS Residual  Residual  Hold FF  Hold FF  Residual  Residual

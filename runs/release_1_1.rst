@@ -110,7 +110,7 @@ transition (``flow/sab_top/handoff.tcl``). A first version moved every row
 by the credit at an ideal clock edge and left ``core_rst_n`` 6.7 ps off,
 since the wrapper's clock pin has the driving cell's transition; per row,
 the resets agree within 0.8 ps in both modes (``doc/integration.rst``,
-section 7), on the same layouts.
+section 7), on a build of the same layouts outside the closing checkout.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes, at
 both levels, and have no timed path in view or layout. The report gives the
@@ -137,15 +137,17 @@ repair as before. On that layout idle power is 13.7% at SS and port budgets
 keep 15.1 ps. The records of the run of 663576d were not kept, and its
 figures are not in ``runs/signoff.csv``.
 
-5 Closing run
-=============
+5 Closing runs
+==============
 
-The closing run was made on a clean checkout of commit 9b6f46f: ``make
-signoff SIGNOFF_JOBS=8``, which rebuilt both levels to GDS, ran the sign-off
-command on the slice and then the top with ``--record``, and ran every check
-of the project's own. A build of the same commit outside that checkout gave
-identical DEFs for both levels, and the hand-off views were built and read
-back there. The verdicts and figures of the run are listed in the next table.
+The first closing run was made on a clean checkout of commit 9b6f46f:
+``make signoff SIGNOFF_JOBS=8``, which rebuilt both levels to GDS, ran the
+sign-off command on the slice and then the top with ``--record``, and ran
+every check of the project's own. A build of the same commit outside that
+checkout gave identical DEFs for both levels, and the hand-off views were
+built and read back there; the reset inputs were then found off the layout
+and put right (section 3). The verdicts and figures of the run are listed in
+the next table.
 
 =========================== ==================== ====================
 Item                        sab_slice            sab_top
@@ -186,11 +188,66 @@ Four-state reset    270 checks
 Floorplan           slice outline, macros, pins, scan; slice row and channels
 =================== ==========================================================
 
-6 Not checked
+The reset arcs changed only the hand-off script, its test and documents,
+so the release commit is b7ed5cc, and its closing run was made in the same
+way on a clean checkout of it, with CI running beside it for its first
+18 minutes. Both levels came out with DEFs identical to those of the run of
+9b6f46f, the same final-stage figures, and the same sign-off verdicts and
+figures: SIGNOFF PASS at both levels with ``--record``, whose
+``runs/signoff.csv`` is unchanged. Every check of the project's own gave the
+figures of the table above, and ``make signoff`` ended with ``signoff: 13
+passed, 0 failed`` after 86 minutes. The last lines of the two sign-off runs
+read::
+
+    PASS  drc          3 of 3 items passed, 1158 s
+    PASS  mutants      2 of 2 items passed, 1259 s
+    SIGNOFF PASS sab_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  mutants      2 of 2 items passed, 2331 s
+    PASS  drc          3 of 3 items passed, 3212 s
+    SIGNOFF PASS sab_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+6 Release runs and hand-off
+===========================
+
+In the checkout of the closing run of b7ed5cc, with nothing rebuilt, the
+sign-off command was run with ``--release`` at both levels, top first, with
+10 jobs. The release bars allow nothing open, and each run compares its
+figures with the record in ``runs/signoff.csv``. The verdicts are listed in
+the next table.
+
+========== ============= ============ ================
+Level      Verdict       Run time     Figures compared
+========== ============= ============ ================
+sab_top    SIGNOFF PASS  39 minutes   17 of 17
+sab_slice  SIGNOFF PASS  19 minutes   16 of 16
+========== ============= ============ ================
+
+The last lines of the two runs read::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sab_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sab_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both reports mark the run as a release. A release run of 9b6f46f had been
+started before the reset arcs were moved and was stopped unfinished; it gave
+no verdict.
+
+``make handoff`` then built the views of both levels and modes from the
+signed-off databases in the same checkout, and ``make check-handoff`` read
+them back::
+
+    PASS: hand-off views agree with the layout within 5.0 ps at every port
+
+Every port of both levels and modes agrees within 2.8 ps (``scan_out[0]`` of
+the top in shift at SS), the reset inputs within 0.8 ps. ``make
+test-handoff`` rejected all six wrong views. The views and the read-back
+report are byte for byte those of the build outside the checkout that
+section 3 quotes.
+
+7 Not checked
 =============
 
-The release runs of 1.1 (``signoff run --release`` at both levels) have not
-been made, and the hand-off views have not been built in the checkout of the
-closing run. The TT corner was not read back.
-The minimum port budgets of shift were not measured. Power and drop rest on
-the SRAMs' typical-only views and are estimates.
+The TT corner was not read back. Power and drop rest on the SRAMs'
+typical-only views and are estimates. The minimum port budgets of mode
+``shift`` were not measured.

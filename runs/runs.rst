@@ -41,4 +41,10 @@ fixes.
 15   9b6f46f   sab_slice  sign-off    +18.4  0.0   +8.8   --       0     --      release_1_1.rst
 15   9b6f46f   sab_top    final       +27.3  0.0   +24.7  --       0     121,238 release_1_1.rst
 15   9b6f46f   sab_top    sign-off    +40.7  0.0   +6.1   --       0     --      release_1_1.rst
+16   b7ed5cc   sab_slice  final       +15.3  0.0   +32.4  --       0     17,080  release_1_1.rst
+16   b7ed5cc   sab_slice  sign-off    +18.4  0.0   +8.8   --       0     --      release_1_1.rst
+16   b7ed5cc   sab_top    final       +27.3  0.0   +24.7  --       0     121,238 release_1_1.rst
+16   b7ed5cc   sab_top    sign-off    +40.7  0.0   +6.1   --       0     --      release_1_1.rst
+17   b7ed5cc   sab_top    release     +40.7  0.0   +6.1   --       0     --      release_1_1.rst
+17   b7ed5cc   sab_slice  release     +18.4  0.0   +8.8   --       0     --      release_1_1.rst
 ==== ========= ========== =========== ====== ===== ====== ======== ===== ======= =========================

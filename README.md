@@ -16,19 +16,18 @@ about 111,000 cells in all, and carries 48 flows (`FLOWS` = 12 a slice).
 
 ## Status
 
-The layout of commit 9b6f46f is **signed off** at both levels: `make signoff`
-on a clean checkout rebuilt both levels to GDS, gave SIGNOFF PASS for
-`sab_slice` and `sab_top` with `--record`, and passed every check of the
-project's own (`runs/release_1_1.rst`). The hand-off views of the top's reset
-inputs were put right after that run, with no input of the layout changed.
-Release 1.1 is to be the closing run and the release runs
-(`signoff run --release` at both levels) of that later commit, which have not
-been made yet, so **release 1.0** (commit 6dd415c) is the latest release.
+The design is **signed off** and this is **release 1.1**, commit b7ed5cc.
+`make signoff` on a clean checkout rebuilt both levels to GDS, gave SIGNOFF
+PASS for `sab_slice` and `sab_top` with `--record`, and passed every check of
+the project's own. In the same checkout the release runs (`signoff run
+--release` at both levels) gave SIGNOFF PASS with every recorded figure
+matched, and `make handoff` and `make check-handoff` read every port of both
+levels back within 2.8 ps of the layout (`runs/release_1_1.rst`).
 
 | Release | Commit | Changes | Verdict |
 |---|---|---|---|
 | 1.0 | 6dd415c | First signed-off layout of both levels, hand-off views | SIGNOFF PASS at both levels, release runs passed (`runs/release_1_0.rst`) |
-| 1.1 | not yet made | Port buffers kept at their pins, hold padding only under the margin, shift port budgets, read-back of both levels and modes, reset arcs of the top's views | layout of 9b6f46f: SIGNOFF PASS at both levels in the recorded run (`runs/release_1_1.rst`) |
+| 1.1 | b7ed5cc | Port buffers kept at their pins, hold padding only under the margin, shift port budgets, read-back of both levels and modes, reset arcs of the top's views | SIGNOFF PASS at both levels, release runs passed, hand-off read-back passed (`runs/release_1_1.rst`) |
 
 A checkout of 6dd415c still rebuilds release 1.0 with `make signoff`.
 
@@ -55,12 +54,17 @@ Closed:
 
 Open:
 
-- The release runs of 1.1, the hand-off views built in the checkout of the
-  closing run, and their read-back.
+- No target of the specification is open. Not checked: the views' TT corner
+  is not read back, the minimum port budgets of mode `shift` are not
+  measured, and power and drop rest on the SRAMs' typical-only views and are
+  estimates. The slice's six and the top's one surviving mutants are listed
+  with the reason found for each (`runs/slice_signoff_2.rst`,
+  `runs/closure.rst`), within the mutant bars.
 
-The figures below come from the closing run at commit 9b6f46f, except the
-hand-off read-back, which was made on a build of the same commit outside that
-checkout whose DEFs are identical to it. Later commits change documents only.
+The figures below come from the closing run at commit b7ed5cc, the release
+commit, whose layouts are those of commit 9b6f46f; the release runs and the
+hand-off read-back were made in the same checkout. Later commits change
+documents only.
 
 ## Targets and results
 
@@ -102,9 +106,9 @@ command at both levels, the slice flow through global placement with its
 floorplan, scan and equivalence checks, the early constraint checks of both
 levels, the four-state reset check, and each of the project's own checks on
 the bad input that it must reject. The steps run in three lanes side by side
-within the machine's cores. On a clean checkout of commit 9b6f46f, with 6
+within the machine's cores. On a clean checkout of commit b7ed5cc, with 6
 cores given to it (`CI_CORES=6`) and a sign-off run going on beside it, it
-passed 8 of 8 steps in 21 minutes.
+passed 8 of 8 steps in 18 minutes.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on the slice and then the top with `--record`, and runs the
 project's own checks on the result. `make handoff` writes the integration
