@@ -198,13 +198,51 @@ Tag            Condition
 
 The comparison is done in signed arithmetic wide enough for all operands.
 
-4.4 Discard of far-future packets
----------------------------------
+4.4 Discard of far-future and far-past packets
+-----------------------------------------------
 
-A packet whose ``off`` is greater than the signed register ``MAX_OFFSET`` is
-given the tag ``TAG_DISCARD``. It changes neither the filter nor the
-previous-marker bit. Its slice drops it and counts it in the flow's ``DROPS``
-register, so one packet with a wrong timestamp cannot block its flow.
+A packet of a mapped flow is given the tag ``TAG_DISCARD`` when its ``off``
+(section 4.3, after saturation) lies outside the range kept by the signed
+register ``MAX_OFFSET``:
+
+* far future: ``off > MAX_OFFSET``;
+* far past: ``off < -MAX_OFFSET``.
+
+Both comparisons are exact and done in signed arithmetic wide enough for all
+operands (``-MAX_OFFSET`` of ``0x8000_0000`` is ``+2^31``). A packet with
+``off = MAX_OFFSET`` or ``off = -MAX_OFFSET`` is kept, one with
+``off = MAX_OFFSET + 1`` or ``off = -MAX_OFFSET - 1`` is discarded. For each
+value of ``MAX_OFFSET`` the kept offsets are:
+
+=================================== ===========================================
+``MAX_OFFSET``                      Kept offsets
+=================================== ===========================================
+``0x7FFF_FFFF`` (reset value)       ``-(2^31 - 1) <= off <= 2^31 - 1``: every
+                                    offset except one saturated to ``-2^31``
+``M``, 0 < ``M`` < ``0x7FFF_FFFF``  ``-M <= off <= M``
+0                                   ``off = 0`` alone
+negative, ``0x8000_0000`` included  none: every packet of a mapped flow is
+                                    discarded
+=================================== ===========================================
+
+A discarded packet, far in the future or in the past, changes neither the
+filter nor the filter-valid bit nor the previous-marker bit of its flow, also
+when it would have been a frame start. The flow's next packet is judged as if
+the discarded packet had not come. Its slice drops it and counts it in the
+flow's ``DROPS`` register (section 5.2), so one packet with a wrong timestamp,
+or from a sender whose clock stepped back, can neither block its flow nor move
+its filter.
+
+A write of ``MAX_OFFSET`` is done in one ``core_clk`` cycle after the last
+byte of its request frame and before the first byte of its response frame
+(section 6.1). A packet whose first word is transferred at least 16
+``core_clk`` cycles before the last byte of the request is judged with the old
+value, and a packet whose first word is transferred after the first byte of
+the response with the new value. A packet in between is judged with either
+value, each packet with one of them.
+
+The far-past rule applies from release 1.2. Releases 1.0 and 1.1 discard
+far-future packets alone, and keep a packet with ``off < -MAX_OFFSET``.
 
 5 Slice storage and release
 ===========================
