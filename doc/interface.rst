@@ -218,7 +218,8 @@ value of ``MAX_OFFSET`` the kept offsets are:
 ``MAX_OFFSET``                      Kept offsets
 =================================== ===========================================
 ``0x7FFF_FFFF`` (reset value)       ``-(2^31 - 1) <= off <= 2^31 - 1``: every
-                                    offset except one saturated to ``-2^31``
+                                    offset except ``-2^31``, to which every
+                                    lower offset saturates
 ``M``, 0 < ``M`` < ``0x7FFF_FFFF``  ``-M <= off <= M``
 0                                   ``off = 0`` alone
 negative, ``0x8000_0000`` included  none: every packet of a mapped flow is
@@ -227,22 +228,28 @@ negative, ``0x8000_0000`` included  none: every packet of a mapped flow is
 
 A discarded packet, far in the future or in the past, changes neither the
 filter nor the filter-valid bit nor the previous-marker bit of its flow, also
-when it would have been a frame start. The flow's next packet is judged as if
-the discarded packet had not come. Its slice drops it and counts it in the
-flow's ``DROPS`` register (section 5.2), so one packet with a wrong timestamp,
-or from a sender whose clock stepped back, can neither block its flow nor move
-its filter.
+when it would have been a frame start. The flow's next packet is given the
+frame start, filter update and tag that it would have had without the
+discarded packet. The slice drops the discarded packet and counts it in the
+flow's ``DROPS`` register, so one packet with a wrong timestamp, or from a
+sender whose clock stepped back, can neither block its flow nor move its
+filter. Until its result arrives, the discarded packet holds region space as
+section 5.2 describes.
 
-A write of ``MAX_OFFSET`` is done in one ``core_clk`` cycle after the last
-byte of its request frame and before the first byte of its response frame
-(section 6.1). A packet whose first word is transferred at least 16
-``core_clk`` cycles before the last byte of the request is judged with the old
-value, and a packet whose first word is transferred after the first byte of
-the response with the new value. A packet in between is judged with either
-value, each packet with one of them.
+A write of ``MAX_OFFSET`` takes effect at a single ``core_clk`` edge. That
+edge comes after the ``ring_clk`` edge that samples the last byte of the
+request on ``ring_in_data``, and before the ``ring_clk`` edge that launches
+the first byte of the response on ``ring_out_data`` (section 6.1). A packet
+whose first word is transferred at least 16 ``core_clk`` cycles before the
+first of these ``ring_clk`` edges is judged with the old value, and a packet
+whose first word is transferred after the second with the new value. A packet
+in between is judged with either value, and each packet with one of them
+alone.
 
 The far-past rule applies from release 1.2. Releases 1.0 and 1.1 discard
-far-future packets alone, and keep a packet with ``off < -MAX_OFFSET``.
+far-future packets alone, and keep a packet with ``off < -MAX_OFFSET``. At the
+reset value, release 1.2 therefore discards the packets whose offset is
+``-2^31``, which earlier releases kept.
 
 5 Slice storage and release
 ===========================
@@ -535,7 +542,8 @@ Reset          Minimum length                  Clears
 ============== =============================== ===========================
 
 A core reset alone discards every stored packet, descriptor and result,
-returns the regions, ``FLOW_ID`` registers and counters to their reset values,
+returns the regions, ``FLOW_ID`` registers, ``MAX_OFFSET``, ``TB_EPOCH`` and
+counters to their reset values,
 clears every flow's mapped, filter-valid and previous-marker bits and ends
 any egress packet in progress (``outN_tvalid`` falls). The flow-table SRAMs
 keep their contents, and the flows must be mapped again. After the release the
@@ -605,7 +613,7 @@ write-back. If it has waited a cycle, ``in_tready`` is low for one cycle to give
 it a slot. A packet whose flow has an update still in flight (in the pipeline
 or the buffer) takes the newest value, so consecutive packets of one flow are
 processed as if one after the other. A mapping write affects packets whose
-first word is transferred after the write has been done. Packets in flight
+first word is transferred in or after the cycle in which the write is done. Packets in flight
 at the write finish with the old mapping but leave the filter-valid and
 previous-marker bits as the write set them. Traffic writes a state word back
 at each frame start and at each unmapped drop, so a ring write of a flow's
