@@ -317,3 +317,80 @@ test-handoff:
 	$(call expect_failure,handoff_slice_shift,$(call readback_command,$(READBACK_DIR)/test_slice_shift,READBACK_SCALE='scan_out[2] 1.05',sab_slice:shift),off the layout at scan_out\[2\],a slice shift view with scan_out[2] 5 % slow)
 
 .PHONY: shift-views-slice handoff check-handoff test-handoff
+
+# ----------------------------------------------------------------------------
+# Functional ECO of release 1.2
+# ----------------------------------------------------------------------------
+# The patches under eco/ apply to a copy of the RTL, model and bench of
+# release 1.1. Synthesis of the patched copy gives the new cones of the
+# registers that eco/registers.txt lists, and the ECO stage brings them into
+# the routed top of release 1.1, which stays as built above.
+ECO         := $(BUILD)/sab_top_eco
+ECO_SOURCE  := $(ECO)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BASE    := $(sort $(wildcard rtl/*/*.sv model/*.sv tb/*.sv))
+ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(TOP_RTL))
+
+.PHONY: eco-source synth-eco eco-top
+
+eco-source: $(ECO_SOURCE)/applied
+
+$(ECO)/source.stamp: $(ECO_PATCHES) $(ECO_BASE) FORCE
+	$(call stamp,$(ECO_PATCHES))
+
+$(ECO_SOURCE)/applied: $(ECO)/source.stamp
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -a rtl model tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s -d $(ECO_SOURCE) < $$patch || { rm -rf $(ECO_SOURCE); exit 1; }; \
+	done
+	echo $(ECO_PATCHES) > $@
+
+$(ECO_TOP_RTL): $(ECO_SOURCE)/applied
+
+# Synthesis of the patched copy
+synth-eco: $(ECO)/synth/sab_top.v
+
+$(ECO)/synth.stamp: $(ECO)/source.stamp constraints/sab_top.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_RTL))
+
+$(ECO)/synth/sab_top.v: $(ECO)/synth.stamp $(ECO_SOURCE)/applied
+	@mkdir -p $(@D)
+	$(call run_synthesis,sab_top,$(@D),$(ECO_TOP_RTL),constraints/sab_top.sdc,sab_slice,$(TOP_MACRO_LIBS))
+
+# New cones as a netlist patch
+$(ECO)/cone/patch.tcl: $(ECO)/synth/sab_top.v eco/registers.txt scripts/eco_cone.py $(VIEWS)/sab_slice_SS.lib
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_cone.py --netlist $< --top sab_top --registers eco/registers.txt \
+	    $(addprefix --liberty ,$(CELL_LIBS) $(TOP_MACRO_LIBS) $(VIEWS)/sab_slice_SS.lib) \
+	    --patch $@ --report $(@D)/cone.txt
+
+# ECO on the routed top
+ECO_FINAL := $(addprefix $(ECO)/final/sab_top.,def odb v gds)
+eco-top: $(ECO_FINAL) $(ECO)/final/sab_top.png
+
+$(ECO)/layout.stamp: $(ECO)/cone/patch.tcl $(TOP)/final/sab_top.def flow/sab_top/function_eco.tcl flow/sab_top/report.tcl \
+                     $(FLOW_LIB) constraints/sab_top.sdc $(LAYOUT_HOOKS) FORCE
+	$(call stamp,$(LAYOUT_FLAGS))
+
+$(ECO)/final/sab_top.def: $(ECO)/layout.stamp
+	@mkdir -p $(@D)
+	ECO_START=$(TOP)/final/sab_top.odb ECO_CONE=$(ECO)/cone/patch.tcl ECO_DIR=$(ECO) ECO_VIEWS=$(VIEWS) \
+	$(call run_layout,flow/sab_top/function_eco.tcl,$(ECO)/eco.log)
+
+$(ECO)/final/sab_top.odb $(ECO)/final/sab_top.v: $(ECO)/final/sab_top.def
+
+$(ECO)/final/sab_top.png: $(ECO)/final/sab_top.def scripts/picture.tcl
+	DEF=$< IMAGE=$@ LEFS="$(TOP_LEFS)" \
+	$(call run_picture,scripts/picture.tcl,$(@D)/picture.log)
+
+$(ECO)/gds.stamp: $(ECO)/final/sab_top.def flow/sab_top/merge_gds.py FORCE
+	@test -f $(SLICE_GDS) || { echo "$(SLICE_GDS) is missing, run make final-slice"; exit 1; }
+	@{ sha256sum $(filter-out FORCE,$^) $(SLICE_GDS); echo '$(TOP_LEFS) $(CELL_GDS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(ECO)/final/sab_top.gds: $(ECO)/gds.stamp
+	klayout -b -r flow/sab_top/merge_gds.py -rd top=sab_top -rd def=$(ECO)/final/sab_top.def \
+	    -rd lefs="$(TOP_LEFS)" -rd blocks="$(SLICE_GDS)" -rd cells="$(CELL_GDS)" \
+	    -rd empty='fakeram.*' -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$@ > $(ECO)/final/gds.log 2>&1
