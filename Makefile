@@ -221,8 +221,9 @@ equivalence-slice: $(SLICE)/place/sab_slice.def
 # ----------------------------------------------------------------------------
 # Every control output of the top must be known after the resets of their
 # minimum length, with every data input unknown.
-FOURSTATE_FILES := $(COMMON_RTL) $(sort $(wildcard sram/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
-                   $(sort $(wildcard rtl/top/*.sv)) scripts/fourstate_tb.sv
+FOURSTATE_RTL   := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+FOURSTATE_FILES := $(patsubst rtl/%,$(BUILD)/sab_top_eco/source/rtl/%,$(FOURSTATE_RTL)) \
+                   $(sort $(wildcard sram/*.sv)) scripts/fourstate_tb.sv
 
 check-fourstate: $(FOURSTATE_FILES)
 	@mkdir -p $(BUILD)/fourstate
@@ -272,7 +273,7 @@ signoff-early-top: $(TOP)/synth/sab_top.v
 # them.
 # The own checks' bad-input tests run outside the strict layout flags, under
 # which a kit library read for a second corner stops the flat timing run.
-CI_STEPS := signoff-function-sab_top signoff-function-sab_slice ci-flow test-checks \
+CI_STEPS := signoff-function-sab_top signoff-function-sab_slice signoff-function-eco ci-flow test-checks \
             signoff-early-slice signoff-early-top check-fourstate test-fourstate
 
 # Lanes
@@ -354,17 +355,21 @@ FORCE:
 # ----------------------------------------------------------------------------
 # SLVT share of the final netlists
 # ----------------------------------------------------------------------------
-check-slvt: $(SLICE)/final/sab_slice.v $(TOP)/final/sab_top.v
+check-slvt: $(SLICE)/final/sab_slice.v $(ECO)/final/sab_top.v
 	$(PYTHON) scripts/vt_share.py $(SLICE)/final/sab_slice.v
-	$(PYTHON) scripts/vt_share.py $(TOP)/final/sab_top.v
+	$(PYTHON) scripts/vt_share.py $(ECO)/final/sab_top.v
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Both levels to GDS, the sign-off command on the slice and then the top, and
-# the project's own checks. Every step runs, and the last line counts them.
-SIGNOFF_STEPS := signoff-slice abstract-slice signoff-top check-flat-timing check-port-budgets check-insertion check-slvt \
-                 check-idle-power check-scan-slice check-scan-top check-fourstate check-slice check-top
+# Both levels of release 1.1 to GDS, the ECO of release 1.2 on the routed
+# top, the sign-off command on the slice and on the top after its ECO, and
+# the project's own checks on the ECO's layout. The frozen top of release 1.1
+# is built as the ECO's start and not signed off again here (make
+# signoff-top does that). Every step runs, and the last line counts them.
+SIGNOFF_STEPS := signoff-slice abstract-slice eco-top signoff-top-eco check-flat-timing check-port-budgets check-insertion \
+                 check-slvt check-idle-power check-scan-slice check-scan-top check-fourstate check-fourstate-layout \
+                 test-fourstate-layout check-slice check-top
 
 signoff:
 	@mkdir -p $(BUILD)/signoff-steps

@@ -26,8 +26,11 @@ STAGE_ORDER := final eco route clock place
 latest_netlist = $(firstword $(wildcard $(foreach stage,$(STAGE_ORDER),$(1)/$(stage)/$(2).v)))
 level_spef     = $(firstword $(wildcard $(dir $(1))$(2).spef) $(CHECKS)/parasitics/$(2).spef)
 
+# The top under check is the ECO's by default, TOP_CHECKED=$(TOP) checks the
+# top of release 1.1.
+TOP_CHECKED   ?= $(ECO)
 SLICE_NETLIST := $(call latest_netlist,$(SLICE),sab_slice)
-TOP_NETLIST   := $(call latest_netlist,$(TOP),sab_top)
+TOP_NETLIST   := $(call latest_netlist,$(TOP_CHECKED),sab_top)
 SLICE_SPEF    := $(call level_spef,$(SLICE_NETLIST),sab_slice)
 TOP_SPEF      := $(call level_spef,$(TOP_NETLIST),sab_top)
 
@@ -183,9 +186,10 @@ test-scan-top: $(SCAN_INPUTS)
 # ----------------------------------------------------------------------------
 # Activity comes from simulations of the netlists at their latest stage. The
 # full load is the bench's workload run (the bench files of
-# designs/sab_top.json), and the idle run is the design with every flow empty.
-BENCH_FILES := rtl/common/sab_pkg.sv model/sab_model.sv tb/sab_bench_pkg.sv tb/sab_axis_check.sv \
-               tb/sab_ring_master.sv tb/sab_tb.sv
+# designs/sab_top_eco.json, from the patched copy), and the idle run is the
+# design with every flow empty.
+BENCH_FILES := $(addprefix $(ECO_SOURCE)/,rtl/common/sab_pkg.sv model/sab_model.sv tb/sab_bench_pkg.sv \
+               tb/sab_axis_check.sv tb/sab_ring_master.sv tb/sab_tb.sv)
 POWER_DIR   := $(CHECKS)/power
 POWER_FILES  = scripts/idle_power.sv $(TOP_NETLIST) $(SLICE_NETLIST) $(SRAM_MODELS)
 
@@ -220,3 +224,29 @@ IDLE_CASE = $(call flat_env,tests/cases/idle_power_slice.v,tests/cases/flat_case
 test-idle-power: scripts/idle_power.tcl scripts/flat_timing.tcl
 	@mkdir -p $(CHECKS)/tests
 	$(call expect_failure,idle_power,$(call check_command,scripts/idle_power.tcl,CHECK_MODE=func $(IDLE_CASE),$(CHECKS)/tests/idle_power.txt),^FAIL: idle power,tests/cases/idle_power_gates_open.vcd)
+
+# ----------------------------------------------------------------------------
+# Four-state reset check on the layout
+# ----------------------------------------------------------------------------
+# The bench of check-fourstate on the final netlists of both levels, with the
+# kit's cell models, so that the clock tree, scan flops and repair cells of
+# the layout are in the loop.
+FOURSTATE_LAYOUT_FILES = scripts/fourstate_tb.sv $(TOP_NETLIST) $(SLICE_NETLIST) $(SRAM_MODELS)
+
+# fourstate_layout_command PLUSARGS,WORK_DIR
+fourstate_layout_command = mkdir -p $(2) && echo '$(1)' > $(2)/plusargs.f && \
+    { $(call run_netlist_sim,$(FOURSTATE_LAYOUT_FILES),$(CHECK_CELLS),fourstate_tb,,$(2)/plusargs.f,$(2)/check.log); \
+      status=$$?; \
+      grep -v -i -e warning -e '^ *Time:' $(2)/check.log | tail -3; \
+      [ $$status -eq 0 ] && grep -q ' passed, 0 failed$$' $(2)/check.log; }
+
+check-fourstate-layout: $(FOURSTATE_LAYOUT_FILES) $(CHECK_CELLS)
+	@$(call fourstate_layout_command,,$(CHECKS)/fourstate_layout)
+
+# A core reset that is never asserted must leave the netlists' outputs
+# unknown.
+test-fourstate-layout: $(FOURSTATE_LAYOUT_FILES) $(CHECK_CELLS)
+	@mkdir -p $(CHECKS)/tests
+	$(call expect_failure,fourstate_layout,$(call fourstate_layout_command,+core_cycles=0,$(CHECKS)/tests/fourstate_layout),control outputs unknown after reset,the final netlists with a core reset that is never asserted)
+
+.PHONY: check-fourstate-layout test-fourstate-layout

@@ -273,17 +273,21 @@ detailed_route -output_drc $eco_dir/drc.rpt -bottom_routing_layer M2 -top_routin
 # ----------------------------------------------------------------------------
 # Only the new cells are free, so a repair can size or buffer them alone.
 # The setup margin covers what the sign-off extraction reads worse, as in
-# the top's own repair.
+# the top's own repair. Legalizing and routing the sized cells gives back
+# part of the gain, so a round is repeated on the extracted wires while the
+# margin is missed, three rounds at most.
 set setup_margin 20
 set hold_margin  5
 
-extract_for_timing {*}$extract_options
-read_constraints constraints/$block.sdc
-report_changed_stage $eco_dir/routed_stage.txt $changed_pins
-set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_worst  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
-    puts [format "eco: repair, worst setup %.1f ps, hold %.1f ps" $setup_worst $hold_worst]
+for {set round 1} {1} {incr round} {
+    extract_for_timing {*}$extract_options
+    read_constraints constraints/$block.sdc
+    report_changed_stage $eco_dir/routed_stage_$round.txt $changed_pins
+    set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_worst  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "eco: round %d, worst setup %.1f ps, hold %.1f ps" $round $setup_worst $hold_worst]
+    if {($setup_worst >= $setup_margin && $hold_worst >= $hold_margin) || $round > 3} break
+
     set before_repair {}
     foreach inst [$db_block getInsts] {
         dict set before_repair [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]

@@ -8,6 +8,11 @@ SLICE_VIEWS  := $(VIEWS)/sab_slice.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sab_slice_$(corner).latency)
 TOP_SETUP    := flow/sab_top/setup.tcl flow/sab_top/report.tcl $(FLOW_LIB) constraints/sab_top.sdc $(LAYOUT_HOOKS)
 
+# The ECO of release 1.2 and its patched copy of the sources
+ECO          := $(BUILD)/sab_top_eco
+ECO_SOURCE   := $(ECO)/source
+ECO_FINAL    := $(addprefix $(ECO)/final/sab_top.,def odb v gds)
+
 # The routed slice's views are the default. CI's early check takes those of
 # the placed slice (SLICE_VIEW_STAGE=place), and views of the slice's clock
 # tree (SLICE_VIEW_STAGE=clock) let the top start early, but only views taken
@@ -187,6 +192,15 @@ $(TOP)/final/sab_top.gds: $(TOP)/gds.stamp
 signoff-top: $(TOP_FINAL)
 	signoff run signoff/sab_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sab_top
 
+# The top after its ECO, on the patched copy and its synthesis
+signoff-top-eco: $(ECO_FINAL) $(ECO)/synth/sab_top.v
+	signoff run signoff/sab_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sab_top_eco
+
+# Lock, design and bench of the ECO's configuration, for CI
+signoff-function-eco: eco-source
+	signoff run signoff/sab_top_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/function-sab_top_eco
+
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
@@ -233,27 +247,27 @@ shift-views-slice: $(SLICE_SHIFT_VIEWS)
 # ----------------------------------------------------------------------------
 # GDS, abstract, timing views at SS, TT and FF in modes func and shift,
 # netlists, parasitics and the constraint set of both levels, in one folder
-# for chip integration.
+# for chip integration. The top is the ECO's.
 HANDOFF := $(BUILD)/handoff
 
-handoff: $(TOP_FINAL) abstract-slice $(SLICE_SHIFT_VIEWS)
+handoff: $(ECO_FINAL) abstract-slice $(SLICE_SHIFT_VIEWS)
 	@mkdir -p $(HANDOFF)
-	cp $(TOP)/final/sab_top.gds $(TOP)/final/sab_top.v $(HANDOFF)/
+	cp $(ECO)/final/sab_top.gds $(ECO)/final/sab_top.v $(HANDOFF)/
 	cp $(SLICE)/final/sab_slice.gds $(SLICE)/final/sab_slice.v $(HANDOFF)/
 	cp $(VIEWS)/sab_slice.lef $(SLICE_VIEW_DIR)/sab_slice_*.lib $(SLICE_VIEW_DIR)/sab_slice.spef $(HANDOFF)/
 	cp constraints/sab_top.sdc constraints/sab_slice.sdc $(HANDOFF)/
 	sed '/^set_driving_cell/d' constraints/sab_top.sdc > $(HANDOFF)/sab_top.view.sdc
 	for corner in $(VIEW_CORNERS); do \
 	    VIEW_MODE=func VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) HANDOFF_DIR=$(HANDOFF) \
-	    TOP_DB=$(TOP)/final/sab_top.odb SDC_COPY=$(HANDOFF)/sab_top.view.sdc \
+	    TOP_DB=$(ECO)/final/sab_top.odb SDC_COPY=$(HANDOFF)/sab_top.view.sdc \
 	    SLICE_LIBERTY=$(VIEWS)/sab_slice_$$corner.lib \
 	    $(call run_layout,flow/sab_top/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) || exit 1; \
 	    VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) HANDOFF_DIR=$(HANDOFF) \
-	    TOP_DB=$(TOP)/final/sab_top.odb SDC_COPY=$(HANDOFF)/sab_top.view.sdc \
+	    TOP_DB=$(ECO)/final/sab_top.odb SDC_COPY=$(HANDOFF)/sab_top.view.sdc \
 	    SLICE_LIBERTY=$(SLICE_VIEW_DIR)/sab_slice_shift_$$corner.lib \
 	    $(call run_layout,flow/sab_top/handoff.tcl,$(HANDOFF)/handoff_shift_$$corner.log) || exit 1; \
 	done
-	ABSTRACT_DB=$(TOP)/final/sab_top.odb ABSTRACT_OUT=$(HANDOFF)/sab_top.lef \
+	ABSTRACT_DB=$(ECO)/final/sab_top.odb ABSTRACT_OUT=$(HANDOFF)/sab_top.lef \
 	ABSTRACT_LEFS="$(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(VIEWS)/sab_slice.lef" \
 	$(call run_layout,flow/sab_top/abstract.tcl,$(HANDOFF)/abstract.log)
 
@@ -268,7 +282,7 @@ READBACK_DIR       ?= $(BUILD)/handoff_check
 READBACK_TOLERANCE ?= 5
 READBACK_RUNS      ?= sab_top:func sab_top:shift sab_slice:func sab_slice:shift
 READBACK_INPUTS    := $(addprefix $(HANDOFF)/sab_top,.v .lef .sdc _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib) \
-                      $(addprefix $(HANDOFF)/sab_slice,.v .sdc) $(TOP)/final/sab_top.odb $(SLICE)/final/sab_slice.odb \
+                      $(addprefix $(HANDOFF)/sab_slice,.v .sdc) $(ECO)/final/sab_top.odb $(SLICE)/final/sab_slice.odb \
                       $(addprefix $(VIEWS)/sab_slice,.lef _SS.lib _FF.lib) \
                       $(addprefix $(SLICE_VIEW_DIR)/sab_slice,_SS.lib _FF.lib _shift_SS.lib _shift_FF.lib)
 
@@ -286,7 +300,7 @@ readback_command = ( mkdir -p $(1) && rm -f $(1)/*.txt && \
                 log=$(1)/$${level}_$${mode}_$${step}_$$corner.log; \
                 $(2) READBACK_LEVEL=$$level READBACK_MODE=$$mode READBACK_STEP=$$step READBACK_CORNER=$$corner \
                 READBACK_DIR=$(1) HANDOFF_DIR=$(HANDOFF) READBACK_VIEW_DIR=$(VIEWS) \
-                READBACK_SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) READBACK_TOP_DB=$(TOP)/final/sab_top.odb \
+                READBACK_SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) READBACK_TOP_DB=$(ECO)/final/sab_top.odb \
                 READBACK_SLICE_DB=$(SLICE)/final/sab_slice.odb \
                 $(call run_layout,scripts/handoff_readback.tcl,$$log) || \
                 { echo "FAIL: hand-off read-back: $$level $$mode $$step at $$corner, see $$log"; exit 1; }; \
@@ -325,13 +339,11 @@ test-handoff:
 # release 1.1. Synthesis of the patched copy gives the new cones of the
 # registers that eco/registers.txt lists, and the ECO stage brings them into
 # the routed top of release 1.1, which stays as built above.
-ECO         := $(BUILD)/sab_top_eco
-ECO_SOURCE  := $(ECO)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_BASE    := $(sort $(wildcard rtl/*/*.sv model/*.sv tb/*.sv))
 ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(TOP_RTL))
 
-.PHONY: eco-source synth-eco eco-top
+.PHONY: eco-source synth-eco eco-top signoff-top-eco signoff-function-eco
 
 eco-source: $(ECO_SOURCE)/applied
 
@@ -347,7 +359,7 @@ $(ECO_SOURCE)/applied: $(ECO)/source.stamp
 	done
 	echo $(ECO_PATCHES) > $@
 
-$(ECO_TOP_RTL): $(ECO_SOURCE)/applied
+$(ECO_SOURCE)/%: $(ECO_SOURCE)/applied ;
 
 # Synthesis of the patched copy
 synth-eco: $(ECO)/synth/sab_top.v
@@ -367,7 +379,6 @@ $(ECO)/cone/patch.tcl: $(ECO)/synth/sab_top.v eco/registers.txt scripts/eco_cone
 	    --patch $@ --report $(@D)/cone.txt
 
 # ECO on the routed top
-ECO_FINAL := $(addprefix $(ECO)/final/sab_top.,def odb v gds)
 eco-top: $(ECO_FINAL) $(ECO)/final/sab_top.png
 
 $(ECO)/layout.stamp: $(ECO)/cone/patch.tcl $(TOP)/final/sab_top.def flow/sab_top/function_eco.tcl flow/sab_top/report.tcl \
