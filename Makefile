@@ -405,11 +405,11 @@ test-checks: test-slvt
 # README picture
 # ----------------------------------------------------------------------------
 # doc/images/sab_top.png and sab_slice.png are written by this target from
-# the final layouts.
-readme-picture: $(TOP)/final/sab_top.def $(SLICE)/final/sab_slice.def
+# the final layouts, the top's after its ECO.
+readme-picture: $(ECO)/final/sab_top.def $(SLICE)/final/sab_slice.def
 	@mkdir -p doc/images
 	DEF=$< IMAGE=doc/images/sab_top.png LEFS="$(TOP_LEFS)" RESOLUTION=0.75 \
-	$(call run_picture,scripts/picture.tcl,$(TOP)/final/readme_picture.log)
+	$(call run_picture,scripts/picture.tcl,$(ECO)/final/readme_picture.log)
 	DEF=$(SLICE)/final/sab_slice.def IMAGE=doc/images/sab_slice.png LEFS="$(SLICE_LEFS)" RESOLUTION=0.25 \
 	$(call run_picture,scripts/picture.tcl,$(SLICE)/final/readme_picture.log)
 
