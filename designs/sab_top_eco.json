@@ -76,7 +76,7 @@
       "+test=small",
       "+test=large",
       "+test=unwrap",
-      "+test=tags",
+      "+test=tags +then=far_past",
       "+test=registers",
       "+test=core_reset",
       "+test=ring_reset",
