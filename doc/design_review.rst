@@ -11,9 +11,11 @@ Stream alignment buffer: design review
 
 The plan was reviewed before design work by working concrete cases through
 it: ordinary traffic, limits and error cases, mode changes, and its budgets.
-Every finding below held for the plan and changed it. The tests named are
-runs of the top-level testbench (``tb/sab_tb.sv``, run ``+test=NAME``) or
-checks of the sign-off and the project's scripts.
+Every finding below held for the plan and changed it, except finding 17,
+which holds for releases 1.0 and 1.1 and is fixed in release 1.2 by an ECO
+(``runs/eco_1_2.rst``). The tests named are runs of the top-level testbench
+(``tb/sab_tb.sv``, run ``+test=NAME``) or checks of the sign-off and the
+project's scripts.
 
 The findings are listed in the next table.
 
@@ -61,4 +63,7 @@ The findings are listed in the next table.
 16 A ring reset asserted near a ``ring_clk``     High     Reset assertion is synchronized as well as    ``test=ring_reset`` (reset swept over the
    edge can clear the payload and not the                 release, in both domains.                     handshake)
    request, so the core writes 0 to address 0.
+17 One far-past packet at a frame start moves    Medium   From release 1.2 a packet below               ``test=far_past`` of the release 1.2 bench
+   its flow's filter by seconds, and the flow is          ``-MAX_OFFSET`` is discarded as a far-future  (``eco/bench.patch``, run after
+   tagged repeat for many frames after it.                one is (section 4.4 of the interface).        ``test=tags``)
 == ============================================= ======== ============================================= ===========================================

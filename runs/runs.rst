@@ -10,8 +10,10 @@ Each run that reached a layout stage is listed in the next table with the
 figures of its last stage, at SS with 5% derates and 30 ps setup uncertainty.
 Slacks are in ps, areas are instance areas in um2 (the top's include the
 slices), and a dash marks a figure that the stage does not give or that was
-not read. The records beside this table give the causes and
-fixes.
+not read. Hold in the rows of stage ECO and of sign-off is at FF. From run 18
+on, the top's sign-off and release rows are those of ``sab_top_eco``, the top
+after the ECO of release 1.2. The records beside this table give the causes
+and fixes.
 
 ==== ========= ========== =========== ====== ===== ====== ======== ===== ======= =========================
 #    Commit    Level      Stage       WNS    TNS   Hold   Overflow DRC   Area    Record
@@ -47,4 +49,12 @@ fixes.
 16   b7ed5cc   sab_top    sign-off    +40.7  0.0   +6.1   --       0     --      release_1_1.rst
 17   b7ed5cc   sab_top    release     +40.7  0.0   +6.1   --       0     --      release_1_1.rst
 17   b7ed5cc   sab_slice  release     +18.4  0.0   +8.8   --       0     --      release_1_1.rst
+18   954b58f   sab_top    ECO         +26.8  0.0   +8.0   --       0     121,250 eco_1_2.rst
+18   954b58f   sab_top    sign-off    +40.1  0.0   +6.1   --       0     --      eco_1_2.rst
+19   d8386e2   sab_slice  final       +15.3  0.0   +32.4  --       0     17,080  eco_1_2.rst
+19   d8386e2   sab_slice  sign-off    +18.4  0.0   +8.8   --       0     --      eco_1_2.rst
+19   d8386e2   sab_top    ECO         +26.8  0.0   +8.0   --       0     121,250 eco_1_2.rst
+19   d8386e2   sab_top    sign-off    +40.1  0.0   +6.1   --       0     --      eco_1_2.rst
+20   d8386e2   sab_top    release     +40.1  0.0   +6.1   --       0     --      eco_1_2.rst
+20   d8386e2   sab_slice  release     +18.4  0.0   +8.8   --       0     --      eco_1_2.rst
 ==== ========= ========== =========== ====== ===== ====== ======== ===== ======= =========================

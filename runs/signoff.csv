@@ -28,3 +28,18 @@ sab_top,setup_slack_ns,0.040711
 sab_top,synth_cells,16870
 sab_top,timed_endpoints,29119
 sab_top,wire_length_um,517714
+sab_top_eco,bench_ingress_words_per_cycle,1
+sab_top_eco,bench_release_latency_cycles,8
+sab_top_eco,cell_area_um2,3810.7
+sab_top_eco,core_area_um2,28340.3
+sab_top_eco,die_area_um2,152791
+sab_top_eco,excepted_endpoints,2625
+sab_top_eco,exceptions,11
+sab_top_eco,hold_slack_ns,0.006109
+sab_top_eco,max_delays_ns,11
+sab_top_eco,period_ns,1
+sab_top_eco,power_mw,197.807
+sab_top_eco,setup_slack_ns,0.040084
+sab_top_eco,synth_cells,16970
+sab_top_eco,timed_endpoints,29119
+sab_top_eco,wire_length_um,519002
