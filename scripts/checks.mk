@@ -26,10 +26,12 @@ STAGE_ORDER := final eco route clock place
 latest_netlist = $(firstword $(wildcard $(foreach stage,$(STAGE_ORDER),$(1)/$(stage)/$(2).v)))
 level_spef     = $(firstword $(wildcard $(dir $(1))$(2).spef) $(CHECKS)/parasitics/$(2).spef)
 
-# The top under check is the ECO's by default, TOP_CHECKED=$(TOP) checks the
-# top of release 1.1.
-TOP_CHECKED   ?= $(ECO)
-SLICE_NETLIST := $(call latest_netlist,$(SLICE),sab_slice)
+# The levels under check are the recovered ones of release 1.3 by default.
+# SLICE_CHECKED=$(SLICE) TOP_CHECKED=$(ECO) check the layouts of release 1.2,
+# and TOP_CHECKED=$(TOP) the top of release 1.1.
+SLICE_CHECKED ?= $(SLICE_LP)
+TOP_CHECKED   ?= $(TOP_LP)
+SLICE_NETLIST := $(call latest_netlist,$(SLICE_CHECKED),sab_slice)
 TOP_NETLIST   := $(call latest_netlist,$(TOP_CHECKED),sab_top)
 SLICE_SPEF    := $(call level_spef,$(SLICE_NETLIST),sab_slice)
 TOP_SPEF      := $(call level_spef,$(TOP_NETLIST),sab_top)
@@ -215,6 +217,14 @@ POWER_ENV = $(call power_env,$(POWER_DIR)/load.vcd,sab_tb/dut,$(call power_windo
 
 check-idle-power: $(FLAT_INPUTS) scripts/idle_power.tcl $(POWER_DIR)/load.vcd $(POWER_DIR)/idle.vcd
 	@$(call check_command,scripts/idle_power.tcl,CHECK_MODE=func $(FLAT_ENV) $(POWER_ENV),$(POWER_DIR)/idle_power.txt)
+
+# Cell power of each level by group, threshold class and role, with the
+# slack of the cells that leak, for the power record. It judges nothing.
+power-breakdown: $(FLAT_INPUTS) scripts/power_breakdown.tcl $(POWER_DIR)/load.vcd $(POWER_DIR)/idle.vcd
+	@$(call check_command,scripts/power_breakdown.tcl,CHECK_MODE=func $(FLAT_ENV) $(POWER_ENV) \
+	    CHECK_TABLE=$(POWER_DIR)/breakdown.tsv,$(POWER_DIR)/breakdown.txt)
+
+.PHONY: power-breakdown
 
 # The case's idle dump keeps every slice clock gate open.
 IDLE_CASE = $(call flat_env,tests/cases/idle_power_slice.v,tests/cases/flat_case_slice.spef, \
