@@ -71,3 +71,21 @@ proc read_activity_window {scope begin end dump} {
 proc repair_timing_to_margin {args} {
     repair_timing {*}$args -hold_missed_only
 }
+
+# Cells of the timing cone that ends at the pins (fanin) or starts there
+# (fanout), over the flat design; ports are left out.
+proc timing_cone_cells {direction pins} {
+    if {$direction eq "fanin"} {
+        set cells [get_fanin -to $pins -flat -only_cells]
+    } else {
+        set cells [get_fanout -from $pins -flat -only_cells]
+    }
+    set found {}
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        if {$name ne ""} {
+            lappend found $name
+        }
+    }
+    return $found
+}
