@@ -35,6 +35,14 @@ TOP_RTL    ?= $(COMMON_RTL) rtl/slice/sab_slice.sv $(sort $(wildcard rtl/top/*.s
 SLICE := $(BUILD)/sab_slice
 TOP   := $(BUILD)/sab_top
 
+# Leakage recovery of release 1.3 (flow/recovery/rules.mk): the recovered
+# levels, the recovered slice's views and the top's copy of them. The
+# hand-off, the README pictures and the project's checks read these.
+SLICE_LP       := $(BUILD)/sab_slice_lp
+TOP_LP         := $(BUILD)/sab_top_lp
+LP_SLICE_VIEWS := $(SLICE_LP)/views
+LP_TOP_VIEWS   := $(TOP_LP)/views
+
 FLOW_LIB     := $(sort $(wildcard flow/lib/*.tcl))
 SLICE_SETUP  := flow/sab_slice/setup.tcl $(FLOW_LIB) constraints/sab_slice.sdc $(LAYOUT_HOOKS)
 
@@ -273,8 +281,8 @@ signoff-early-top: $(TOP)/synth/sab_top.v
 # them.
 # The own checks' bad-input tests run outside the strict layout flags, under
 # which a kit library read for a second corner stops the flat timing run.
-CI_STEPS := signoff-function-sab_top signoff-function-sab_slice signoff-function-eco ci-flow test-checks \
-            signoff-early-slice signoff-early-top check-fourstate test-fourstate
+CI_STEPS := signoff-function-sab_top signoff-function-sab_slice signoff-function-eco signoff-function-lp ci-flow \
+            test-checks signoff-early-slice signoff-early-top check-fourstate test-fourstate
 
 # Lanes
 # The early checks read the slice that ci-flow placed, and two make calls
@@ -346,6 +354,9 @@ FORCE:
 # Top-level stages
 -include flow/sab_top/rules.mk
 
+# Leakage recovery stages of release 1.3
+-include flow/recovery/rules.mk
+
 # Own sign-off scripts
 -include scripts/checks.mk
 
@@ -355,21 +366,23 @@ FORCE:
 # ----------------------------------------------------------------------------
 # SLVT share of the final netlists
 # ----------------------------------------------------------------------------
-check-slvt: $(SLICE)/final/sab_slice.v $(ECO)/final/sab_top.v
-	$(PYTHON) scripts/vt_share.py $(SLICE)/final/sab_slice.v
-	$(PYTHON) scripts/vt_share.py $(ECO)/final/sab_top.v
+check-slvt: $(SLICE_LP)/final/sab_slice.v $(TOP_LP)/final/sab_top.v
+	$(PYTHON) scripts/vt_share.py $(SLICE_LP)/final/sab_slice.v
+	$(PYTHON) scripts/vt_share.py $(TOP_LP)/final/sab_top.v
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Both levels of release 1.1 to GDS, the ECO of release 1.2 on the routed
-# top, the sign-off command on the slice and on the top after its ECO, and
-# the project's own checks on the ECO's layout. The frozen top of release 1.1
-# is built as the ECO's start and not signed off again here (make
-# signoff-top does that). Every step runs, and the last line counts them.
-SIGNOFF_STEPS := signoff-slice abstract-slice eco-top signoff-top-eco check-flat-timing check-port-budgets check-insertion \
+# top, the leakage recovery of release 1.3 on the slice and on the top after
+# its ECO, the sign-off command on both recovered levels, and the project's
+# own checks on the recovered layouts. The layouts of releases 1.1 and 1.2
+# are built as the recovery's starts and not signed off again here (make
+# signoff-slice, signoff-top and signoff-top-eco do that). Every step runs,
+# and the last line counts them.
+SIGNOFF_STEPS := signoff-slice-lp abstract-slice-lp signoff-top-lp check-flat-timing check-port-budgets check-insertion \
                  check-slvt check-idle-power check-scan-slice check-scan-top check-fourstate check-fourstate-layout \
-                 test-fourstate-layout check-slice check-top
+                 test-fourstate-layout check-slice check-top power-breakdown
 
 signoff:
 	@mkdir -p $(BUILD)/signoff-steps
@@ -405,12 +418,12 @@ test-checks: test-slvt
 # README picture
 # ----------------------------------------------------------------------------
 # doc/images/sab_top.png and sab_slice.png are written by this target from
-# the final layouts, the top's after its ECO.
-readme-picture: $(ECO)/final/sab_top.def $(SLICE)/final/sab_slice.def
+# the recovered layouts of both levels.
+readme-picture: $(TOP_LP)/final/sab_top.def $(SLICE_LP)/final/sab_slice.def
 	@mkdir -p doc/images
-	DEF=$< IMAGE=doc/images/sab_top.png LEFS="$(TOP_LEFS)" RESOLUTION=0.75 \
-	$(call run_picture,scripts/picture.tcl,$(ECO)/final/readme_picture.log)
-	DEF=$(SLICE)/final/sab_slice.def IMAGE=doc/images/sab_slice.png LEFS="$(SLICE_LEFS)" RESOLUTION=0.25 \
-	$(call run_picture,scripts/picture.tcl,$(SLICE)/final/readme_picture.log)
+	DEF=$< IMAGE=doc/images/sab_top.png LEFS="$(TOP_LP_LEFS)" RESOLUTION=0.75 \
+	$(call run_picture,scripts/picture.tcl,$(TOP_LP)/final/readme_picture.log)
+	DEF=$(SLICE_LP)/final/sab_slice.def IMAGE=doc/images/sab_slice.png LEFS="$(SLICE_LEFS)" RESOLUTION=0.25 \
+	$(call run_picture,scripts/picture.tcl,$(SLICE_LP)/final/readme_picture.log)
 
 .PHONY: readme-picture

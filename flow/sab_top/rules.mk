@@ -247,28 +247,29 @@ shift-views-slice: $(SLICE_SHIFT_VIEWS)
 # ----------------------------------------------------------------------------
 # GDS, abstract, timing views at SS, TT and FF in modes func and shift,
 # netlists, parasitics and the constraint set of both levels, in one folder
-# for chip integration. The top is the ECO's.
+# for chip integration. Both levels are the recovered ones of release 1.3.
 HANDOFF := $(BUILD)/handoff
 
-handoff: $(ECO_FINAL) abstract-slice $(SLICE_SHIFT_VIEWS)
+handoff: $(addprefix $(TOP_LP)/final/sab_top.,def odb v gds) $(SLICE_LP)/final/sab_slice.gds abstract-slice-lp \
+         $(LP_TOP_VIEWS)/sab_slice.lef
 	@mkdir -p $(HANDOFF)
-	cp $(ECO)/final/sab_top.gds $(ECO)/final/sab_top.v $(HANDOFF)/
-	cp $(SLICE)/final/sab_slice.gds $(SLICE)/final/sab_slice.v $(HANDOFF)/
-	cp $(VIEWS)/sab_slice.lef $(SLICE_VIEW_DIR)/sab_slice_*.lib $(SLICE_VIEW_DIR)/sab_slice.spef $(HANDOFF)/
+	cp $(TOP_LP)/final/sab_top.gds $(TOP_LP)/final/sab_top.v $(HANDOFF)/
+	cp $(SLICE_LP)/final/sab_slice.gds $(SLICE_LP)/final/sab_slice.v $(HANDOFF)/
+	cp $(LP_TOP_VIEWS)/sab_slice.lef $(LP_SLICE_VIEWS)/sab_slice_*.lib $(LP_SLICE_VIEWS)/sab_slice.spef $(HANDOFF)/
 	cp constraints/sab_top.sdc constraints/sab_slice.sdc $(HANDOFF)/
 	sed '/^set_driving_cell/d' constraints/sab_top.sdc > $(HANDOFF)/sab_top.view.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_MODE=func VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) HANDOFF_DIR=$(HANDOFF) \
-	    TOP_DB=$(ECO)/final/sab_top.odb SDC_COPY=$(HANDOFF)/sab_top.view.sdc \
-	    SLICE_LIBERTY=$(VIEWS)/sab_slice_$$corner.lib \
+	    VIEW_MODE=func VIEW_CORNER=$$corner VIEW_DIR=$(LP_TOP_VIEWS) HANDOFF_DIR=$(HANDOFF) \
+	    TOP_DB=$(TOP_LP)/final/sab_top.odb SDC_COPY=$(HANDOFF)/sab_top.view.sdc \
+	    SLICE_LIBERTY=$(LP_TOP_VIEWS)/sab_slice_$$corner.lib \
 	    $(call run_layout,flow/sab_top/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) || exit 1; \
-	    VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) HANDOFF_DIR=$(HANDOFF) \
-	    TOP_DB=$(ECO)/final/sab_top.odb SDC_COPY=$(HANDOFF)/sab_top.view.sdc \
-	    SLICE_LIBERTY=$(SLICE_VIEW_DIR)/sab_slice_shift_$$corner.lib \
+	    VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_DIR=$(LP_TOP_VIEWS) HANDOFF_DIR=$(HANDOFF) \
+	    TOP_DB=$(TOP_LP)/final/sab_top.odb SDC_COPY=$(HANDOFF)/sab_top.view.sdc \
+	    SLICE_LIBERTY=$(LP_SLICE_VIEWS)/sab_slice_shift_$$corner.lib \
 	    $(call run_layout,flow/sab_top/handoff.tcl,$(HANDOFF)/handoff_shift_$$corner.log) || exit 1; \
 	done
-	ABSTRACT_DB=$(ECO)/final/sab_top.odb ABSTRACT_OUT=$(HANDOFF)/sab_top.lef \
-	ABSTRACT_LEFS="$(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(VIEWS)/sab_slice.lef" \
+	ABSTRACT_DB=$(TOP_LP)/final/sab_top.odb ABSTRACT_OUT=$(HANDOFF)/sab_top.lef \
+	ABSTRACT_LEFS="$(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(LP_TOP_VIEWS)/sab_slice.lef" \
 	$(call run_layout,flow/sab_top/abstract.tcl,$(HANDOFF)/abstract.log)
 
 # ----------------------------------------------------------------------------
@@ -282,9 +283,9 @@ READBACK_DIR       ?= $(BUILD)/handoff_check
 READBACK_TOLERANCE ?= 5
 READBACK_RUNS      ?= sab_top:func sab_top:shift sab_slice:func sab_slice:shift
 READBACK_INPUTS    := $(addprefix $(HANDOFF)/sab_top,.v .lef .sdc _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib) \
-                      $(addprefix $(HANDOFF)/sab_slice,.v .sdc) $(ECO)/final/sab_top.odb $(SLICE)/final/sab_slice.odb \
-                      $(addprefix $(VIEWS)/sab_slice,.lef _SS.lib _FF.lib) \
-                      $(addprefix $(SLICE_VIEW_DIR)/sab_slice,_SS.lib _FF.lib _shift_SS.lib _shift_FF.lib)
+                      $(addprefix $(HANDOFF)/sab_slice,.v .sdc) $(TOP_LP)/final/sab_top.odb $(SLICE_LP)/final/sab_slice.odb \
+                      $(addprefix $(LP_TOP_VIEWS)/sab_slice,.lef _SS.lib _FF.lib) \
+                      $(addprefix $(LP_SLICE_VIEWS)/sab_slice,_SS.lib _FF.lib _shift_SS.lib _shift_FF.lib)
 
 # readback_command DIR,ENVIRONMENT,RUNS
 # Passes only on a compare that ends with a PASS line, so a missing input,
@@ -299,9 +300,9 @@ readback_command = ( mkdir -p $(1) && rm -f $(1)/*.txt && \
             for step in view layout; do \
                 log=$(1)/$${level}_$${mode}_$${step}_$$corner.log; \
                 $(2) READBACK_LEVEL=$$level READBACK_MODE=$$mode READBACK_STEP=$$step READBACK_CORNER=$$corner \
-                READBACK_DIR=$(1) HANDOFF_DIR=$(HANDOFF) READBACK_VIEW_DIR=$(VIEWS) \
-                READBACK_SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) READBACK_TOP_DB=$(ECO)/final/sab_top.odb \
-                READBACK_SLICE_DB=$(SLICE)/final/sab_slice.odb \
+                READBACK_DIR=$(1) HANDOFF_DIR=$(HANDOFF) READBACK_VIEW_DIR=$(LP_TOP_VIEWS) \
+                READBACK_SLICE_VIEW_DIR=$(LP_SLICE_VIEWS) READBACK_TOP_DB=$(TOP_LP)/final/sab_top.odb \
+                READBACK_SLICE_DB=$(SLICE_LP)/final/sab_slice.odb \
                 $(call run_layout,scripts/handoff_readback.tcl,$$log) || \
                 { echo "FAIL: hand-off read-back: $$level $$mode $$step at $$corner, see $$log"; exit 1; }; \
             done; \

@@ -1,0 +1,196 @@
+# ============================================================================
+# power.tcl  Leakage recovery stage on a signed-off routed level
+# ============================================================================
+
+# Environment:
+#   POWER_LEVEL  sab_slice or sab_top
+#   POWER_START  the level's signed-off database
+#   POWER_DIR    folder of this stage (final/ and before/ below it)
+#   POWER_VIEWS  the top's slice views (the recovered slice's), top only
+#   POWER_BANDS  setup and hold guard bands in ps, at SS and FF
+#   POWER_ROUNDS the rounds' setup slack thresholds in ps
+#   POWER_CLOCK_TREES 1 to move the clock trees one class slower first
+
+set block      $::env(POWER_LEVEL)
+set start_db   $::env(POWER_START)
+set power_dir  $::env(POWER_DIR)
+set platform   $::env(PLATFORM_DIR)
+lassign $::env(POWER_BANDS) setup_band hold_band
+set thresholds $::env(POWER_ROUNDS)
+
+set_thread_count $::env(THREADS)
+
+foreach library [lsort [glob [file join [file dirname [info script]] .. lib *.tcl]]] {
+    source $library
+}
+source [file join [file dirname [info script]] recovery.tcl]
+if {$block eq "sab_top"} {
+    source [file join [file dirname [info script]] .. sab_top report.tcl]
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    foreach hook $::env(LAYOUT_HOOKS) {
+        source $hook
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Slow and fast corners
+# ----------------------------------------------------------------------------
+# The design has no generated clock, so both corners share one session, as
+# in the layout's repair stages.
+if {$block eq "sab_slice"} {
+    set macros {fakeram_256x128 fakeram_256x64}
+} else {
+    set macros {fakeram7_128x64}
+}
+define_corners slow fast
+read_kit_lefs $platform $macros
+read_kit_liberty $platform SS $macros slow
+read_kit_liberty $platform FF $macros fast
+if {$block eq "sab_top"} {
+    set view_dir $::env(POWER_VIEWS)
+    read_lef $view_dir/sab_slice.lef
+    read_liberty -corner slow $view_dir/sab_slice_SS.lib
+    read_liberty -corner fast $view_dir/sab_slice_FF.lib
+}
+
+read_db $start_db
+set ::clock_tree_built 1
+source $platform/setRC.tcl
+if {$block eq "sab_top"} {
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+set extract_options [list -ext_model_file $platform/rcx_patterns.rules]
+extract_for_timing {*}$extract_options
+read_constraints constraints/$block.sdc
+
+set db_block [ord::get_db_block]
+file mkdir $power_dir/before $power_dir/final
+report_stage_timing $power_dir/before
+report_power -corner slow -digits 4 > $power_dir/before/power_SS.txt
+
+# ----------------------------------------------------------------------------
+# Cells that keep their class
+# ----------------------------------------------------------------------------
+# Besides the clock trees (recovery.tcl):
+# - slice: the cells that drive an output port or take an input port, since
+#   their edges at the pin count in the port budgets outside the slice;
+# - top: every cell on a path through a slice pin, which spends the slice's
+#   port budgets on the top's side.
+set excluded {}
+if {$block eq "sab_slice"} {
+    foreach bterm [$db_block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach iterm [$net getITerms] {
+            lappend excluded [odb_plain_name [$iterm getInst]]
+        }
+    }
+} else {
+    set slice_pins_in  {}
+    set slice_pins_out {}
+    foreach cell [get_cells -filter "ref_name == sab_slice" *] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[string match *core_clk [get_full_name $pin]]} continue
+            if {[get_property $pin direction] eq "input"} {
+                lappend slice_pins_in $pin
+            } else {
+                lappend slice_pins_out $pin
+            }
+        }
+    }
+    set excluded [concat [timing_cone_cells fanin $slice_pins_in] [timing_cone_cells fanout $slice_pins_out]]
+}
+set excluded [lsort -unique $excluded]
+
+proc report_level_insertion {file_name} {
+    if {$::block eq "sab_slice"} {
+        report_insertion $file_name
+    } else {
+        report_top_insertion $file_name [view_latency $::view_dir/sab_slice_SS.latency]
+    }
+}
+
+set log [open $power_dir/final/rounds.txt w]
+
+# ----------------------------------------------------------------------------
+# Clock trees one class slower
+# ----------------------------------------------------------------------------
+report_level_insertion $power_dir/before/insertion.txt
+set hold_before [dict create]
+foreach end [paths_under min fast $hold_band] {
+    dict set hold_before [end_name $end] [end_slack_ps $end]
+}
+if {$::env(POWER_CLOCK_TREES)} {
+    set clock_changes [swap_clock_tree_class sab_slice]
+} else {
+    set clock_changes [dict create]
+}
+
+# The port delays count from the flop nearest the mean clock arrival, which
+# is picked as the constraints are read, so they are read again behind the
+# slower trees, as sign-off reads them.
+read_constraints constraints/$block.sdc
+puts $log [format "clock trees: %d buffers one class slower, %s" [dict size $clock_changes] [slack_summary slow fast]]
+set clock_changes [repair_clock_hold $clock_changes fast $hold_band $hold_before $log]
+report_level_insertion $power_dir/final/insertion_clock.txt
+puts $log [format "clock trees: %d buffers stay one class slower, %s" [dict size $clock_changes] [slack_summary slow fast]]
+
+set candidates [recovery_candidates $excluded]
+puts $log [format "level %s, %d cells may change, %d kept for their ports" $block [llength $candidates] [llength $excluded]]
+puts $log [format "guard bands: setup %.1f ps at SS, hold %.1f ps at FF" $setup_band $hold_band]
+puts $log "start of the rounds: [slack_summary slow fast]"
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+set history [recover_thresholds -candidates $candidates -thresholds $thresholds \
+    -setup_band $setup_band -hold_band $hold_band -slow slow -fast fast -log $log]
+close $log
+
+# Every changed cell with its masters, and the count of each change
+dict for {name masters} $clock_changes {
+    dict set history $name $masters
+}
+set changes [open $power_dir/final/changes.txt w]
+set moves [dict create]
+dict for {name masters} $history {
+    if {[llength $masters] < 2} continue
+    puts $changes "$name [join $masters { -> }]"
+    set move "[vt_class_of [lindex $masters 0]] -> [vt_class_of [lindex $masters end]]"
+    dict incr moves $move
+}
+close $changes
+set summary [open $power_dir/final/moves.txt w]
+dict for {move count} $moves {
+    puts $summary [format "%-16s %6d" $move $count]
+}
+close $summary
+
+# ----------------------------------------------------------------------------
+# Database, DEF, netlist and reports
+# ----------------------------------------------------------------------------
+# Swaps keep every place and wire; the fill stays as it was.
+set fillers {}
+foreach flavor {L R SL} {
+    lappend fillers FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor
+}
+write_db  $power_dir/final/$block.odb
+write_def $power_dir/final/$block.def
+write_verilog -remove_cells $fillers $power_dir/final/$block.v
+
+if {$block eq "sab_slice"} {
+    set cell_layouts {}
+    foreach flavor {L R SL} {
+        lappend cell_layouts $platform/gds/asap7sc7p5t_28_${flavor}_220121a.gds
+    }
+    write_layout_gds $platform/KLayout/asap7.lyt $cell_layouts {fakeram.*} $power_dir/final/$block.gds
+}
+
+extract_for_timing {*}$extract_options
+read_constraints constraints/$block.sdc
+report_stage_timing $power_dir/final
+report_power -corner slow -digits 4 > $power_dir/final/power_SS.txt
+check_stage_integrity $power_dir/final
+report_level_insertion $power_dir/final/insertion.txt
