@@ -215,8 +215,13 @@ power_window = $$(sed -n 's/^window $(1) \(opens\|closes\) at \([0-9.]*\) ns$$/\
 POWER_ENV = $(call power_env,$(POWER_DIR)/load.vcd,sab_tb/dut,$(call power_window,load,$(POWER_DIR)/load.log), \
             $(POWER_DIR)/idle.vcd,idle_power_tb/g_idle/dut,$(call power_window,idle,$(POWER_DIR)/idle.log))
 
+# Release 1.3 targets: at most 12.0% at SS, and no more than release 1.2's
+# 8.7% at TT; the specification's limit is 15% at both.
+IDLE_POWER_LIMITS ?= TT 8.7 SS 12.0
+
 check-idle-power: $(FLAT_INPUTS) scripts/idle_power.tcl $(POWER_DIR)/load.vcd $(POWER_DIR)/idle.vcd
-	@$(call check_command,scripts/idle_power.tcl,CHECK_MODE=func $(FLAT_ENV) $(POWER_ENV),$(POWER_DIR)/idle_power.txt)
+	@$(call check_command,scripts/idle_power.tcl,CHECK_MODE=func $(FLAT_ENV) $(POWER_ENV) \
+	    CHECK_IDLE_LIMITS='$(IDLE_POWER_LIMITS)',$(POWER_DIR)/idle_power.txt)
 
 # Cell power of each level by group, threshold class and role, with the
 # slack of the cells that leak, for the power record. It judges nothing.

@@ -14,7 +14,12 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
     }
 }
 
-set limit_pct 15.0
+# Limits in percent of full-load cell power at each corner: the
+# specification's 15% unless make gives a release's tighter targets.
+set limits {TT 15.0 SS 15.0}
+if {[info exists ::env(CHECK_IDLE_LIMITS)]} {
+    set limits $::env(CHECK_IDLE_LIMITS)
+}
 set groups    {Sequential Combinational Clock Macro}
 
 # ----------------------------------------------------------------------------
@@ -129,17 +134,24 @@ foreach corner $corners {
     }
     set share [expr {100.0 * [dict get $cell_power idle $corner] / $load}]
     dict set shares $corner $share
-    if {$worst eq "" || $share > [lindex $worst 0]} {
-        set worst [list $share $corner]
-    }
 }
 
 say ""
-set summary [join [lmap corner $corners { format "%.1f%% at %s" [dict get $shares $corner] $corner }] ", "]
-lassign $worst share corner
-if {$share > $limit_pct} {
-    say [format "FAIL: idle power %s of full-load cell power, over %.0f%%" $summary $limit_pct]
+set summary [join [lmap corner $corners { format "%.2f%% at %s" [dict get $shares $corner] $corner }] ", "]
+set bounds  [join [lmap corner $corners { format "%.1f%% at %s" [dict get $limits $corner] $corner }] ", "]
+set over {}
+foreach corner $corners {
+    if {![dict exists $limits $corner]} {
+        say "FAIL: idle power: no limit given for $corner"
+        exit 1
+    }
+    if {[dict get $shares $corner] > [dict get $limits $corner]} {
+        lappend over $corner
+    }
+}
+if {[llength $over]} {
+    say [format "FAIL: idle power %s of full-load cell power, over the limit at %s (limits %s)" $summary [join $over ", "] $bounds]
     exit 1
 }
-say [format "PASS: idle power %s of full-load cell power, within %.0f%%" $summary $limit_pct]
+say [format "PASS: idle power %s of full-load cell power, within the limits (%s)" $summary $bounds]
 exit 0
