@@ -10,6 +10,8 @@
 #   POWER_BANDS  setup and hold guard bands in ps, at SS and FF
 #   POWER_ROUNDS the rounds' setup slack thresholds in ps
 #   POWER_CLOCK_TREES 1 to move the clock trees one class slower first
+#   POWER_CLOCK_HEIGHT the highest tree level that moves, counted from the
+#                buffers that drive sinks (0); -1 for every level
 
 set block      $::env(POWER_LEVEL)
 set start_db   $::env(POWER_START)
@@ -123,7 +125,7 @@ foreach end [paths_under min fast $hold_band] {
     dict set hold_before [end_name $end] [end_slack_ps $end]
 }
 if {$::env(POWER_CLOCK_TREES)} {
-    set clock_changes [swap_clock_tree_class sab_slice]
+    set clock_changes [swap_clock_tree_class sab_slice $::env(POWER_CLOCK_HEIGHT)]
 } else {
     set clock_changes [dict create]
 }

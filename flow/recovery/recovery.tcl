@@ -215,11 +215,57 @@ proc block_clock_paths {whole_paths} {
     return $found
 }
 
-proc swap_clock_tree_class {whole_paths} {
+# Height of a clock cell above the sinks: 0 for a buffer that drives only
+# sinks, one more than the highest buffer that it drives otherwise. A clock
+# gate counts as the buffers behind it.
+proc clock_height {inst} {
+    global clock_heights
+    set name [$inst getName]
+    if {[info exists clock_heights($name)]} {
+        return $clock_heights($name)
+    }
+    set height 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "CLOCK"} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set other [$load getInst]
+            set master [[$other getMaster] getName]
+            if {[string match ICG* $master]} {
+                set height [expr {max($height, [clock_height $other])}]
+            } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+                set height [expr {max($height, [clock_height $other] + 1)}]
+            }
+        }
+    }
+    set clock_heights($name) $height
+    return $height
+}
+
+proc swap_clock_tree_class {whole_paths {max_height -1} {kept_sinks {}}} {
+    global clock_heights
+    array unset clock_heights
     set changed [dict create]
     set kept [block_clock_paths $whole_paths]
+    # The buffers that clock the registers named in kept_sinks keep theirs
+    set db_block [ord::get_db_block]
+    foreach name $kept_sinks {
+        set inst [$db_block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+            set driver [clock_driver $net]
+            if {$driver ne "NULL"} {
+                dict set kept [$driver getName] 1
+            }
+        }
+    }
     foreach inst [[ord::get_db_block] getInsts] {
         if {[dict exists $kept [$inst getName]]} continue
+        if {$max_height >= 0 && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] &&
+            [clock_height $inst] > $max_height} continue
         set master [[$inst getMaster] getName]
         if {![regexp {^(BUF|INV|CKINV)} $master]} continue
         set on_clock 0
@@ -356,6 +402,10 @@ proc recover_thresholds {args} {
             if {$slack ne "" && $slack < $threshold} continue
             dict set swapped $name $master
         }
+        set swap_slack [dict create]
+        dict for {name master} $swapped {
+            dict set swap_slack $name [cell_setup_slack $name]
+        }
         dict for {name master} $swapped {
             replace_cell $name [slower_master $master]
         }
@@ -364,7 +414,7 @@ proc recover_thresholds {args} {
         # Undo along each path that now misses its band
         set undone 0
         set accepted {}
-        for {set pass 1} {$pass <= 30} {incr pass} {
+        for {set pass 1} {$pass <= 60} {incr pass} {
             set revert [dict create]
             set misses 0
             foreach {side corner band before} [list max $slow $setup_band $before_setup max $fast $setup_band $before_setup_fast \
@@ -378,13 +428,25 @@ proc recover_thresholds {args} {
                     lassign [path_instances $end] on_path beside
                     set found 0
                     foreach group [list $on_path $beside] {
+                        # Half of the path's swaps go back at a time, those
+                        # that had the least slack first, and the next pass
+                        # times the path again.
+                        set here {}
                         foreach name $group {
                             if {[dict exists $swapped $name]} {
-                                dict set revert $name 1
-                                set found 1
+                                set slack_then [dict get $swap_slack $name]
+                                lappend here [list $name [expr {$slack_then eq "" ? 1e9 : $slack_then}]]
                             }
                         }
-                        if {$found} break
+                        if {[llength $here]} {
+                            set here [lsort -real -index 1 $here]
+                            set count [expr {([llength $here] + 1) / 2}]
+                            foreach entry [lrange $here 0 [expr {$count - 1}]] {
+                                dict set revert [lindex $entry 0] 1
+                            }
+                            set found 1
+                            break
+                        }
                     }
                     if {!$found} {
                         lappend accepted $side:$corner:$endpoint
@@ -400,7 +462,7 @@ proc recover_thresholds {args} {
                 incr undone
             }
         }
-        if {$pass > 30} {
+        if {$pass > 60} {
             error "recovery: round $threshold did not settle"
         }
 

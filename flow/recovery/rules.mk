@@ -14,9 +14,14 @@ RECOVERY_SCRIPTS := flow/recovery/power.tcl flow/recovery/recovery.tcl
 # the rounds' setup slack thresholds. The router's setup reads a few ps below
 # sign-off's on these layouts, its hold a ps or two above, and the bands
 # leave that on top of the release's bands of +15 and +5 ps.
-# The clock tree step (flow/recovery/recovery.tcl) is off at both levels:
-# with it, the top's hold slack at FF fell under its band (runs/power_1_3.rst).
-POWER_CLOCK_TREES  := 0
+# The clock tree step (flow/recovery/recovery.tcl) moves the slice's buffers
+# that drive sinks one class slower, which adds about 5 ps to its register
+# latency. The top's tree keeps its class: moved as well, it spent the
+# egress port budget, and its higher levels took the top's hold under its
+# band (runs/power_1_3.rst, section 4).
+SLICE_CLOCK_TREES := 1
+TOP_CLOCK_TREES   := 0
+CLOCK_HEIGHT      := 0
 SLICE_POWER_BANDS  := 18 8
 SLICE_POWER_ROUNDS := 100 80 65 50 42 35 30 26 23
 TOP_POWER_BANDS    := 20 8
@@ -43,12 +48,13 @@ lp-slice: $(SLICE_LP_FINAL)
 
 $(SLICE_LP)/layout.stamp: $(SLICE)/final/sab_slice.def $(RECOVERY_SCRIPTS) $(FLOW_LIB) constraints/sab_slice.sdc \
                           $(LAYOUT_HOOKS) FORCE
-	$(call stamp,$(SLICE_POWER_BANDS) / $(SLICE_POWER_ROUNDS) / $(POWER_CLOCK_TREES) $(LAYOUT_FLAGS))
+	$(call stamp,$(SLICE_POWER_BANDS) / $(SLICE_POWER_ROUNDS) / $(SLICE_CLOCK_TREES) $(CLOCK_HEIGHT) $(LAYOUT_FLAGS))
 
 $(SLICE_LP)/final/sab_slice.def: $(SLICE_LP)/layout.stamp
 	@mkdir -p $(@D)
 	POWER_LEVEL=sab_slice POWER_START=$(SLICE)/final/sab_slice.odb POWER_DIR=$(SLICE_LP) \
-	POWER_BANDS='$(SLICE_POWER_BANDS)' POWER_ROUNDS='$(SLICE_POWER_ROUNDS)' POWER_CLOCK_TREES=$(POWER_CLOCK_TREES) \
+	POWER_BANDS='$(SLICE_POWER_BANDS)' POWER_ROUNDS='$(SLICE_POWER_ROUNDS)' \
+	POWER_CLOCK_TREES=$(SLICE_CLOCK_TREES) POWER_CLOCK_HEIGHT=$(CLOCK_HEIGHT) \
 	$(call run_layout,flow/recovery/power.tcl,$(SLICE_LP)/power.log)
 
 $(filter-out %.def,$(SLICE_LP_FINAL)): $(SLICE_LP)/final/sab_slice.def
@@ -105,12 +111,13 @@ lp-top: $(TOP_LP_FINAL)
 
 $(TOP_LP)/layout.stamp: $(ECO)/final/sab_top.def $(LP_TOP_VIEW_FILES) $(RECOVERY_SCRIPTS) $(FLOW_LIB) \
                         flow/sab_top/report.tcl constraints/sab_top.sdc $(LAYOUT_HOOKS) FORCE
-	$(call stamp,$(TOP_POWER_BANDS) / $(TOP_POWER_ROUNDS) / $(POWER_CLOCK_TREES) $(LAYOUT_FLAGS))
+	$(call stamp,$(TOP_POWER_BANDS) / $(TOP_POWER_ROUNDS) / $(TOP_CLOCK_TREES) $(CLOCK_HEIGHT) $(LAYOUT_FLAGS))
 
 $(TOP_LP)/final/sab_top.def: $(TOP_LP)/layout.stamp
 	@mkdir -p $(@D)
 	POWER_LEVEL=sab_top POWER_START=$(ECO)/final/sab_top.odb POWER_DIR=$(TOP_LP) POWER_VIEWS=$(LP_TOP_VIEWS) \
-	POWER_BANDS='$(TOP_POWER_BANDS)' POWER_ROUNDS='$(TOP_POWER_ROUNDS)' POWER_CLOCK_TREES=$(POWER_CLOCK_TREES) \
+	POWER_BANDS='$(TOP_POWER_BANDS)' POWER_ROUNDS='$(TOP_POWER_ROUNDS)' \
+	POWER_CLOCK_TREES=$(TOP_CLOCK_TREES) POWER_CLOCK_HEIGHT=$(CLOCK_HEIGHT) \
 	$(call run_layout,flow/recovery/power.tcl,$(TOP_LP)/power.log)
 
 $(TOP_LP)/final/sab_top.odb $(TOP_LP)/final/sab_top.v: $(TOP_LP)/final/sab_top.def
