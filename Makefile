@@ -376,11 +376,13 @@ check-slvt: $(SLICE_LP)/final/sab_slice.v $(TOP_LP)/final/sab_top.v
 # Both levels of release 1.1 to GDS, the ECO of release 1.2 on the routed
 # top, the leakage recovery of release 1.3 on the slice and on the top after
 # its ECO, the sign-off command on both recovered levels, and the project's
-# own checks on the recovered layouts. The layouts of releases 1.1 and 1.2
+# own checks on the recovered layouts. The top of release 1.1 reads the
+# slice's views of release 1.2 (abstract-slice), which it never builds itself.
+# The layouts of releases 1.1 and 1.2
 # are built as the recovery's starts and not signed off again here (make
 # signoff-slice, signoff-top and signoff-top-eco do that). Every step runs,
 # and the last line counts them.
-SIGNOFF_STEPS := signoff-slice-lp abstract-slice-lp signoff-top-lp check-flat-timing check-port-budgets check-insertion \
+SIGNOFF_STEPS := signoff-slice-lp abstract-slice abstract-slice-lp signoff-top-lp check-flat-timing check-port-budgets check-insertion \
                  check-slvt check-idle-power check-scan-slice check-scan-top check-fourstate check-fourstate-layout \
                  test-fourstate-layout check-slice check-top power-breakdown
 
