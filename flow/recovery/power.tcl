@@ -18,6 +18,10 @@ set start_db   $::env(POWER_START)
 set power_dir  $::env(POWER_DIR)
 set platform   $::env(PLATFORM_DIR)
 lassign $::env(POWER_BANDS) setup_band hold_band
+
+# Transition limit at the loads of a swapped cell, in ps, under sign-off's
+# 320 ps at SS
+set max_slew 300.0
 set thresholds $::env(POWER_ROUNDS)
 
 set_thread_count $::env(THREADS)
@@ -71,6 +75,7 @@ set db_block [ord::get_db_block]
 file mkdir $power_dir/before $power_dir/final
 report_stage_timing $power_dir/before
 report_power -corner slow -digits 4 > $power_dir/before/power_SS.txt
+set slew_faults_before [sta::max_slew_violation_count]
 
 # ----------------------------------------------------------------------------
 # Cells that keep their class
@@ -148,7 +153,7 @@ puts $log "start of the rounds: [slack_summary slow fast]"
 # Rounds
 # ----------------------------------------------------------------------------
 set history [recover_thresholds -candidates $candidates -thresholds $thresholds \
-    -setup_band $setup_band -hold_band $hold_band -slow slow -fast fast -log $log]
+    -setup_band $setup_band -hold_band $hold_band -max_slew $max_slew -slow slow -fast fast -log $log]
 close $log
 
 # Every changed cell with its masters, and the count of each change
@@ -194,5 +199,11 @@ extract_for_timing {*}$extract_options
 read_constraints constraints/$block.sdc
 report_stage_timing $power_dir/final
 report_power -corner slow -digits 4 > $power_dir/final/power_SS.txt
+
+# The recovery may not add a transition fault to those of the start
+set slew_faults [sta::max_slew_violation_count]
+if {$slew_faults > $slew_faults_before} {
+    error "recovery: $slew_faults transition faults against $slew_faults_before at the start"
+}
 check_stage_integrity $power_dir/final
 report_level_insertion $power_dir/final/insertion.txt

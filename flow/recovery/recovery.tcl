@@ -95,6 +95,25 @@ proc cell_setup_slack {name} {
     return $worst
 }
 
+# Worst transition in ps at the loads of the nets that a cell drives, over
+# the corners; "" where it drives nothing timed.
+proc cell_load_slew {name} {
+    set worst ""
+    foreach pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]/*] {
+        if {[get_property $pin direction] ne "output"} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set slew [get_property $load slew_max]
+            if {$slew eq "" || ![string is double -strict $slew]} continue
+            if {$worst eq "" || $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+
 # ----------------------------------------------------------------------------
 # Paths under a guard band
 # ----------------------------------------------------------------------------
@@ -355,6 +374,7 @@ proc repair_clock_hold {changed corner band before log} {
 #   -thresholds PS        the rounds' setup slack thresholds, falling
 #   -setup_band PS        setup guard band at the slow corner
 #   -hold_band PS         hold guard band at the fast corner
+#   -max_slew PS          transition limit at the loads of a swapped cell
 #   -slow CORNER -fast CORNER
 #   -log CHANNEL
 # Returns a dict: swaps (name -> list of masters, first the start's).
@@ -363,6 +383,7 @@ proc recover_thresholds {args} {
     set candidates $option(-candidates)
     set setup_band $option(-setup_band)
     set hold_band  $option(-hold_band)
+    set max_slew   $option(-max_slew)
     set slow       $option(-slow)
     set fast       $option(-fast)
     set log        $option(-log)
@@ -403,8 +424,10 @@ proc recover_thresholds {args} {
             dict set swapped $name $master
         }
         set swap_slack [dict create]
+        set swap_slew  [dict create]
         dict for {name master} $swapped {
             dict set swap_slack $name [cell_setup_slack $name]
+            dict set swap_slew $name [cell_load_slew $name]
         }
         dict for {name master} $swapped {
             replace_cell $name [slower_master $master]
@@ -453,6 +476,14 @@ proc recover_thresholds {args} {
                         puts $log [format "  round %5.1f: %s %s %s at %.1f ps has no swapped cell on or beside its path" \
                             $threshold $side $corner $endpoint $slack]
                     }
+                }
+            }
+            # A swapped driver whose loads' transition now passes the limit,
+            # and grew, goes back too.
+            dict for {name master} $swapped {
+                set slew [cell_load_slew $name]
+                if {$slew ne "" && $slew > $max_slew && $slew > [dict get $swap_slew $name] + 0.5} {
+                    dict set revert $name 1
                 }
             }
             if {[dict size $revert] == 0} break
