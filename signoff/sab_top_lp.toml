@@ -27,14 +27,11 @@ gds   = "build/sab_top_lp/final/sab_top.gds"
 # ----------------------------------------------------------------------------
 # The top of release 1.2 after its ECO is the start. The recovery only swaps
 # cells to a slower threshold class of the same footprint, so no cell is
-# added, removed or moved. clock_tree is left out because the plan moves the
-# tree's buffers from SLVT to LVT in place, except on the way to the slices'
-# and the SRAMs' clock pins (runs/power_1_3.rst, section 3), which that item
-# counts as a change of each buffer; placement still holds every tree buffer
-# in its place.
+# added, removed or moved, and the top's clock tree keeps its class
+# (runs/power_1_3.rst, section 4).
 [frozen]
 start = "$eco_dir/final/sab_top.def"
-keep  = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
+keep  = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
 
 # ----------------------------------------------------------------------------
 # Recovery bounds
