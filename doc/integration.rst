@@ -291,3 +291,62 @@ neighbouring nets that the incremental router rerouted. Every port of both
 levels still agrees with the layout within 2.8 ps in both modes, the reset
 inputs within 0.8 ps, and a chip that was timed against the views of release
 1.1 sees no port lose more than 2.1 ps.
+
+9 Release 1.3
+=============
+
+Release 1.3 recovers leakage on the layouts of release 1.2 at both levels
+(``runs/power_1_3.rst``). Cells on paths with slack to give moved to a
+slower threshold class of the same footprint in place: 3,575 cells (336 of them clock buffers that drive sinks, SLVT to LVT) in the
+slice and 2,314 cells (no clock buffer) at the top. No cell was added, removed or moved, no
+wire or fill changed, and the clock trees, ports, pins, outlines and
+registers are those of release 1.2, as the frozen checks of ``sab_slice_lp``
+and ``sab_top_lp`` confirm. The slice's registers are clocked about 5 ps
+later than in release 1.2 (mean register latency 212.3 to 217.8 ps at SS
+inside the slice), which its timing views carry; the top's tree is
+unchanged.
+
+The top's abstract (``sab_top.lef``) is identical to that of release 1.2.
+The slice's keeps its pins and every metal shape, and differs only in the
+threshold implant layers of its edge detail, where a swapped cell lies
+within a micron of the edge: three more rectangles on ``LVTN`` and
+``LVTP``, two more on ``RVTN`` and ``RVTP`` (a layer-by-layer comparison
+of the two hand-off folders, run once for this note). No wire changed, so
+the parasitics are those of release 1.2: the top's SPEF differs only in
+the driving cells' names, the slice's also in the last digit of 20 values.
+The netlists, GDS and timing views differ by the cells' masters.
+
+The port groups whose view slack moved by more than 5 ps are listed in the
+next table, in ps, from the read-back reports of ``make check-handoff`` of
+both releases (mode ``func``; mode ``shift`` moves alike). The view column
+is the slack in the wrapper timed with the views, the layout column that of
+the final layout with the level's constraints.
+
+============== ======================== ============ ========== ========== ==========
+Level          Port group               Check        View 1.2   View 1.3   Layout 1.3
+============== ======================== ============ ========== ========== ==========
+``sab_top``    ``core_rst_n``           setup SS        210.0      114.2      114.6
+``sab_top``    ``in_tready``            setup SS       -184.1     -274.6       43.3
+``sab_top``    ``in_*``                 setup SS        438.4      384.4       48.0
+``sab_top``    ``out*_t*``              setup SS       -252.2     -287.0       13.3
+``sab_top``    ``time_base``            setup SS        569.6      548.2      211.9
+``sab_top``    ``out*_t*``              hold FF         267.9      273.5       59.9
+``sab_top``    ``out*_tready``          setup SS        387.2      392.5       56.1
+``sab_slice``  ``in_*``                 setup SS        374.2      325.6      108.7
+``sab_slice``  ``out_t*``               setup SS       -152.2     -180.5       19.3
+``sab_slice``  ``time_base``            setup SS        631.9      638.7      421.9
+``sab_slice``  ``meta_*``               setup SS        630.6      636.6      419.8
+``sab_slice``  ``out_tready``           setup SS        227.1      232.4       15.5
+``sab_slice``  ``status``               setup SS        -40.9      -46.1      151.3
+``sab_slice``  ``core_rst_n``           hold FF         -98.2     -103.6       12.9
+============== ======================== ============ ========== ========== ==========
+
+The recovery spent slack that these ports had: inside the slice behind
+``in_*`` and ``out_t*``, and at the top on the paths from ``core_rst_n`` and
+to ``in_tready``. A chip that was timed against the views of release 1.2
+must be timed again: its paths through ``core_rst_n`` and ``in_tready`` of
+the top lose up to 96 ps, and those through the egress outputs 35 ps. Every
+port of both levels agrees with the layout within 2.8 ps in both modes, the
+reset inputs within 0.8 ps, and every port group keeps positive slack in
+the layout against the level's constraints; the top's egress outputs keep
+the least, 13.3 ps at SS.

@@ -331,7 +331,7 @@ Four-state reset    270 checks on the patched RTL and 270 on the final
 Floorplan           slice outline, macros, pins, scan; slice row and channels
 =================== ==========================================================
 
-9 Release runs, hand-off and CI
+8 Release runs, hand-off and CI
 ===============================
 
 In the checkout of the closing run of d8386e2, with nothing rebuilt, the
@@ -367,8 +367,8 @@ ran ``make ci`` with 5 cores beside the slice's release run, and passed
 9 of 9 steps in 20 minutes, the ECO's lock, design and bench among them.
 
 
-10 What failed or went unchecked
-================================
+9 What failed or went unchecked
+===============================
 
 Nothing that was run failed, apart from the runs that were meant to fail
 (the new bench on the release 1.1 RTL, and the bad-input tests of the

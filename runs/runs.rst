@@ -10,9 +10,11 @@ Each run that reached a layout stage is listed in the next table with the
 figures of its last stage, at SS with 5% derates and 30 ps setup uncertainty.
 Slacks are in ps, areas are instance areas in um2 (the top's include the
 slices), and a dash marks a figure that the stage does not give or that was
-not read. Hold in the rows of stage ECO and of sign-off is at FF. From run 18
-on, the top's sign-off and release rows are those of ``sab_top_eco``, the top
-after the ECO of release 1.2. The records beside this table give the causes
+not read. Hold in the rows of stages ECO and recovery and of sign-off is at
+FF. From run 18 on, the top's sign-off and release rows are those of
+``sab_top_eco``, the top after the ECO of release 1.2, and from run 21 on
+those of ``sab_slice_lp`` and ``sab_top_lp``, the levels after the leakage
+recovery of release 1.3. The records beside this table give the causes
 and fixes.
 
 ==== ========= ========== =========== ====== ===== ====== ======== ===== ======= =========================
@@ -57,4 +59,10 @@ and fixes.
 19   d8386e2   sab_top    sign-off    +40.1  0.0   +6.1   --       0     --      eco_1_2.rst
 20   d8386e2   sab_top    release     +40.1  0.0   +6.1   --       0     --      eco_1_2.rst
 20   d8386e2   sab_slice  release     +18.4  0.0   +8.8   --       0     --      eco_1_2.rst
+21   d5cf465   sab_slice  recovery    +14.5  0.0   +9.5   --       0     17,080  power_1_3.rst
+21   d5cf465   sab_slice  sign-off    +16.9  0.0   +9.3   --       0     --      power_1_3.rst
+21   d5cf465   sab_top    recovery    +18.7  0.0   +8.0   --       0     121,250 power_1_3.rst
+21   d5cf465   sab_top    sign-off    +26.9  0.0   +6.1   --       0     --      power_1_3.rst
+22   1d21292   sab_slice  release     +16.9  0.0   +9.3   --       0     --      power_1_3.rst
+22   1d21292   sab_top    release     +26.9  0.0   +6.1   --       0     --      power_1_3.rst
 ==== ========= ========== =========== ====== ===== ====== ======== ===== ======= =========================

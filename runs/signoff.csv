@@ -13,6 +13,20 @@ sab_slice,setup_slack_ns,0.018423
 sab_slice,synth_cells,24955
 sab_slice,timed_endpoints,32926
 sab_slice,wire_length_um,344475
+sab_slice_lp,bench_ingress_words_per_cycle,1
+sab_slice_lp,bench_release_latency_cycles,8
+sab_slice_lp,cell_area_um2,5011.69
+sab_slice_lp,core_area_um2,25077.6
+sab_slice_lp,die_area_um2,29160
+sab_slice_lp,excepted_endpoints,0
+sab_slice_lp,exceptions,4
+sab_slice_lp,hold_slack_ns,0.009308
+sab_slice_lp,period_ns,1
+sab_slice_lp,power_mw,45.5799
+sab_slice_lp,setup_slack_ns,0.016901
+sab_slice_lp,synth_cells,24955
+sab_slice_lp,timed_endpoints,32926
+sab_slice_lp,wire_length_um,344475
 sab_top,bench_ingress_words_per_cycle,1
 sab_top,bench_release_latency_cycles,8
 sab_top,cell_area_um2,3799.55
@@ -43,3 +57,18 @@ sab_top_eco,setup_slack_ns,0.040084
 sab_top_eco,synth_cells,16970
 sab_top_eco,timed_endpoints,29119
 sab_top_eco,wire_length_um,519002
+sab_top_lp,bench_ingress_words_per_cycle,1
+sab_top_lp,bench_release_latency_cycles,8
+sab_top_lp,cell_area_um2,3810.7
+sab_top_lp,core_area_um2,28340.3
+sab_top_lp,die_area_um2,152791
+sab_top_lp,excepted_endpoints,2625
+sab_top_lp,exceptions,11
+sab_top_lp,hold_slack_ns,0.006109
+sab_top_lp,max_delays_ns,11
+sab_top_lp,period_ns,1
+sab_top_lp,power_mw,197.503
+sab_top_lp,setup_slack_ns,0.026871
+sab_top_lp,synth_cells,16970
+sab_top_lp,timed_endpoints,29119
+sab_top_lp,wire_length_um,519002
