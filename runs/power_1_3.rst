@@ -337,8 +337,9 @@ still held; neither gave a verdict.
 CI (``make ci``) on a clean checkout of a00fa3e, with ``CI_CORES=5`` and a
 sign-off run beside it, passed 10 of 10 steps in 21 minutes, among them
 ``signoff-function-lp``, the lock and design checks of both new
-configurations. That step passed again on a clean checkout of 1d21292.
-The commits between change nothing else that CI runs.
+configurations. That step passed again on a clean checkout of 1d21292,
+and the whole of ``make ci`` on a clean checkout of abb4d06, with
+``CI_CORES=14`` and nothing beside it, passed 10 of 10 steps in 16 minutes.
 
 
 6 What failed or went unchecked

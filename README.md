@@ -166,10 +166,9 @@ check, and each of the project's own checks on the bad input that it must
 reject. The steps run in three lanes side by side within the machine's
 cores. On a clean checkout of commit a00fa3e, with 5
 cores given to it (`CI_CORES=5`) and a sign-off run going on beside it, it
-passed 10 of 10 steps in 21 minutes. The later commits up to d5cf465 change
-nothing that it runs; after commit 1d21292, which changes the recovered
-top's configuration, its step `signoff-function-lp` passed again on a clean
-checkout.
+passed 10 of 10 steps in 21 minutes. On a clean checkout of commit abb4d06,
+the documents of release 1.3, with 14 cores and nothing beside it, it
+passed 10 of 10 steps in 16 minutes.
 
 `make signoff` rebuilds both levels of release 1.1 from a clean checkout to
 GDS, applies the patches of `eco/` to a copy of the sources under
