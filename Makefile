@@ -32,6 +32,14 @@ COMMON_RTL := rtl/common/sab_pkg.sv $(filter-out rtl/common/sab_pkg.sv,$(sort $(
 SLICE_RTL  ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL    ?= $(COMMON_RTL) rtl/slice/sab_slice.sv $(sort $(wildcard rtl/top/*.sv))
 
+# Variant
+# The 64-flow derivative (VARIANT=f16) builds in a folder of its own from a
+# patched copy of the sources, with the same stages and scripts.
+VARIANT ?=
+ifneq ($(VARIANT),)
+include variants/$(VARIANT)/variant.mk
+endif
+
 SLICE := $(BUILD)/sab_slice
 TOP   := $(BUILD)/sab_top
 
@@ -64,6 +72,39 @@ define stamp
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
+
+# ----------------------------------------------------------------------------
+# Patched copies of the sources
+# ----------------------------------------------------------------------------
+# A variant's copy is the RTL, model and bench with its patches applied in
+# order. It is made again when a patch or a source changes.
+ifneq ($(VARIANT),)
+PATCH_BASE := $(sort $(wildcard rtl/*/*.sv model/*.sv tb/*.sv))
+
+# source_copy FOLDER,PATCHES
+define source_copy
+$(1).stamp: $(2) $(PATCH_BASE) FORCE
+	$$(call stamp,$(2))
+
+$(1)/applied: $(1).stamp
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -a rtl model tb $(1)/
+	for patch in $(2); do \
+	    patch -p1 -s -d $(1) < $$$$patch || { rm -rf $(1); exit 1; }; \
+	done
+	echo $(2) > $$@
+
+$(1)/%: $(1)/applied ;
+endef
+
+$(eval $(call source_copy,$(VARIANT_SOURCE),$(VARIANT_PATCHES)))
+$(eval $(call source_copy,$(VARIANT_SOURCE_12),$(VARIANT_PATCHES_12)))
+
+variant-source: $(VARIANT_SOURCE)/applied $(VARIANT_SOURCE_12)/applied
+
+.PHONY: variant-source
+endif
 
 # ----------------------------------------------------------------------------
 # Slice synthesis
@@ -230,7 +271,8 @@ equivalence-slice: $(SLICE)/place/sab_slice.def
 # Every control output of the top must be known after the resets of their
 # minimum length, with every data input unknown.
 FOURSTATE_RTL   := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-FOURSTATE_FILES := $(patsubst rtl/%,$(BUILD)/sab_top_eco/source/rtl/%,$(FOURSTATE_RTL)) \
+FUNCTION_SOURCE ?= $(BUILD)/sab_top_eco/source
+FOURSTATE_FILES := $(patsubst rtl/%,$(FUNCTION_SOURCE)/rtl/%,$(FOURSTATE_RTL)) \
                    $(sort $(wildcard sram/*.sv)) scripts/fourstate_tb.sv
 
 check-fourstate: $(FOURSTATE_FILES)

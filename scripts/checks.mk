@@ -188,9 +188,9 @@ test-scan-top: $(SCAN_INPUTS)
 # ----------------------------------------------------------------------------
 # Activity comes from simulations of the netlists at their latest stage. The
 # full load is the bench's workload run (the bench files of
-# designs/sab_top_eco.json, from the patched copy), and the idle run is the
+# the top's design file, from the patched copy), and the idle run is the
 # design with every flow empty.
-BENCH_FILES := $(addprefix $(ECO_SOURCE)/,rtl/common/sab_pkg.sv model/sab_model.sv tb/sab_bench_pkg.sv \
+BENCH_FILES := $(addprefix $(FUNCTION_SOURCE)/,rtl/common/sab_pkg.sv model/sab_model.sv tb/sab_bench_pkg.sv \
                tb/sab_axis_check.sv tb/sab_ring_master.sv tb/sab_tb.sv)
 POWER_DIR   := $(CHECKS)/power
 POWER_FILES  = scripts/idle_power.sv $(TOP_NETLIST) $(SLICE_NETLIST) $(SRAM_MODELS)

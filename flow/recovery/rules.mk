@@ -27,6 +27,12 @@ SLICE_POWER_ROUNDS := 100 80 65 50 42 35 30 26 23
 TOP_POWER_BANDS    := 20 8
 TOP_POWER_ROUNDS   := 100 80 65 50 42 35 30 26 23
 
+# The top's start, and the sign-off configurations of both recovered levels
+TOP_RECOVERY_START ?= $(ECO)/final/sab_top
+TOP_SIGNOFF_SYNTH  ?= $(ECO)/synth/sab_top.v
+SLICE_LP_CONFIG    ?= sab_slice_lp
+TOP_LP_CONFIG      ?= sab_top_lp
+
 SLICE_LP_FINAL := $(addprefix $(SLICE_LP)/final/sab_slice.,def odb v gds)
 TOP_LP_FINAL   := $(addprefix $(TOP_LP)/final/sab_top.,def odb v gds)
 
@@ -109,13 +115,13 @@ $(LP_TOP_VIEWS)/sab_slice.lef: $(TOP_LP)/views.stamp
 # ----------------------------------------------------------------------------
 lp-top: $(TOP_LP_FINAL)
 
-$(TOP_LP)/layout.stamp: $(ECO)/final/sab_top.def $(LP_TOP_VIEW_FILES) $(RECOVERY_SCRIPTS) $(FLOW_LIB) \
+$(TOP_LP)/layout.stamp: $(TOP_RECOVERY_START).def $(LP_TOP_VIEW_FILES) $(RECOVERY_SCRIPTS) $(FLOW_LIB) \
                         flow/sab_top/report.tcl constraints/sab_top.sdc $(LAYOUT_HOOKS) FORCE
 	$(call stamp,$(TOP_POWER_BANDS) / $(TOP_POWER_ROUNDS) / $(TOP_CLOCK_TREES) $(CLOCK_HEIGHT) $(LAYOUT_FLAGS))
 
 $(TOP_LP)/final/sab_top.def: $(TOP_LP)/layout.stamp
 	@mkdir -p $(@D)
-	POWER_LEVEL=sab_top POWER_START=$(ECO)/final/sab_top.odb POWER_DIR=$(TOP_LP) POWER_VIEWS=$(LP_TOP_VIEWS) \
+	POWER_LEVEL=sab_top POWER_START=$(TOP_RECOVERY_START).odb POWER_DIR=$(TOP_LP) POWER_VIEWS=$(LP_TOP_VIEWS) \
 	POWER_BANDS='$(TOP_POWER_BANDS)' POWER_ROUNDS='$(TOP_POWER_ROUNDS)' \
 	POWER_CLOCK_TREES=$(TOP_CLOCK_TREES) POWER_CLOCK_HEIGHT=$(CLOCK_HEIGHT) \
 	$(call run_layout,flow/recovery/power.tcl,$(TOP_LP)/power.log)
@@ -142,10 +148,10 @@ $(TOP_LP)/final/sab_top.png: $(TOP_LP)/final/sab_top.def scripts/picture.tcl
 # The top's configuration reads the recovered slice's run for its power and
 # its level check, so the slice runs first.
 signoff-slice-lp: $(SLICE_LP_FINAL) $(SLICE)/synth/sab_slice.v
-	signoff run signoff/sab_slice_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sab_slice_lp
+	signoff run signoff/$(SLICE_LP_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(SLICE_LP_CONFIG)
 
-signoff-top-lp: $(TOP_LP_FINAL) $(ECO)/synth/sab_top.v
-	signoff run signoff/sab_top_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sab_top_lp
+signoff-top-lp: $(TOP_LP_FINAL) $(TOP_SIGNOFF_SYNTH)
+	signoff run signoff/$(TOP_LP_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP_LP_CONFIG)
 
 # Lock and design of both configurations, for CI
 signoff-function-lp: eco-source
