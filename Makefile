@@ -323,7 +323,8 @@ signoff-early-top: $(TOP)/synth/sab_top.v
 # them.
 # The own checks' bad-input tests run outside the strict layout flags, under
 # which a kit library read for a second corner stops the flat timing run.
-CI_STEPS := signoff-function-sab_top signoff-function-sab_slice signoff-function-eco signoff-function-lp ci-flow \
+CI_STEPS := signoff-function-sab_top signoff-function-sab_slice signoff-function-eco signoff-function-lp \
+            signoff-function-f16 ci-flow \
             test-checks signoff-early-slice signoff-early-top check-fourstate test-fourstate
 
 # Lanes
@@ -462,12 +463,39 @@ test-checks: test-slvt
 # README picture
 # ----------------------------------------------------------------------------
 # doc/images/sab_top.png and sab_slice.png are written by this target from
-# the recovered layouts of both levels.
+# the recovered layouts of both levels, and the derivative's pictures carry
+# its suffix.
+PICTURE_SUFFIX ?=
+
 readme-picture: $(TOP_LP)/final/sab_top.def $(SLICE_LP)/final/sab_slice.def
 	@mkdir -p doc/images
-	DEF=$< IMAGE=doc/images/sab_top.png LEFS="$(TOP_LP_LEFS)" RESOLUTION=0.75 \
+	DEF=$< IMAGE=doc/images/sab_top$(PICTURE_SUFFIX).png LEFS="$(TOP_LP_LEFS)" RESOLUTION=0.75 \
 	$(call run_picture,scripts/picture.tcl,$(TOP_LP)/final/readme_picture.log)
-	DEF=$(SLICE_LP)/final/sab_slice.def IMAGE=doc/images/sab_slice.png LEFS="$(SLICE_LEFS)" RESOLUTION=0.25 \
+	DEF=$(SLICE_LP)/final/sab_slice.def IMAGE=doc/images/sab_slice$(PICTURE_SUFFIX).png LEFS="$(SLICE_LEFS)" RESOLUTION=0.25 \
 	$(call run_picture,scripts/picture.tcl,$(SLICE_LP)/final/readme_picture.log)
 
 .PHONY: readme-picture
+
+# ----------------------------------------------------------------------------
+# The 64-flow derivative
+# ----------------------------------------------------------------------------
+# Every target above runs on the derivative with VARIANT=f16. These names
+# serve the whole run, the hand-off and CI.
+F16_TARGETS := signoff handoff check-handoff test-handoff readme-picture
+
+$(addsuffix -f16,$(F16_TARGETS)):
+	$(MAKE) --no-print-directory $(@:-f16=) VARIANT=f16
+
+signoff-function-f16:
+	$(MAKE) --no-print-directory signoff-function-variant VARIANT=f16
+
+ifneq ($(VARIANT),)
+# Lock and design of both configurations, and the top's bench
+signoff-function-variant: variant-source
+	signoff run signoff/$(SLICE_LP_CONFIG).toml --only lock,design -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/function-$(SLICE_LP_CONFIG)
+	signoff run signoff/$(TOP_LP_CONFIG).toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/function-$(TOP_LP_CONFIG)
+endif
+
+.PHONY: $(addsuffix -f16,$(F16_TARGETS)) signoff-function-f16 signoff-function-variant

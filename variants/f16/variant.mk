@@ -31,3 +31,6 @@ TOP_LP_CONFIG     := sab_top_f16
 
 # Release 2.0 holds idle power to 12% of full load at both corners.
 IDLE_POWER_LIMITS := TT 12.0 SS 12.0
+
+# Pictures
+PICTURE_SUFFIX := _f16
