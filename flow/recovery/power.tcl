@@ -108,6 +108,17 @@ if {$block eq "sab_slice"} {
         }
     }
     set excluded [concat [timing_cone_cells fanin $slice_pins_in] [timing_cone_cells fanout $slice_pins_out]]
+
+    # This session times the edge ports from the top flops' mean arrival,
+    # and flat timing from the mean of all flops, which the slice registers
+    # set. Where the two lie far apart, the cells behind the edge ports keep
+    # their class as well.
+    if {$::env(POWER_KEEP_EDGE_PORTS)} {
+        set edge_inputs  [get_ports {in_t* time_base* out*_tready}]
+        set edge_outputs [get_ports {in_tready out*_t*}]
+        set edge_outputs [get_ports -filter "direction == output" $edge_outputs]
+        lappend excluded {*}[timing_cone_cells fanout $edge_inputs] {*}[timing_cone_cells fanin $edge_outputs]
+    }
 }
 set excluded [lsort -unique $excluded]
 
