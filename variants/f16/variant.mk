@@ -34,3 +34,20 @@ IDLE_POWER_LIMITS := TT 12.0 SS 12.0
 
 # Pictures
 PICTURE_SUFFIX := _f16
+
+# The top's session reads the edge budgets from its own flops' mean clock
+# arrival, about 50 ps earlier than flat timing's reference in this design,
+# so the recovery leaves the cones behind the edge ports in their class.
+TOP_KEEP_EDGE_PORTS := 1
+
+# The slice's clock tree keeps its class. One class slower, its registers
+# came about 6 ps later against the top's, which took the slice's egress
+# budgets below their 10 ps guard, and with the top's tree moved as well
+# 8.4 ps were left.
+SLICE_CLOCK_TREES := 0
+
+# Flat timing reads the recovered slice within 0.1 ps of the router, so its
+# setup band comes down to 16 ps, 1 ps above the 15 ps guard band, and two
+# rounds follow at the lower slacks.
+SLICE_POWER_BANDS  := 16 8
+SLICE_POWER_ROUNDS := 100 80 65 50 42 35 30 26 23 20 18
