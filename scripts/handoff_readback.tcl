@@ -87,6 +87,7 @@ proc say {channel text} {
 if {$step eq "compare"} {
     set tolerance $::env(READBACK_TOLERANCE)
     set runs      $::env(READBACK_RUNS)
+    set corners   $::env(READBACK_CORNERS)
     set report    [open $::env(READBACK_REPORT) w]
     set failures  {}
 
@@ -110,9 +111,26 @@ if {$step eq "compare"} {
         return $figures
     }
 
+    # Checks compared at each corner
+    set corner_checks {
+        SS {setup}
+        TT {setup hold}
+        FF {hold}
+    }
+    set checks {}
+    foreach corner $corners {
+        if {![dict exists $corner_checks $corner]} {
+            lappend failures "no checks are set for corner $corner"
+            continue
+        }
+        foreach check [dict get $corner_checks $corner] {
+            lappend checks $check $corner [expr {$check eq "setup" ? 1 : 2}]
+        }
+    }
+
     foreach run $runs {
         lassign [split $run :] level mode
-        foreach corner {SS FF} {
+        foreach corner $corners {
             foreach side {view layout} {
                 set path [file join $check_dir ${level}_${mode}_${side}_$corner.txt]
                 set figures($run,$side,$corner) [read_figures $path]
@@ -163,7 +181,6 @@ if {$step eq "compare"} {
     # off. Path groups are kept apart, so that a clocked path is never
     # compared with a bound that ignores clock latency, and so are paths
     # straight from port to port.
-    set checks  {setup SS 1 hold FF 2}
     set summary {}
     foreach run $runs {
         lassign [split $run :] level mode
@@ -262,25 +279,39 @@ if {$step eq "compare"} {
         say $report "$name views in a wrapper against the final layout, mode $mode (slack in ps)"
         say $report "residual: view less layout at each port, reference arrival and CRPR taken off"
         say $report [format "%-8s %-9s %8s %8s %8s" corner clock mean early late]
-        foreach corner {SS FF} {
+        foreach corner $corners {
             foreach clock [dict get $level_clocks $level] {
                 lassign [dict get $figures($run,layout,$corner) clock $clock] mean early late
                 say $report [format "%-8s %-9s %8.1f %8.1f %8.1f" $corner $clock $mean $early $late]
             }
         }
-        say $report ""
-        say $report [format "%-14s %-44s  %s" "" "setup at SS" "hold at FF"]
-        set header [format "%-14s" group]
-        foreach {check corner index} $checks {
-            append header [format " %8s %8s %8s %8s %8s" view layout diff mean residual]
-        }
-        say $report $header
-        foreach row $rows {
-            set line [format "%-14s" [lindex $row 0]]
-            foreach value [lrange $row 1 end] {
-                append line [format_value $value]
+
+        # One table a corner, its checks side by side
+        foreach corner $corners {
+            set columns {}
+            set titles [format "%-14s" ""]
+            set header [format "%-14s" group]
+            set position 1
+            foreach {check check_corner index} $checks {
+                if {$check_corner eq $corner} {
+                    lappend columns $position
+                    append titles [format " %-44s" "$check at $corner"]
+                    append header [format " %8s %8s %8s %8s %8s" view layout diff mean residual]
+                }
+                incr position 5
             }
-            say $report $line
+            say $report ""
+            say $report [string trimright $titles]
+            say $report $header
+            foreach row $rows {
+                set line [format "%-14s" [lindex $row 0]]
+                foreach first $columns {
+                    foreach value [lrange $row $first [expr {$first + 4}]] {
+                        append line [format_value $value]
+                    }
+                }
+                say $report $line
+            }
         }
 
         # Checks without a path, the view's arcs at each such port and what

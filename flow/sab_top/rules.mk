@@ -276,16 +276,18 @@ handoff: $(addprefix $(TOP_LP)/final/sab_top.,def odb v gds) $(SLICE_LP)/final/s
 # Read-back of the views
 # ----------------------------------------------------------------------------
 # The views of each level in a wrapper and its final layout, both timed with
-# the level's constraints at SS and FF, in modes func and shift. A run is a
-# level and a mode. The inputs are read as they stand, so the check never
-# starts a layout run.
+# the level's constraints at each corner, in modes func and shift. Setup is
+# compared at SS and TT, hold at TT and FF. A run is a level and a mode. The
+# inputs are read as they stand, so the check never starts a layout run.
 READBACK_DIR       ?= $(BUILD)/handoff_check
 READBACK_TOLERANCE ?= 5
+READBACK_CORNERS   ?= SS TT FF
 READBACK_RUNS      ?= sab_top:func sab_top:shift sab_slice:func sab_slice:shift
-READBACK_INPUTS    := $(addprefix $(HANDOFF)/sab_top,.v .lef .sdc _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib) \
+READBACK_INPUTS    := $(addprefix $(HANDOFF)/sab_top,.v .lef .sdc $(foreach corner,$(READBACK_CORNERS),_$(corner).lib _shift_$(corner).lib)) \
                       $(addprefix $(HANDOFF)/sab_slice,.v .sdc) $(TOP_LP)/final/sab_top.odb $(SLICE_LP)/final/sab_slice.odb \
-                      $(addprefix $(LP_TOP_VIEWS)/sab_slice,.lef _SS.lib _FF.lib) \
-                      $(addprefix $(LP_SLICE_VIEWS)/sab_slice,_SS.lib _FF.lib _shift_SS.lib _shift_FF.lib)
+                      $(LP_TOP_VIEWS)/sab_slice.lef \
+                      $(foreach corner,$(READBACK_CORNERS),$(LP_TOP_VIEWS)/sab_slice_$(corner).lib \
+                        $(LP_SLICE_VIEWS)/sab_slice_$(corner).lib $(LP_SLICE_VIEWS)/sab_slice_shift_$(corner).lib)
 
 # readback_command DIR,ENVIRONMENT,RUNS
 # Passes only on a compare that ends with a PASS line, so a missing input,
@@ -296,7 +298,7 @@ readback_command = ( mkdir -p $(1) && rm -f $(1)/*.txt && \
     done && \
     for run in $(3); do \
         level=$${run%:*}; mode=$${run\#*:}; \
-        for corner in SS FF; do \
+        for corner in $(READBACK_CORNERS); do \
             for step in view layout; do \
                 log=$(1)/$${level}_$${mode}_$${step}_$$corner.log; \
                 $(2) READBACK_LEVEL=$$level READBACK_MODE=$$mode READBACK_STEP=$$step READBACK_CORNER=$$corner \
@@ -309,6 +311,7 @@ readback_command = ( mkdir -p $(1) && rm -f $(1)/*.txt && \
         done; \
     done && \
     READBACK_STEP=compare READBACK_DIR=$(1) READBACK_TOLERANCE=$(READBACK_TOLERANCE) READBACK_RUNS='$(3)' \
+    READBACK_CORNERS='$(READBACK_CORNERS)' \
     READBACK_REPORT=$(1)/readback.txt $(call run_layout,scripts/handoff_readback.tcl,$(1)/compare.log); \
     status=$$?; \
     if [ -s $(1)/readback.txt ]; then cat $(1)/readback.txt; else echo "FAIL: hand-off read-back wrote no report"; fi; \
