@@ -384,6 +384,9 @@ set mode    $::env(READBACK_MODE)
 set corner  $::env(READBACK_CORNER)
 set handoff $::env(HANDOFF_DIR)
 
+# A derivative's views carry its suffix in their cell and file names.
+set cell ${level}$::env(HANDOFF_SUFFIX)
+
 # Functional views keep the plain names.
 if {$mode eq "func"} {
     set view_name $corner
@@ -411,7 +414,7 @@ if {$step eq "view"} {
     # ------------------------------------------------------------------------
     # Every port of the final netlist is brought out to a wrapper port of the
     # same name.
-    set channel [open $handoff/$level.v]
+    set channel [open $handoff/$cell.v]
     set netlist [read $channel]
     close $channel
     set declarations {}
@@ -432,15 +435,11 @@ if {$step eq "view"} {
     set channel [open $wrapper w]
     puts $channel "module ${level}_wrapper ([join $names {, }]);"
     puts $channel [join $declarations \n]
-    puts $channel "  $level $instance ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+    puts $channel "  $cell $instance ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
     puts $channel "endmodule"
     close $channel
 
-    if {$level eq "sab_top"} {
-        set liberty $handoff/sab_top_$view_name.lib
-    } else {
-        set liberty $::env(READBACK_SLICE_VIEW_DIR)/sab_slice_$view_name.lib
-    }
+    set liberty $handoff/${cell}_$view_name.lib
 
     # The bad-input test reads a copy of the view with the delay and check
     # tables of one pin scaled (READBACK_SCALE, a pin and a factor).
@@ -497,11 +496,10 @@ if {$step eq "view"} {
     }
 
     read_kit_lefs $platform {}
+    read_lef $handoff/$cell.lef
     if {$level eq "sab_top"} {
-        read_lef $handoff/sab_top.lef
         read_kit_liberty $platform $corner $top_macros
     } else {
-        read_lef $::env(READBACK_VIEW_DIR)/sab_slice.lef
         read_kit_liberty $platform $corner $slice_macros
     }
     read_liberty $liberty
@@ -517,7 +515,7 @@ if {$step eq "view"} {
     # No tree is built here, so at_mean_arrival gives the bare clock. The
     # views carry the tree, so the constraints are read as behind it.
     set ::clock_tree_built 1
-    read_sdc $handoff/$level.sdc
+    read_sdc $handoff/$cell.sdc
     set_propagated_clock [all_clocks]
 } else {
     # ------------------------------------------------------------------------

@@ -50,16 +50,18 @@ extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-# Functional views keep their names, and shift views carry the mode.
+# Functional views keep their names, and shift views carry the mode. The
+# cell and files take the hand-off name, which carries a derivative's suffix.
+set name $::env(HANDOFF_NAME)
 if {$mode eq "func"} {
-    set view ${block}_$corner
+    set view ${name}_$corner
 } else {
-    set view ${block}_${mode}_$corner
+    set view ${name}_${mode}_$corner
 }
-write_timing_model -library_name $view -cell_name $block $out_dir/$view.lib
+write_timing_model -library_name $view -cell_name $name $out_dir/$view.lib
 
 if {$corner eq "SS" && $mode eq "func"} {
-    write_spef $out_dir/$block.spef
+    write_spef $out_dir/$name.spef
 }
 
 # ----------------------------------------------------------------------------

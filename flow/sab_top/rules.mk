@@ -250,44 +250,68 @@ shift-views-slice: $(SLICE_SHIFT_VIEWS)
 # for chip integration. Both levels are the recovered ones of release 1.3.
 HANDOFF := $(BUILD)/handoff
 
+# Names in the hand-off
+# A derivative's views carry its suffix in every cell and file name, so that
+# a chip cannot mix them with the 48-flow design's. The top's timing views
+# are written under these names. The other views come from stages that the
+# layout reads as well, so their copies are renamed in one step
+# (flow/sab_top/handoff_names.py), which only the derivative runs.
+HANDOFF_SUFFIX ?=
+HANDOFF_TOP    := sab_top$(HANDOFF_SUFFIX)
+HANDOFF_SLICE  := sab_slice$(HANDOFF_SUFFIX)
+
 handoff: $(addprefix $(TOP_LP)/final/sab_top.,def odb v gds) $(SLICE_LP)/final/sab_slice.gds abstract-slice-lp \
          $(LP_TOP_VIEWS)/sab_slice.lef
 	@mkdir -p $(HANDOFF)
-	cp $(TOP_LP)/final/sab_top.gds $(TOP_LP)/final/sab_top.v $(HANDOFF)/
-	cp $(SLICE_LP)/final/sab_slice.gds $(SLICE_LP)/final/sab_slice.v $(HANDOFF)/
-	cp $(LP_TOP_VIEWS)/sab_slice.lef $(LP_SLICE_VIEWS)/sab_slice_*.lib $(LP_SLICE_VIEWS)/sab_slice.spef $(HANDOFF)/
-	cp constraints/sab_top.sdc constraints/sab_slice.sdc $(HANDOFF)/
-	sed '/^set_driving_cell/d' constraints/sab_top.sdc > $(HANDOFF)/sab_top.view.sdc
+	cp $(TOP_LP)/final/sab_top.gds $(HANDOFF)/$(HANDOFF_TOP).gds
+	cp $(TOP_LP)/final/sab_top.v $(HANDOFF)/$(HANDOFF_TOP).v
+	cp $(SLICE_LP)/final/sab_slice.gds $(HANDOFF)/$(HANDOFF_SLICE).gds
+	cp $(SLICE_LP)/final/sab_slice.v $(HANDOFF)/$(HANDOFF_SLICE).v
+	cp $(LP_TOP_VIEWS)/sab_slice.lef $(HANDOFF)/$(HANDOFF_SLICE).lef
+	cp $(LP_SLICE_VIEWS)/sab_slice.spef $(HANDOFF)/$(HANDOFF_SLICE).spef
+	for view in $(notdir $(wildcard $(LP_SLICE_VIEWS)/sab_slice_*.lib)); do \
+	    cp $(LP_SLICE_VIEWS)/$$view $(HANDOFF)/$(HANDOFF_SLICE)$${view#sab_slice} || exit 1; \
+	done
+	cp constraints/sab_top.sdc $(HANDOFF)/$(HANDOFF_TOP).sdc
+	cp constraints/sab_slice.sdc $(HANDOFF)/$(HANDOFF_SLICE).sdc
+	sed '/^set_driving_cell/d' constraints/sab_top.sdc > $(HANDOFF)/$(HANDOFF_TOP).view.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_MODE=func VIEW_CORNER=$$corner VIEW_DIR=$(LP_TOP_VIEWS) HANDOFF_DIR=$(HANDOFF) \
-	    TOP_DB=$(TOP_LP)/final/sab_top.odb SDC_COPY=$(HANDOFF)/sab_top.view.sdc \
+	    VIEW_MODE=func VIEW_CORNER=$$corner VIEW_DIR=$(LP_TOP_VIEWS) HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=$(HANDOFF_TOP) \
+	    TOP_DB=$(TOP_LP)/final/sab_top.odb SDC_COPY=$(HANDOFF)/$(HANDOFF_TOP).view.sdc \
 	    SLICE_LIBERTY=$(LP_TOP_VIEWS)/sab_slice_$$corner.lib \
 	    $(call run_layout,flow/sab_top/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) || exit 1; \
-	    VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_DIR=$(LP_TOP_VIEWS) HANDOFF_DIR=$(HANDOFF) \
-	    TOP_DB=$(TOP_LP)/final/sab_top.odb SDC_COPY=$(HANDOFF)/sab_top.view.sdc \
+	    VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_DIR=$(LP_TOP_VIEWS) HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=$(HANDOFF_TOP) \
+	    TOP_DB=$(TOP_LP)/final/sab_top.odb SDC_COPY=$(HANDOFF)/$(HANDOFF_TOP).view.sdc \
 	    SLICE_LIBERTY=$(LP_SLICE_VIEWS)/sab_slice_shift_$$corner.lib \
 	    $(call run_layout,flow/sab_top/handoff.tcl,$(HANDOFF)/handoff_shift_$$corner.log) || exit 1; \
 	done
-	ABSTRACT_DB=$(TOP_LP)/final/sab_top.odb ABSTRACT_OUT=$(HANDOFF)/sab_top.lef \
+	ABSTRACT_DB=$(TOP_LP)/final/sab_top.odb ABSTRACT_OUT=$(HANDOFF)/$(HANDOFF_TOP).lef \
 	ABSTRACT_LEFS="$(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(LP_TOP_VIEWS)/sab_slice.lef" \
 	$(call run_layout,flow/sab_top/abstract.tcl,$(HANDOFF)/abstract.log)
+ifneq ($(HANDOFF_SUFFIX),)
+	klayout -b -r flow/sab_top/handoff_names.py -rd folder=$(HANDOFF) -rd suffix=$(HANDOFF_SUFFIX) \
+	    > $(HANDOFF)/names.log 2>&1 || { cat $(HANDOFF)/names.log; exit 1; }
+	@cat $(HANDOFF)/names.log
+endif
 
 # ----------------------------------------------------------------------------
 # Read-back of the views
 # ----------------------------------------------------------------------------
-# The views of each level in a wrapper and its final layout, both timed with
-# the level's constraints at each corner, in modes func and shift. Setup is
-# compared at SS and TT, hold at TT and FF. A run is a level and a mode. The
-# inputs are read as they stand, so the check never starts a layout run.
+# The hand-off views of each level in a wrapper and its final layout, both
+# timed with the level's constraints at each corner, in modes func and shift.
+# Setup is compared at SS and TT, hold at TT and FF. A run is a level and a
+# mode. The inputs are read as they stand, so the check never starts a layout
+# run.
 READBACK_DIR       ?= $(BUILD)/handoff_check
 READBACK_TOLERANCE ?= 5
 READBACK_CORNERS   ?= SS TT FF
 READBACK_RUNS      ?= sab_top:func sab_top:shift sab_slice:func sab_slice:shift
-READBACK_INPUTS    := $(addprefix $(HANDOFF)/sab_top,.v .lef .sdc $(foreach corner,$(READBACK_CORNERS),_$(corner).lib _shift_$(corner).lib)) \
-                      $(addprefix $(HANDOFF)/sab_slice,.v .sdc) $(TOP_LP)/final/sab_top.odb $(SLICE_LP)/final/sab_slice.odb \
-                      $(LP_TOP_VIEWS)/sab_slice.lef \
+READBACK_VIEWS     := .v .lef .sdc $(foreach corner,$(READBACK_CORNERS),_$(corner).lib _shift_$(corner).lib)
+READBACK_INPUTS    := $(addprefix $(HANDOFF)/$(HANDOFF_TOP),$(READBACK_VIEWS)) \
+                      $(addprefix $(HANDOFF)/$(HANDOFF_SLICE),$(READBACK_VIEWS)) \
+                      $(TOP_LP)/final/sab_top.odb $(SLICE_LP)/final/sab_slice.odb $(LP_TOP_VIEWS)/sab_slice.lef \
                       $(foreach corner,$(READBACK_CORNERS),$(LP_TOP_VIEWS)/sab_slice_$(corner).lib \
-                        $(LP_SLICE_VIEWS)/sab_slice_$(corner).lib $(LP_SLICE_VIEWS)/sab_slice_shift_$(corner).lib)
+                        $(LP_SLICE_VIEWS)/sab_slice_shift_$(corner).lib)
 
 # readback_command DIR,ENVIRONMENT,RUNS
 # Passes only on a compare that ends with a PASS line, so a missing input,
@@ -302,7 +326,7 @@ readback_command = ( mkdir -p $(1) && rm -f $(1)/*.txt && \
             for step in view layout; do \
                 log=$(1)/$${level}_$${mode}_$${step}_$$corner.log; \
                 $(2) READBACK_LEVEL=$$level READBACK_MODE=$$mode READBACK_STEP=$$step READBACK_CORNER=$$corner \
-                READBACK_DIR=$(1) HANDOFF_DIR=$(HANDOFF) READBACK_VIEW_DIR=$(LP_TOP_VIEWS) \
+                READBACK_DIR=$(1) HANDOFF_DIR=$(HANDOFF) HANDOFF_SUFFIX=$(HANDOFF_SUFFIX) READBACK_VIEW_DIR=$(LP_TOP_VIEWS) \
                 READBACK_SLICE_VIEW_DIR=$(LP_SLICE_VIEWS) READBACK_TOP_DB=$(TOP_LP)/final/sab_top.odb \
                 READBACK_SLICE_DB=$(SLICE_LP)/final/sab_slice.odb \
                 $(call run_layout,scripts/handoff_readback.tcl,$$log) || \

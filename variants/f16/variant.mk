@@ -51,3 +51,10 @@ SLICE_CLOCK_TREES := 0
 # rounds follow at the lower slacks.
 SLICE_POWER_BANDS  := 16 8
 SLICE_POWER_ROUNDS := 100 80 65 50 42 35 30 26 23 20 18
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# Every cell and file of the derivative's hand-off carries this suffix, so
+# that a chip cannot mix its views with the 48-flow design's.
+HANDOFF_SUFFIX := _f16
