@@ -481,7 +481,7 @@ readme-picture: $(TOP_LP)/final/sab_top.def $(SLICE_LP)/final/sab_slice.def
 # ----------------------------------------------------------------------------
 # Every target above runs on the derivative with VARIANT=f16. These names
 # serve the whole run, the hand-off and CI.
-F16_TARGETS := signoff handoff check-handoff test-handoff readme-picture
+F16_TARGETS := signoff handoff check-handoff test-handoff check-handoff-names test-handoff-names readme-picture
 
 $(addsuffix -f16,$(F16_TARGETS)):
 	$(MAKE) --no-print-directory $(@:-f16=) VARIANT=f16

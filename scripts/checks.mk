@@ -265,3 +265,38 @@ test-fourstate-layout: $(FOURSTATE_LAYOUT_FILES) $(CHECK_CELLS)
 	$(call expect_failure,fourstate_layout,$(call fourstate_layout_command,+core_cycles=0,$(CHECKS)/tests/fourstate_layout),control outputs unknown after reset,the final netlists with a core reset that is never asserted)
 
 .PHONY: check-fourstate-layout test-fourstate-layout
+
+# ----------------------------------------------------------------------------
+# Hand-off names
+# ----------------------------------------------------------------------------
+# Every view of the hand-off folder must carry the product's cell names, and
+# no other file may stand beside the views and their logs.
+# names_command FOLDER,REPORT
+names_command = mkdir -p $(dir $(2)) && \
+    { $(PYTHON) scripts/check_handoff_names.py --folder $(1) --suffix '$(HANDOFF_SUFFIX)' \
+          --corners '$(VIEW_CORNERS)' > $(2) 2>&1; \
+      status=$$?; cat $(2); [ $$status -eq 0 ] && grep -q '^PASS' $(2); }
+
+check-handoff-names: scripts/check_handoff_names.py
+	@$(call names_command,$(HANDOFF),$(CHECKS)/handoff_names.txt)
+
+# Each product's test plants the other's name, the 48-flow design's in the
+# derivative and the derivative's in the 48-flow design, once as a file name
+# beside the right views and once as the cell of a view.
+OTHER_SLICE := sab_slice$(if $(HANDOFF_SUFFIX),,_f16)
+NAMES_CASE  := $(CHECKS)/tests/handoff_names
+
+# names_case NAME: links to every file of the hand-off folder
+names_case = rm -rf $(NAMES_CASE)/$(1) && mkdir -p $(NAMES_CASE)/$(1) && \
+    ln -s $(abspath $(HANDOFF))/* $(NAMES_CASE)/$(1)/
+
+test-handoff-names: scripts/check_handoff_names.py
+	@$(call names_case,file) && \
+	    ln -s $(abspath $(HANDOFF))/$(HANDOFF_SLICE)_TT.lib $(NAMES_CASE)/file/$(OTHER_SLICE)_TT.lib
+	$(call expect_failure,handoff_names_file,$(call names_command,$(NAMES_CASE)/file,$(NAMES_CASE)/file.txt),file $(OTHER_SLICE)_TT.lib is no view,a slice view named $(OTHER_SLICE)_TT.lib)
+	@$(call names_case,cell) && rm $(NAMES_CASE)/cell/$(HANDOFF_SLICE)_TT.lib && \
+	    sed 's/cell ("$(HANDOFF_SLICE)")/cell ("$(OTHER_SLICE)")/' $(HANDOFF)/$(HANDOFF_SLICE)_TT.lib \
+	    > $(NAMES_CASE)/cell/$(HANDOFF_SLICE)_TT.lib
+	$(call expect_failure,handoff_names_cell,$(call names_command,$(NAMES_CASE)/cell,$(NAMES_CASE)/cell.txt),$(HANDOFF_SLICE)_TT.lib names cell $(OTHER_SLICE) instead,a slice view whose cell is $(OTHER_SLICE))
+
+.PHONY: check-handoff-names test-handoff-names
