@@ -34,6 +34,41 @@ View                      Content
                           ``shift``, and the top's copy without driving cells
 ========================= ========================================================
 
+The 64-flow derivative is handed over by ``make handoff VARIANT=f16`` into
+``build/f16/handoff/``. Its views carry the suffix ``_f16`` in every cell
+and file name, so that a chip cannot mix them with those of the 48-flow
+design. The names are listed in the next table.
+
+================= ===================== ========================================
+Format            48-flow design        64-flow derivative
+================= ===================== ========================================
+Files             ``sab_top.*``,        ``sab_top_f16.*``, ``sab_slice_f16.*``
+                  ``sab_slice.*``
+GDS cells         ``sab_top``,          ``sab_top_f16``, ``sab_slice_f16``
+                  ``sab_slice``
+LEF ``MACRO``     ``sab_top``,          ``sab_top_f16``, ``sab_slice_f16``
+                  ``sab_slice``
+Liberty library   ``sab_top_SS``, ...   ``sab_top_f16_SS``, ...
+Liberty cell      ``sab_top``,          ``sab_top_f16``, ``sab_slice_f16``
+                  ``sab_slice``
+Verilog modules   ``sab_top``,          ``sab_top_f16``, ``sab_slice_f16``, the
+                  ``sab_slice``         top's four slices of master
+                                        ``sab_slice_f16``
+SPEF ``*DESIGN``  ``sab_top``,          ``sab_top_f16``, ``sab_slice_f16``, the
+                  ``sab_slice``         slices' pins with ``*D sab_slice_f16``
+================= ===================== ========================================
+
+The suffix is set by ``HANDOFF_SUFFIX`` in ``variants/f16/variant.mk``. The
+top's timing views are written under these names. The other views are made
+by stages that the layout reads as well, so they keep the plain names in the
+build, and ``flow/sab_top/handoff_names.py`` renames their copies in the
+hand-off folder: GDS cells through KLayout's layout database, and the
+names above in the text views, each at its format's keyword. Nothing else
+in a view changes. The via cells of the GDS (``VIA_*``) are named by their
+geometry and keep their names in both products. ``make check-handoff-names``
+reads every view of the folder and fails on a cell, library, module, master
+or file that does not carry the product's names, and on a missing view.
+
 2 Placement and supplies
 ========================
 
@@ -170,8 +205,9 @@ corner and mode are timed in it with the kit libraries and the level's SDC.
 No clock tree is built in the wrapper, so every port delay counts from the
 bare clock pin. The final layout of the level, extracted, with the slice
 views at the top, is timed with the same constraints. ``make check-handoff``
-runs both at SS and FF, in modes ``func`` and ``shift``, for the top and for
-the slice, and compares them port by port, each path group of a port apart.
+runs both at SS, TT and FF (``READBACK_CORNERS``), in modes ``func`` and
+``shift``, for the top and for the slice, and compares them port by port,
+each path group of a port apart: setup at SS and TT, hold at TT and FF.
 
 View and layout differ first by the clock arrival that the layout's port
 delays add. ``at_mean_arrival`` refers them to the register nearest the mean
@@ -256,8 +292,30 @@ the reset arcs were moved (above), and in ``make test-handoff``, which scales
 the tables of one pin in a copy of a view, in six runs: ``out0_tvalid`` and
 ``core_rst_n`` (10 %) of the top, ``scan_out[3]`` of the top's shift view,
 ``out_tvalid`` and ``core_rst_n`` (10 %) of the slice, and ``scan_out[2]`` of
-the slice's shift view, and each run reports that pin off the layout. The TT corner was not
-read back.
+the slice's shift view, and each run reports that pin off the layout at
+TT as well as at SS.
+
+The TT views were first read back for release 1.3 and for the 64-flow
+derivative, by ``make check-handoff`` on the layouts of both. The largest
+residual of one port at each check is given in the next table, in ps,
+against the tolerance of 5 ps.
+
+=========== ============= ===== ======== ======== ======== ========
+Product     Level         Mode  Setup SS Setup TT Hold TT  Hold FF
+=========== ============= ===== ======== ======== ======== ========
+48-flow     ``sab_top``   func      -2.6     -2.2     -1.5     -1.8
+48-flow     ``sab_top``   shift     -2.8     -2.6      1.6     -1.8
+48-flow     ``sab_slice`` func      -0.6     -0.5     -0.4     -0.3
+48-flow     ``sab_slice`` shift     -0.8     -0.7      0.5      0.5
+64-flow     ``sab_top``   func      -2.1     -1.7     -0.9     -0.9
+64-flow     ``sab_top``   shift     -2.1     -1.7     -0.9     -0.9
+64-flow     ``sab_slice`` func      -0.6     -0.4     -0.4     -0.2
+64-flow     ``sab_slice`` shift     -0.6     -0.4     -0.4     -0.2
+=========== ============= ===== ======== ======== ======== ========
+
+At TT the reset inputs agree within 0.7 ps. The top's reset arcs at TT are
+moved by 222 to 238 ps at ``core_rst_n`` and 78 to 95 ps at ``ring_rst_n``
+in the derivative, between the figures of SS and FF.
 
 8 Release 1.2
 =============

@@ -85,14 +85,14 @@ Closed:
 - Hand-off views of both levels and both modes by `make handoff`, with
   pin-safe abstracts and integration notes (`doc/integration.rst`, section 9
   for what release 1.3 changed). Read back in a wrapper, every port of both
-  recovered levels agrees with the layout within 2.8 ps in both modes, the
-  reset inputs within 0.8 ps.
+  recovered levels agrees with the layout within 2.8 ps in both modes at
+  SS, TT and FF, the reset inputs within 0.8 ps. The TT corner was read
+  back after the release, on its layouts (`doc/integration.rst`, section 7).
 
 Open:
 
 - No target of the specification or of release 1.3 is open. Not checked:
-  the views' TT corner is not read back, the minimum port budgets of mode
-  `shift` are not measured, and power and drop rest on the SRAMs'
+  the minimum port budgets of mode `shift` are not measured, and power and drop rest on the SRAMs'
   typical-only views and are estimates. The slice's six and the top's one
   surviving mutants are listed with the reason found for each
   (`runs/slice_signoff_2.rst`, `runs/closure.rst`, `runs/eco_1_2.rst`),
@@ -146,7 +146,7 @@ the next table.
 | Cells | slice 24,000, top 15,000 | slice 24,955, top 16,970 (synthesis of the patched copy) | sign-off `size` |
 | Far-past discard | `off < -MAX_OFFSET` discarded, from release 1.2 | limits, frame start, -2^31, writes in mid-traffic, zero and negative limits pass | bench `tags` then `far_past` |
 | SRAM macros | 38 | 38 | netlists |
-| Hand-off views | agree with the layout within 5 ps | within 2.8 ps at every port of both levels and modes, resets within 0.8 ps | `check-handoff` |
+| Hand-off views | agree with the layout within 5 ps | within 2.8 ps at every port of both levels and modes at SS, TT and FF, resets within 0.8 ps | `check-handoff` |
 
 Power and drop rest on the SRAMs' typical-only views and are estimates.
 
@@ -179,9 +179,11 @@ on both recovered levels (`sab_slice_lp`, `sab_top_lp`), and runs the
 project's own checks and the power breakdown on the recovered layouts.
 `make signoff-slice`, `signoff-top` and `signoff-top-eco` sign off the
 layouts of releases 1.1 and 1.2 on their own. `make handoff` writes the
-integration views of both recovered levels in modes `func` and `shift`, and
-`make check-handoff` reads them back against the layouts
-(`doc/integration.rst`).
+integration views of both recovered levels in modes `func` and `shift`,
+`make check-handoff` reads them back against the layouts, and
+`make check-handoff-names` checks the names of every view. With
+`VARIANT=f16` the 64-flow derivative's views carry the suffix `_f16` in
+every cell and file name (`doc/integration.rst`, section 1).
 
 The project needs the sign-off command `signoff`, the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), OpenROAD, KLayout,
