@@ -50,3 +50,34 @@ define run_fourstate
 	    -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(model).v) \
 	    --top $(2) --seed 1 $(3) > $(4) 2>&1
 endef
+
+# ----------------------------------------------------------------------------
+# Bench runs
+# ----------------------------------------------------------------------------
+BENCH_CELL_MODELS = $(foreach model,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 AO_RVT_TT_201020, \
+                      $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(model).v)
+
+# run_bench_fourstate FILES,TOP,PLUSARGS,LOG
+define run_bench_fourstate
+	poppy sim $(1) $(addprefix -v ,$(BENCH_CELL_MODELS)) --top $(2) --timescale 1ns/1ps \
+	    --seed 1 --threads 1 --build-threads 1 $(3) > $(4) 2>&1
+endef
+
+# build_bench_compiled FILES,TOP,MODEL_DIR
+# Split output and -O1 as in sign-off's own bench build, so that run times
+# compare. At the default -Os the two largest files of the bench took over
+# 45 minutes each.
+define build_bench_compiled
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    --output-groups 4 --output-split-cfuncs 1000 \
+	    -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 -MAKEFLAGS OBJCACHE= \
+	    -j $(THREADS) --top-module $(2) -Mdir $(3) $(1) $(addprefix -v ,$(BENCH_CELL_MODELS)) \
+	    > $(3).log 2>&1
+endef
+
+# run_bench_compiled MODEL_DIR,TOP,PLUSARGS,LOG
+# The closing report is off, and the note of the $finish line is dropped, so
+# that the bench's own last line ends the log.
+define run_bench_compiled
+	$(1)/V$(2) +verilator+quiet $(3) 2>&1 | grep -v '^- .*: Verilog \$$finish$$' > $(4)
+endef
