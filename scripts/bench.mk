@@ -1,0 +1,117 @@
+# ============================================================================
+# bench.mk  Bench runs of the derivative's copies outside sign-off
+# ============================================================================
+
+.PHONY: bench-fourstate bench-fourstate-12 bench-compiled bench-compiled-12 \
+        test-far-past-mutant
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+# One word per run, with the plusargs of a run joined by commas, in the order
+# of the design's plusargs list. The period of the first clock is added last,
+# as sign-off adds it.
+BENCH_RUNS ?= +test=workload,+then=every_flow +test=latency +test=ready \
+              +test=release,+then=ring_full +test=small,+then=past_behind \
+              +test=large,+then=max_packet +test=unwrap +test=tags,+then=far_past \
+              +test=registers,+then=last_registers +test=core_reset +test=ring_reset \
+              +test=flows,+then=high_flows
+BENCH_PERIOD_NS ?= 1.0
+BENCH_TOP       := sab_tb
+
+BENCH_SOURCES := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+                 model/sab_model.sv tb/sab_bench_pkg.sv tb/sab_axis_check.sv \
+                 tb/sab_ring_master.sv tb/sab_tb.sv
+bench_files = $(addprefix $(1)/,$(BENCH_SOURCES)) $(sort $(wildcard sram/*.sv))
+
+BENCH := $(BUILD)/bench
+
+# ----------------------------------------------------------------------------
+# Run loop
+# ----------------------------------------------------------------------------
+# run_bench_all RUN_HOOK,SIM,LOG_DIR
+# Every run gets a log of its own and passes only with BENCH PASS as its last
+# line and no BENCH FAIL before it. A run that does not start fails too.
+define run_bench_all
+	@rm -rf $(3); mkdir -p $(3)
+	@passed=0; failed=0; index=0; \
+	for run in $(BENCH_RUNS); do \
+	    index=$$((index + 1)); \
+	    plusargs="$$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS)"; \
+	    log=$(3)/$$(printf '%02d' $$index)_$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
+	    start=$$(date +%s.%N); \
+	    $(call $(1),$(2),$(BENCH_TOP),$$plusargs,$$log); \
+	    seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}'); \
+	    if [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	        verdict=pass; passed=$$((passed + 1)); \
+	    else \
+	        verdict=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    printf '%-4s %6s s  %s\n' $$verdict $$seconds "$$run" | tee -a $(3)/summary.txt; \
+	done; \
+	echo "bench: $$passed passed, $$failed failed" | tee -a $(3)/summary.txt; \
+	[ $$failed -eq 0 ]
+endef
+
+# ----------------------------------------------------------------------------
+# Four-state runs
+# ----------------------------------------------------------------------------
+bench-fourstate: $(VARIANT_SOURCE)/applied
+	$(call run_bench_all,run_bench_fourstate,$(call bench_files,$(VARIANT_SOURCE)),$(BENCH)/fourstate)
+
+bench-fourstate-12: $(VARIANT_SOURCE_12)/applied
+	$(call run_bench_all,run_bench_fourstate,$(call bench_files,$(VARIANT_SOURCE_12)),$(BENCH)/fourstate-12)
+
+# ----------------------------------------------------------------------------
+# Compiled runs
+# ----------------------------------------------------------------------------
+# The model is built once per copy, and every run starts the same binary.
+$(BENCH)/compiled/model.done: $(VARIANT_SOURCE)/applied
+	@rm -rf $(BENCH)/compiled/model; mkdir -p $(BENCH)/compiled
+	$(call build_bench_compiled,$(call bench_files,$(VARIANT_SOURCE)),$(BENCH_TOP),$(BENCH)/compiled/model)
+	@touch $@
+
+$(BENCH)/compiled-12/model.done: $(VARIANT_SOURCE_12)/applied
+	@rm -rf $(BENCH)/compiled-12/model; mkdir -p $(BENCH)/compiled-12
+	$(call build_bench_compiled,$(call bench_files,$(VARIANT_SOURCE_12)),$(BENCH_TOP),$(BENCH)/compiled-12/model)
+	@touch $@
+
+bench-compiled: $(BENCH)/compiled/model.done
+	$(call run_bench_all,run_bench_compiled,$(BENCH)/compiled/model,$(BENCH)/compiled/runs)
+
+bench-compiled-12: $(BENCH)/compiled-12/model.done
+	$(call run_bench_all,run_bench_compiled,$(BENCH)/compiled-12/model,$(BENCH)/compiled-12/runs)
+
+# ----------------------------------------------------------------------------
+# Far-past mutant
+# ----------------------------------------------------------------------------
+# A copy with one bit of the far-past term stuck must fail the runs below,
+# each at a bench check that names the far-past case. A run that ends
+# without the bench's closing BENCH FAIL line crashed and does not count.
+MUTANT_PATCH   := variants/$(VARIANT)/faults/far_past_mutant.patch
+MUTANT_SOURCE  := $(BENCH)/far_past_mutant/source
+MUTANT_RUNS    := +test=small,+then=past_behind +test=tags,+then=far_past
+MUTANT_MESSAGE := BENCH FAIL cycle [0-9]*: .*(behind a discard|no packet expected|, saw serial)
+
+$(MUTANT_SOURCE)/applied: $(VARIANT_SOURCE)/applied $(MUTANT_PATCH)
+	@rm -rf $(MUTANT_SOURCE); mkdir -p $(MUTANT_SOURCE)
+	cp -a $(VARIANT_SOURCE)/rtl $(VARIANT_SOURCE)/model $(VARIANT_SOURCE)/tb $(MUTANT_SOURCE)/
+	patch -p1 -s -d $(MUTANT_SOURCE) < $(MUTANT_PATCH)
+	@touch $@
+
+test-far-past-mutant: $(MUTANT_SOURCE)/applied
+	@mkdir -p $(BENCH)/far_past_mutant
+	@caught=0; missed=0; \
+	for run in $(MUTANT_RUNS); do \
+	    log=$(BENCH)/far_past_mutant/$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
+	    $(call run_bench_fourstate,$(call bench_files,$(MUTANT_SOURCE)),$(BENCH_TOP),$$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS),$$log); \
+	    if grep -Eq "$(MUTANT_MESSAGE)" $$log && grep -q "^BENCH FAIL .*: [0-9]* errors" $$log; then \
+	        caught=$$((caught + 1)); \
+	        echo "caught  $$run: $$(grep -E -m 1 "$(MUTANT_MESSAGE)" $$log)"; \
+	    else \
+	        missed=$$((missed + 1)); \
+	        echo "missed  $$run: $$(tail -n 1 $$log)"; \
+	    fi; \
+	done; \
+	echo "far-past mutant: $$caught passed, $$missed failed"; \
+	[ $$missed -eq 0 ]
