@@ -324,7 +324,8 @@ signoff-early-top: $(TOP)/synth/sab_top.v
 # The own checks' bad-input tests run outside the strict layout flags, under
 # which a kit library read for a second corner stops the flat timing run.
 CI_STEPS := signoff-function-sab_top signoff-function-sab_slice signoff-function-eco signoff-function-lp \
-            signoff-function-f16 ci-flow \
+            signoff-function-f16 bench-fourstate-f16 bench-fourstate-12-f16 test-far-past-mutant-f16 \
+            test-far-past-source-f16 ci-flow \
             test-checks signoff-early-slice signoff-early-top check-fourstate test-fourstate
 
 # Lanes
@@ -406,6 +407,9 @@ FORCE:
 # Port budget check
 -include scripts/budgets.mk
 
+# Bench runs of the derivative outside sign-off
+-include scripts/bench.mk
+
 # ----------------------------------------------------------------------------
 # SLVT share of the final netlists
 # ----------------------------------------------------------------------------
@@ -481,7 +485,9 @@ readme-picture: $(TOP_LP)/final/sab_top.def $(SLICE_LP)/final/sab_slice.def
 # ----------------------------------------------------------------------------
 # Every target above runs on the derivative with VARIANT=f16. These names
 # serve the whole run, the hand-off and CI.
-F16_TARGETS := signoff handoff check-handoff test-handoff check-handoff-names test-handoff-names readme-picture
+F16_TARGETS := signoff handoff check-handoff test-handoff check-handoff-names test-handoff-names readme-picture \
+               bench-fourstate bench-fourstate-12 bench-compiled bench-compiled-12 test-far-past-mutant \
+               test-far-past-source
 
 $(addsuffix -f16,$(F16_TARGETS)):
 	$(MAKE) --no-print-directory $(@:-f16=) VARIANT=f16

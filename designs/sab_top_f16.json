@@ -69,18 +69,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +then=every_flow",
       "+test=latency",
       "+test=ready",
-      "+test=release",
-      "+test=small",
-      "+test=large",
+      "+test=release +then=ring_full",
+      "+test=small +then=past_behind",
+      "+test=large +then=max_packet",
       "+test=unwrap",
       "+test=tags +then=far_past",
-      "+test=registers",
+      "+test=registers +then=last_registers",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=flows"
+      "+test=flows +then=high_flows"
     ]
   },
   "spec": "doc/spec.rst",

@@ -99,12 +99,13 @@ $(MUTANT_SOURCE)/applied: $(VARIANT_SOURCE)/applied $(MUTANT_PATCH)
 	patch -p1 -s -d $(MUTANT_SOURCE) < $(MUTANT_PATCH)
 	@touch $@
 
-test-far-past-mutant: $(MUTANT_SOURCE)/applied
-	@mkdir -p $(BENCH)/far_past_mutant
+# expect_far_past_failure SOURCE,LOG_DIR,NAME
+define expect_far_past_failure
+	@mkdir -p $(2)
 	@caught=0; missed=0; \
 	for run in $(MUTANT_RUNS); do \
-	    log=$(BENCH)/far_past_mutant/$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
-	    $(call run_bench_fourstate,$(call bench_files,$(MUTANT_SOURCE)),$(BENCH_TOP),$$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS),$$log); \
+	    log=$(2)/$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
+	    $(call run_bench_fourstate,$(call bench_files,$(1)),$(BENCH_TOP),$$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS),$$log); \
 	    if grep -Eq "$(MUTANT_MESSAGE)" $$log && grep -q "^BENCH FAIL .*: [0-9]* errors" $$log; then \
 	        caught=$$((caught + 1)); \
 	        echo "caught  $$run: $$(grep -E -m 1 "$(MUTANT_MESSAGE)" $$log)"; \
@@ -113,5 +114,31 @@ test-far-past-mutant: $(MUTANT_SOURCE)/applied
 	        echo "missed  $$run: $$(tail -n 1 $$log)"; \
 	    fi; \
 	done; \
-	echo "far-past mutant: $$caught passed, $$missed failed"; \
+	echo "$(3): $$caught passed, $$missed failed"; \
 	[ $$missed -eq 0 ]
+endef
+
+test-far-past-mutant: $(MUTANT_SOURCE)/applied
+	$(call expect_far_past_failure,$(MUTANT_SOURCE),$(BENCH)/far_past_mutant,far-past mutant)
+
+# ----------------------------------------------------------------------------
+# Copy without the far-past RTL
+# ----------------------------------------------------------------------------
+# The 16-flow copy without the RTL patch of release 1.2 holds the timestamp
+# unit of release 1.1. The same runs must fail on it, which shows that the
+# derivative's RTL carries the far-past term from the patched copy.
+UNPATCHED_SOURCE  := $(BENCH)/without_far_past/source
+UNPATCHED_PATCHES := $(filter-out eco/rtl.patch,$(VARIANT_PATCHES))
+
+$(UNPATCHED_SOURCE)/applied: $(VARIANT_SOURCE)/applied
+	@rm -rf $(UNPATCHED_SOURCE); mkdir -p $(UNPATCHED_SOURCE)
+	cp -a rtl model tb $(UNPATCHED_SOURCE)/
+	for patch in $(UNPATCHED_PATCHES); do \
+	    patch -p1 -s -d $(UNPATCHED_SOURCE) < $$patch || exit 1; \
+	done
+	@touch $@
+
+test-far-past-source: $(UNPATCHED_SOURCE)/applied
+	$(call expect_far_past_failure,$(UNPATCHED_SOURCE),$(BENCH)/without_far_past,copy without the far-past RTL)
+
+.PHONY: test-far-past-source
