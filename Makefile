@@ -431,7 +431,7 @@ check-slvt: $(SLICE_LP)/final/sab_slice.v $(TOP_LP)/final/sab_top.v
 # and the last line counts them.
 SIGNOFF_STEPS := signoff-slice-lp abstract-slice abstract-slice-lp signoff-top-lp check-flat-timing check-port-budgets check-insertion \
                  check-slvt check-idle-power check-scan-slice check-scan-top check-fourstate check-fourstate-layout \
-                 test-fourstate-layout check-slice check-top power-breakdown
+                 test-fourstate-layout check-slice check-top power-breakdown $(VARIANT_SIGNOFF_STEPS)
 
 signoff:
 	@mkdir -p $(BUILD)/signoff-steps

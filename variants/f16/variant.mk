@@ -35,6 +35,12 @@ IDLE_POWER_LIMITS := TT 12.0 SS 12.0
 # Pictures
 PICTURE_SUFFIX := _f16
 
+# The whole run adds the bench outside sign-off: every run in the four-state
+# simulator at 16 and 12 flows, the compiled model at 12 flows, and the two
+# copies on which the far-past runs must fail.
+VARIANT_SIGNOFF_STEPS := bench-fourstate bench-fourstate-12 bench-compiled-12 test-far-past-mutant \
+                         test-far-past-source
+
 # The top's session reads the edge budgets from its own flops' mean clock
 # arrival, about 50 ps earlier than flat timing's reference in this design,
 # so the recovery leaves the cones behind the edge ports in their class.
