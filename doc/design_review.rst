@@ -13,7 +13,8 @@ The plan was reviewed before design work by working concrete cases through
 it: ordinary traffic, limits and error cases, mode changes, and its budgets.
 Every finding below held for the plan and changed it, except finding 17,
 which holds for releases 1.0 and 1.1 and is fixed in release 1.2 by an ECO
-(``runs/eco_1_2.rst``). The tests named are runs of the top-level testbench
+(``runs/eco_1_2.rst``). Findings 18 and 19 hold for the plan of the 64-flow
+derivative (specification, section 10). The tests named are runs of the top-level testbench
 (``tb/sab_tb.sv``, run ``+test=NAME``) or checks of the sign-off and the
 project's scripts.
 
@@ -66,4 +67,13 @@ The findings are listed in the next table.
 17 One far-past packet at a frame start moves    Medium   From release 1.2 a packet below               ``test=far_past`` of the release 1.2 bench
    its flow's filter by seconds, and the flow is          ``-MAX_OFFSET`` is discarded as a far-future  (``eco/bench.patch``, run after
    tagged repeat for many frames after it.                one is (section 4.4 of the interface).        ``test=tags``)
+18 The slice's size limit was raised to twice    High     The limit stays at 48,000 cells, twice the    Cells at the first synthesis of
+   the 16-flow synthesis estimate, so the size            planned 24,000; the synthesized count is      ``sab_slice_f16`` (28,566), in
+   check would admit 85,800 cells against a               recorded against the plan, neither padded     ``runs/derivative_2_0.rst``
+   plan of 24,000.                                        nor cut.
+19 The derivative's flow named no source of the  High     Both levels build from a copy of the RTL,     ``make test-far-past-source-f16`` (the
+   far-past discard, which exists only as                 model and bench with the release 1.2          far-past runs fail on a copy without
+   patches of the locked RTL, so a top                    patches and one patch that sets ``FLOWS``;    ``eco/rtl.patch``), the far-past run on
+   synthesized from ``rtl/`` would keep                   their design files name that copy.            the derivative's copy
+   far-past packets.
 == ============================================= ======== ============================================= ===========================================

@@ -377,3 +377,56 @@ the modes ``func`` and ``shift``, and the clocks ``core_clk`` and
 project's own scripts in ``scripts/``: flat timing across both levels, clock
 insertion at every flop, SLVT share, idle power, channel width, outline and
 utilization, the scan shift simulation and the four-state reset check.
+
+10 The 64-flow derivative
+=========================
+
+The front-end chip aligns 64 flows, so a derivative of the block sets
+``FLOWS`` to 16 and changes nothing else: four slices, the 38 macros, the
+units and pipeline, the ports, clocks, modes, edge budgets, floorplan and scan
+schemes, and the function of release 1.2 with its far-past discard. Its levels
+are ``sab_slice_f16`` and ``sab_top_f16``. ``sab_pkg`` is locked, so the
+derivative is built from a copy of the RTL, model and testbench with the
+release 1.2 patches (``eco/``) and ``variants/f16/flows.patch``, which sets
+``FLOWS``; ``make ... VARIANT=f16`` builds it in ``build/f16``. The 48-flow
+design stays as released and builds from the same sources and scripts.
+
+The figures that ``FLOWS`` sets are given in the next table.
+
+================================= ===================== =====================
+Item                              48 flows              64 flows
+================================= ===================== =====================
+Flows per slice, in all           12, 48                16, 64
+Region per flow (equal split)     84 words, 2,688 bytes 64 words, 2,048 bytes
+Descriptor ring per flow          21 entries            16 entries
+``ID`` (top)                      0x5AB0_000C           0x5AB0_0010
+``SLICE_ID``                      0x5AB1_000C           0x5AB1_0010
+Slice cells at first synthesis    24,964                28,566
+Top cells at first synthesis      16,976                16,924
+Slice outline                     135.00 x 216.00 um    137.70 x 220.32 um
+Top die                           570.456 x 267.840 um  580.932 x 272.160 um
+Scan chain length, slice          922 to 923 flops      1,026 to 1,027 flops
+================================= ===================== =====================
+
+A 64-word region holds exactly one packet of the largest size (2,047 bytes
+in 64 words), so a flow whose region already holds a packet drops the next
+large one and counts it in ``DROPS``. The slice's ports do not depend on
+``FLOWS`` (``meta_flow`` is five bits wide), so the slice port budgets stand
+as they are. Each flow's word in the flow table names its slice and local
+flow, so flow IDs 0 to 63 reach local flows 0 to 15 of each slice by
+configuration. The scheduler compares 16 heads; its pick tree keeps its depth
+and the compare-and-pick keeps its two cycles.
+
+The plan counted 24,000 cells for a 16-flow slice, and the first synthesis
+gave 28,566 (19% more). The count is recorded as it is, and neither padded
+nor cut. The slice outline follows from the same rule as in section 5.1 (54%
+of cells and macros, 1.6 times as tall as wide, width on its 1.35 um step).
+The top places the four slices 10.044 um apart, which puts slice 3 about
+10 um further east than in the 48-flow die, and the south strip stays
+51.84 um deep.
+
+The derivative's hand-off carries its own cell and file names
+(``sab_top_f16``, ``sab_slice_f16``), so that its views cannot be mixed with
+the 48-flow views. Its layout, sign-off and the attempts behind its settings
+are recorded in ``runs/derivative_2_0.rst``.
+
