@@ -300,3 +300,15 @@ test-handoff-names: scripts/check_handoff_names.py
 	$(call expect_failure,handoff_names_cell,$(call names_command,$(NAMES_CASE)/cell,$(NAMES_CASE)/cell.txt),$(HANDOFF_SLICE)_TT.lib names cell $(OTHER_SLICE) instead,a slice view whose cell is $(OTHER_SLICE))
 
 .PHONY: check-handoff-names test-handoff-names
+
+# ----------------------------------------------------------------------------
+# Egress trace
+# ----------------------------------------------------------------------------
+# One egress port's path in flat timing, beside the same path in the top's
+# own timing against the slice views (the recovery's final setup report).
+TRACE_PORT ?= out0_tdata[170]
+
+trace-egress: $(FLAT_INPUTS) scripts/egress_trace.tcl
+	@$(call check_command,scripts/egress_trace.tcl,CHECK_MODE=func $(FLAT_ENV) TRACE_PORT='$(TRACE_PORT)',$(CHECKS)/trace/egress.txt)
+
+.PHONY: trace-egress
