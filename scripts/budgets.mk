@@ -23,14 +23,18 @@ check-port-budgets: $(FLAT_INPUTS) $(BUDGET_SDC) scripts/port_budgets.tcl
 
 # The case slices are chained, so each q drives the next slice's d. The case
 # budget on q is below what that link uses, while d keeps room. The shift
-# case holds q within its func budget and below its use in shift alone.
+# case holds q within its func budget and below its use in shift alone. The
+# hold case asks of d a minimum that its earliest arrival meets at SS and
+# misses at FF.
 BUDGET_CASE_FLAT = $(call flat_env,tests/cases/idle_power_slice.v,tests/cases/flat_case_slice.spef, \
                    tests/cases/flat_case_top.v,tests/cases/flat_case_top.spef,tests/cases/flat_case.sdc)
 BUDGET_CASE       = $(BUDGET_CASE_FLAT) CHECK_SLICE_SDC=tests/cases/port_budgets_tight.sdc
 BUDGET_SHIFT_CASE = $(BUDGET_CASE_FLAT) CHECK_SLICE_SDC=tests/cases/port_budgets_tight_shift.sdc
+BUDGET_HOLD_CASE  = $(BUDGET_CASE_FLAT) CHECK_SLICE_SDC=tests/cases/port_budgets_hold.sdc
 
 test-port-budgets: scripts/port_budgets.tcl scripts/flat_timing.tcl tests/cases/port_budgets_tight.sdc \
-                   tests/cases/port_budgets_tight_shift.sdc
+                   tests/cases/port_budgets_tight_shift.sdc tests/cases/port_budgets_hold.sdc
 	@mkdir -p $(CHECKS)/tests
 	$(call expect_failure,port_budgets,$(call check_command,scripts/port_budgets.tcl,CHECK_MODE=func $(BUDGET_CASE),$(CHECKS)/tests/port_budgets.txt),^FAIL: port budgets: q uses [0-9.]* ps over its budget at u_slice[0-3]/q$$,tests/cases/port_budgets_tight.sdc)
 	$(call expect_failure,port_budgets_shift,$(call check_command,scripts/port_budgets.tcl,CHECK_MODE=shift $(BUDGET_SHIFT_CASE),$(CHECKS)/tests/port_budgets_shift.txt),^FAIL: shift port budgets: q uses [0-9.]* ps over its budget at u_slice[0-3]/q$$,tests/cases/port_budgets_tight_shift.sdc)
+	$(call expect_failure,port_budgets_hold,$(call check_command,scripts/port_budgets.tcl,CHECK_MODE=func $(BUDGET_HOLD_CASE),$(CHECKS)/tests/port_budgets_hold.txt),^FAIL: port budgets: d uses [0-9.]* ps under its minimum budget at FF at u_slice[0-3]/d$$,tests/cases/port_budgets_hold.sdc)

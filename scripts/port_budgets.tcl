@@ -32,8 +32,8 @@ if {$mode eq "func"} {
 # Budgets of the slice constraints
 # ----------------------------------------------------------------------------
 # The slice SDC runs in an interpreter of its own, in which every command but
-# the port delays does nothing. A port takes the last -max delay that names
-# it, as in the timer.
+# the port delays does nothing. A port takes the last -max and the last -min
+# delay that name it, as in the timer.
 proc read_budgets {sdc mode} {
     set reader [interp create]
     $reader eval [list set ::SIGNOFF_MODE $mode]
@@ -47,12 +47,12 @@ proc read_budgets {sdc mode} {
         proc at_mean_arrival {clock} { return [list -clock $clock] }
 
         proc keep_delay {direction arguments} {
-            set at [lsearch -exact $arguments -max]
-            if {$at < 0} {
-                return
-            }
-            foreach pattern [lindex $arguments end] {
-                lappend ::budgets $direction $pattern [lindex $arguments $at+1]
+            foreach side {max min} {
+                set at [lsearch -exact $arguments -$side]
+                if {$at < 0} continue
+                foreach pattern [lindex $arguments end] {
+                    lappend ::budgets $direction $side $pattern [lindex $arguments $at+1]
+                }
             }
         }
         proc set_input_delay {args} { keep_delay in $args }
@@ -68,10 +68,10 @@ proc read_budgets {sdc mode} {
     return $budgets
 }
 
-proc port_budget {budgets direction port} {
+proc port_budget {budgets direction side port} {
     set found ""
-    foreach {side pattern delay} $budgets {
-        if {$side eq $direction && [string match $pattern $port]} {
+    foreach {port_direction port_side pattern delay} $budgets {
+        if {$port_direction eq $direction && $port_side eq $side && [string match $pattern $port]} {
             set found $delay
         }
     }
@@ -92,8 +92,9 @@ set budgets [read_budgets $slice_sdc $mode]
 # ----------------------------------------------------------------------------
 # Mean clock arrival at each slice
 # ----------------------------------------------------------------------------
-# Midway between early and late arrival at SS, over the rising-edge flops of
-# the slice. SRAMs and clock gates are left out, as the budgets leave them.
+# Midway between early and late arrival over the rising-edge flops of the
+# slice, at SS for the maximum side and at each corner for the minimum side.
+# SRAMs and clock gates are left out, as the budgets leave them.
 set registers {}
 foreach pin [all_registers -edge_triggered -rise_clock core_clk -clock_pins] {
     set name [get_full_name $pin]
@@ -107,43 +108,58 @@ foreach pin [all_registers -edge_triggered -rise_clock core_clk -clock_pins] {
 set mean_arrival {}
 set flop_count   {}
 foreach instance $slice_instances {
-    set total 0.0
-    set count 0
-    if {[dict exists $registers $instance]} {
-        foreach pin [dict get $registers $instance] {
-            with_output_to_variable text { report_arrival -scene SS -digits 3 $pin }
-            if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-                set total [expr {$total + ($early + $late) / 2.0}]
-                incr count
+    foreach corner $corners {
+        set total 0.0
+        set count 0
+        if {[dict exists $registers $instance]} {
+            foreach pin [dict get $registers $instance] {
+                with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+                if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                    set total [expr {$total + ($early + $late) / 2.0}]
+                    incr count
+                }
             }
         }
+        if {$count == 0} {
+            say "FAIL: $check_name: no clock arrival at the flops of $instance at $corner"
+            exit 1
+        }
+        if {[dict exists $flop_count $instance] && [dict get $flop_count $instance] != $count} {
+            say "FAIL: $check_name: $count flops of $instance have a clock arrival at $corner,\
+                [dict get $flop_count $instance] at [lindex $corners 0]"
+            exit 1
+        }
+        dict set mean_arrival $instance $corner [expr {$total / $count}]
+        dict set flop_count $instance $count
     }
-    if {$count == 0} {
-        say "FAIL: $check_name: no clock arrival at the flops of $instance"
-        exit 1
-    }
-    dict set mean_arrival $instance [expr {$total / $count}]
-    dict set flop_count $instance $count
 }
 
 # ----------------------------------------------------------------------------
 # Delay used outside at one slice pin
 # ----------------------------------------------------------------------------
-# Only core_clk paths with an ordinary setup check count. An input uses the
-# arrival at its first cell inside the slice, an output leaves from the
-# required time at its last cell inside, so the whole boundary net is counted
-# outside. The setup uncertainty is taken from each path, so the used time of
-# an output is what it leaves of the period.
+# Only core_clk paths with an ordinary check count. The maximum side reads
+# setup paths at SS and the minimum side hold paths at SS and FF, each against
+# the mean at its own corner. An input uses the arrival at its first cell
+# inside the slice, less the mean. An output uses the capturing edge plus the
+# mean, less the required time moved back to its last cell inside, with the
+# check's uncertainty taken out. That is the part of the period the outside
+# takes on the maximum side, and on the minimum side the least delay it adds
+# after the edge, as a minimum output delay counts it. The whole boundary net
+# is counted outside.
 # Path objects are read through their own methods, in seconds, because
 # get_property misreads them once a session has made many paths.
 proc ps {seconds} {
     expr {1e12 * $seconds}
 }
 
-proc pin_used {instance pin direction mean} {
+# The maximum side keeps the latest use of a pin and the minimum side the
+# earliest. Room is the budget at which the path would leave the slice no
+# slack, which is a ceiling on the maximum side and a floor on the minimum.
+proc pin_used {instance pin direction side corner mean} {
+    set sign [expr {$side eq "max" ? 1 : -1}]
     set found {}
     foreach edge {-rise_through -fall_through} {
-        set ends [find_timing_paths $edge $pin -scenes SS -path_delay max \
+        set ends [find_timing_paths $edge $pin -scenes $corner -path_delay $side \
             -group_path_count 20 -endpoint_path_count 1]
         foreach end $ends {
             if {[$end is_path_delay] || (![$end is_check] && ![$end is_output_delay])} continue
@@ -157,24 +173,26 @@ proc pin_used {instance pin direction mean} {
             }
             if {![llength $inside]} continue
 
+            set required [ps [expr {[$end data_required_time] - [$end data_arrival_time]
+                + [[lindex $inside end] arrival]}]]
             if {$direction eq "in"} {
                 set used [expr {[ps [[lindex $inside 0] arrival]] - $mean}]
-            } else {
+            } elseif {$side eq "max"} {
                 set uncertainty [ps [expr {[$end target_clk_arrival] + [$end check_crpr]
                     - [$end margin] - [$end data_required_time]}]]
-                set required [ps [expr {[$end data_required_time] - [$end data_arrival_time]
-                    + [[lindex $inside end] arrival]}]]
                 set used [expr {[ps [$end target_clk_time]] - $uncertainty + $mean - $required}]
+            } else {
+                set uncertainty [ps [expr {[$end data_required_time] - [$end target_clk_arrival]
+                    - [$end check_crpr] - [$end margin]}]]
+                set used [expr {[ps [$end target_clk_time]] + $uncertainty + $mean - $required}]
             }
+            set room [expr {$used + $sign * [ps [$end slack]]}]
 
-            # The budget at which this path would leave the slice no slack
-            set room [expr {$used + [ps [$end slack]]}]
-
-            if {![dict exists $found used] || $used > [dict get $found used]} {
+            if {![dict exists $found used] || $sign * ($used - [dict get $found used]) > 0} {
                 dict set found used $used
                 dict set found path "[get_full_name [$end startpoint]] -> [get_full_name [$end endpoint]]"
             }
-            if {![dict exists $found room] || $room < [dict get $found room]} {
+            if {![dict exists $found room] || $sign * ($room - [dict get $found room]) < 0} {
                 dict set found room $room
             }
         }
@@ -186,69 +204,123 @@ proc pin_used {instance pin direction mean} {
 # Used delay of every budgeted port
 # ----------------------------------------------------------------------------
 # Ports are grouped by bus. A port without a timed path (scan, test controls,
-# unread bits) is listed apart.
-set reference [lindex $slice_instances 0]
-set groups    {}
-set bus_ports {}
+# unread bits) is listed apart. Every port with a maximum budget must have a
+# minimum budget as well.
+set reference  [lindex $slice_instances 0]
+set groups     {}
+set bus_ports  {}
+set unbudgeted {}
 foreach pin [get_pins -of_objects [get_cells $reference]] {
     set port [get_property $pin lib_pin_name]
     set direction [expr {[get_property $pin direction] eq "output" ? "out" : "in"}]
-    set budget [port_budget $budgets $direction $port]
+    set budget [port_budget $budgets $direction max $port]
     if {$budget eq ""} continue
+    set minimum [port_budget $budgets $direction min $port]
+    if {$minimum eq ""} {
+        lappend unbudgeted $port
+        continue
+    }
     regsub {\[\d+\]$} $port {} bus
     dict set groups $bus direction $direction
-    dict lappend bus_ports $bus [list $port $budget]
+    dict lappend bus_ports $bus [list $port $budget $minimum]
+}
+if {[llength $unbudgeted]} {
+    say "FAIL: $check_name: no minimum budget in $slice_sdc for [join $unbudgeted {, }]"
+    exit 1
 }
 
-set pin_file [open [file rootname $::env(CHECK_REPORT)]_pins.txt w]
-puts $pin_file [format "%-10s %-16s %9s %9s %9s  %s" instance pin used_ps budget_ps room_ps "worst path"]
+# Setup at SS, then hold at each corner
+set sides [list max SS]
+foreach corner $corners {
+    lappend sides min $corner
+}
+
+set report_root [file rootname $::env(CHECK_REPORT)]
+set pin_files [dict create \
+    max [open ${report_root}_pins.txt w] \
+    min [open ${report_root}_min_pins.txt w]]
+puts [dict get $pin_files max] [format "%-10s %-16s %9s %9s %9s  %s" \
+    instance pin used_ps budget_ps room_ps "worst path"]
+puts [dict get $pin_files min] [format "%-10s %-16s %-6s %9s %9s %9s  %s" \
+    instance pin corner used_ps budget_ps floor_ps "worst path"]
+
 set untimed  {}
 set failures {}
 dict for {bus group} $groups {
-    set budget ""
-    set margin ""
-    set room   ""
-    foreach instance $slice_instances {
-        set mean [dict get $mean_arrival $instance]
-        set group_used ""
-        foreach entry [dict get $bus_ports $bus] {
-            lassign $entry port port_budget
-            set found [pin_used $instance [get_pins $instance/$port] [dict get $group direction] $mean]
-            if {![dict size $found]} continue
-            set used [dict get $found used]
-            puts $pin_file [format "%-10s %-16s %9.1f %9.1f %9.1f  %s" $instance $port \
-                $used $port_budget [dict get $found room] [dict get $found path]]
+    foreach {side corner} $sides {
+        set sign     [expr {$side eq "max" ? 1 : -1}]
+        set pin_file [dict get $pin_files $side]
+        set budget   ""
+        set margin   ""
+        set room     ""
+        foreach instance $slice_instances {
+            set mean [dict get $mean_arrival $instance [expr {$side eq "max" ? "SS" : $corner}]]
+            set group_used ""
+            foreach entry [dict get $bus_ports $bus] {
+                lassign $entry port maximum minimum
+                set port_budget [expr {$side eq "max" ? $maximum : $minimum}]
+                set found [pin_used $instance [get_pins $instance/$port] [dict get $group direction] \
+                    $side $corner $mean]
+                if {![dict size $found]} continue
+                set used [dict get $found used]
+                if {$side eq "max"} {
+                    puts $pin_file [format "%-10s %-16s %9.1f %9.1f %9.1f  %s" $instance $port \
+                        $used $port_budget [dict get $found room] [dict get $found path]]
+                } else {
+                    puts $pin_file [format "%-10s %-16s %-6s %9.1f %9.1f %9.1f  %s" $instance $port \
+                        $corner $used $port_budget [dict get $found room] [dict get $found path]]
+                }
 
-            if {$budget eq "" || $port_budget < $budget} {
-                set budget $port_budget
+                if {$budget eq "" || $sign * ($port_budget - $budget) < 0} {
+                    set budget $port_budget
+                }
+                if {$group_used eq "" || $sign * ($used - $group_used) > 0} {
+                    set group_used $used
+                }
+                set port_margin [expr {$sign * ($port_budget - $used)}]
+                if {$margin eq "" || $port_margin < $margin} {
+                    set margin $port_margin
+                    dict set groups $bus $side$corner worst $instance/$port
+                }
+                if {$room eq "" || $sign * ([dict get $found room] - $room) < 0} {
+                    set room [dict get $found room]
+                }
             }
-            if {$group_used eq "" || $used > $group_used} {
-                set group_used $used
-            }
-            if {$margin eq "" || $port_budget - $used < $margin} {
-                set margin [expr {$port_budget - $used}]
-                dict set groups $bus worst $instance/$port
-            }
-            if {$room eq "" || [dict get $found room] < $room} {
-                set room [dict get $found room]
+            dict set groups $bus $side$corner used $instance $group_used
+        }
+        if {$margin eq ""} {
+            dict set groups $bus $side$corner {}
+            continue
+        }
+        dict set groups $bus $side$corner budget $budget
+        dict set groups $bus $side$corner margin $margin
+        dict set groups $bus $side$corner room   $room
+        if {$margin < 0} {
+            if {$side eq "max"} {
+                lappend failures [format "%s uses %.1f ps over its budget at %s" $bus [expr {-$margin}] \
+                    [dict get $groups $bus $side$corner worst]]
+            } else {
+                lappend failures [format "%s uses %.1f ps under its minimum budget at %s at %s" $bus \
+                    [expr {-$margin}] $corner [dict get $groups $bus $side$corner worst]]
             }
         }
-        dict set groups $bus used $instance $group_used
     }
-    if {$margin eq ""} {
+
+    # A group timed for setup must have hold paths at every corner.
+    if {![dict exists $groups $bus maxSS margin]} {
         lappend untimed $bus
         dict unset groups $bus
         continue
     }
-    dict set groups $bus budget $budget
-    dict set groups $bus margin $margin
-    dict set groups $bus room   $room
-    if {$margin < 0} {
-        lappend failures [format "%s uses %.1f ps over its budget at %s" $bus [expr {-$margin}] \
-            [dict get $groups $bus worst]]
+    foreach {side corner} [lrange $sides 2 end] {
+        if {![dict exists $groups $bus $side$corner margin]} {
+            lappend failures "$bus has setup paths but no hold path at $corner"
+        }
     }
 }
-close $pin_file
+dict for {side channel} $pin_files {
+    close $channel
+}
 
 if {![dict size $groups]} {
     say "FAIL: $check_name: no slice port has a timed path"
@@ -293,11 +365,26 @@ foreach instance $slice_instances {
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
+# used_cells GROUP: the group's use at each instance, a dash where it has none
+proc used_cells {group} {
+    set cells ""
+    foreach instance $::slice_instances {
+        set used [dict get $group used $instance]
+        if {$used eq ""} {
+            append cells [format " %9s" -]
+        } else {
+            append cells [format " %9.1f" $used]
+        }
+    }
+    return $cells
+}
+
 say ""
 say "slice budgets from $slice_sdc, flat timing at SS in $mode"
 say [format "%-10s %7s %12s" instance flops mean_clk_ps]
 foreach instance $slice_instances {
-    say [format "%-10s %7d %12.1f" $instance [dict get $flop_count $instance] [dict get $mean_arrival $instance]]
+    say [format "%-10s %7d %12.1f" $instance [dict get $flop_count $instance] \
+        [dict get $mean_arrival $instance SS]]
 }
 
 say ""
@@ -318,21 +405,55 @@ foreach direction {in out} {
     }
 }
 foreach bus $order {
-    set group [dict get $groups $bus]
-    set line [format "%-14s %-3s %7.1f" $bus [dict get $group direction] [dict get $group budget]]
-    foreach instance $slice_instances {
-        set used [dict get $group used $instance]
-        if {$used eq ""} {
-            append line [format " %9s" -]
-        } else {
-            append line [format " %9.1f" $used]
-        }
-    }
+    set group [dict get $groups $bus maxSS]
+    set line [format "%-14s %-3s %7.1f" $bus [dict get $groups $bus direction] [dict get $group budget]]
+    append line [used_cells $group]
     append line [format " %8.1f %8.1f  %s" [dict get $group margin] [dict get $group room] [dict get $group worst]]
     say $line
 }
 if {[llength $untimed]} {
     say "budgeted ports without a timed path in $mode: [join $untimed {, }]"
+}
+
+# Minimum side
+say ""
+say "minimum side, hold paths at [join $corners { and }] in $mode"
+set header [format "%-10s" instance]
+foreach corner $corners {
+    append header [format " %12s" mean_clk_${corner}_ps]
+}
+say $header
+foreach instance $slice_instances {
+    set line [format "%-10s" $instance]
+    foreach corner $corners {
+        append line [format " %12.1f" [dict get $mean_arrival $instance $corner]]
+    }
+    say $line
+}
+
+say ""
+say "earliest delay used outside the slice, counted from the mean clock arrival at each corner (ps)"
+say "floor: the least minimum budget at which the present slice layout keeps its hold slack"
+set header [format "%-14s %-3s %-6s %7s" port dir corner budget]
+foreach instance $slice_instances {
+    append header [format " %9s" $instance]
+}
+append header [format " %8s %8s  %s" margin floor "worst pin"]
+say $header
+foreach bus $order {
+    foreach corner $corners {
+        if {![dict exists $groups $bus min$corner margin]} {
+            say [format "%-14s %-3s %-6s %7s  no hold path" $bus [dict get $groups $bus direction] $corner -]
+            continue
+        }
+        set group [dict get $groups $bus min$corner]
+        set line [format "%-14s %-3s %-6s %7.1f" $bus [dict get $groups $bus direction] $corner \
+            [dict get $group budget]]
+        append line [used_cells $group]
+        append line [format " %8.1f %8.1f  %s" [dict get $group margin] [dict get $group room] \
+            [dict get $group worst]]
+        say $line
+    }
 }
 
 say ""
@@ -364,11 +485,19 @@ if {[llength $failures]} {
     say "FAIL: $check_name: [join $failures {, }]"
     exit 1
 }
-set tightest ""
+
+# Least margin of each side, and where
+set tightest {}
 dict for {bus group} $groups {
-    if {$tightest eq "" || [dict get $group margin] < [lindex $tightest 0]} {
-        set tightest [list [dict get $group margin] $bus]
+    foreach {side corner} $sides {
+        set margin [dict get $group $side$corner margin]
+        if {![dict exists $tightest $side] || $margin < [lindex [dict get $tightest $side] 0]} {
+            dict set tightest $side [list $margin $bus $corner]
+        }
     }
 }
-say [format "PASS: %s hold at every slice, least margin %.1f ps on %s" $check_name {*}$tightest]
+lassign [dict get $tightest max] margin bus
+lassign [dict get $tightest min] minimum_margin minimum_bus minimum_corner
+say [format "PASS: %s hold at every slice, least margin %.1f ps on %s, minimum side %.1f ps on %s at %s" \
+    $check_name $margin $bus $minimum_margin $minimum_bus $minimum_corner]
 exit 0

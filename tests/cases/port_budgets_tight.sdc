@@ -9,5 +9,7 @@ set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 350 [get_ports d]
 set_input_delay {*}$outside -min 0 [get_ports d]
 
+# q links flop to flop into the next slice's gated flops, whose clock runs
+# behind the mean, so its minimum budget is negative.
 set_output_delay {*}$outside -max 20 [get_ports q]
-set_output_delay {*}$outside -min 0 [get_ports q]
+set_output_delay {*}$outside -min -40 [get_ports q]
