@@ -22,7 +22,7 @@ An input budget bounds the arrival at the slice pin after that mean. An output
 budget bounds the time from the pin to the required time at the top register
 or edge port that captures it. The slice keeps the rest of the period less the
 30 ps setup uncertainty (970 ps). Every minimum delay is 0 and is not
-rebudgeted. The budgets are the port delays of ``constraints/sab_slice.sdc`` in
+rebudgeted, and section 8 gives its measurement. The budgets are the port delays of ``constraints/sab_slice.sdc`` in
 mode ``func``, and the ``[[timing.port]]`` entries of ``signoff/sab_slice.toml``
 hold the same values for the sign-off command.
 
@@ -388,3 +388,112 @@ Scan outputs (``scan_out``)    2700   471.9  478.5  427.5  2605.0 95.0   4798.8
 Flat timing met every shift path across the boundary, with a setup slack of
 2,206.6 ps or more at SS. The minimum budgets of shift were not measured, and
 chain 8, which does not cross the slices, has no slice port.
+
+8 Minimum side
+==============
+
+8.1 Definition
+--------------
+
+``make check-port-budgets`` measures the minimum side of every budgeted group
+beside the maximum side, in modes ``func`` and ``shift``. It follows the hold
+paths through each pin at SS and at FF, rising and falling, and counts each
+corner from its own mean clock arrival at the slice registers, taken as in
+section 1 over the same flops. The check passes only when both sides hold in
+both modes.
+
+An input uses the earliest arrival at its first cell inside the slice, less
+the mean. An output uses the latest time at which the outside requires the
+data held, moved back along the path to the last cell inside the slice. The
+used delay is the capturing edge plus the mean plus the path's hold
+uncertainty, less that required time, so the uncertainty drops out as it does
+on the setup side. It is the least delay that the top adds after the edge,
+net of the capturing register's hold time and of its clock offset from the
+mean, which is what a minimum output delay stands for. A group uses the least
+delay over its pins and the four instances, and its margin is that use less
+its minimum budget. The floor is the least minimum budget at which the slice
+layout keeps its hold slack, read as the use less the flat hold slack of the
+same path.
+
+``make test-port-budgets`` shows the check rejecting a case slice whose input
+``d`` has a minimum budget of 35 ps (``tests/cases/port_budgets_hold.sdc``).
+Its earliest arrival meets that at SS (50.1 ps) and misses it at FF (23.2 ps),
+so the verdict names FF. The cases of the maximum side give ``q`` a minimum
+budget of -40 ps, because the case's flop-to-flop link into gated flops needs
+24.2 ps after the mean at SS.
+
+8.2 Use on the 64-flow derivative
+---------------------------------
+
+The minimum side was measured on the derivative's recovered layouts at their
+final stage, ``sab_slice_lp`` (40,361 cells) and ``sab_top_lp`` (26,166
+cells), built from the sources of commit 3c764bf, with the parasitics that the
+check extracts from each routed database and the constraints of that commit.
+The mean clock arrival at the slice registers was 350.9, 349.7, 341.0 and
+353.3 ps at SS and 230.2, 231.8, 221.6 and 232.8 ps at FF for ``u_slice0`` to
+``u_slice3``.
+
+The use in mode ``func`` is given in the next table, in ps, with the least
+value over the four instances at each corner. Every minimum budget is 0 ps.
+
+============================== ====== ====== ====== ====== ========================
+Group                          Use SS Use FF Margin Floor  Worst pin (FF)
+============================== ====== ====== ====== ====== ========================
+Ingress inputs (``in_*``)      37.6   2.2    2.2    -22.2  ``u_slice0/in_data[57]``
+Other inputs from the strip    48.1   8.8    8.8    -22.0  ``u_slice0/reg_wdata[4]``
+``clock_enable``               73.4   20.5   20.5   -153.4 ``u_slice1/clock_enable``
+``out_tready``                 14.0   1.7    1.7    -28.8  ``u_slice3/out_tready``
+Egress outputs                 13.2   2.5    2.5    -33.5  ``u_slice2/out_tdata[165]``
+Status outputs                 0.8    -3.7   -3.7   -49.1  ``u_slice2/idle``
+============================== ====== ====== ====== ====== ========================
+
+The use in mode ``shift`` is given in the next table, in ps. Every functional
+group uses the same delay as in ``func``.
+
+============================== ====== ====== ====== ======= ========================
+Group                          Use SS Use FF Margin Floor   Worst pin (FF)
+============================== ====== ====== ====== ======= ========================
+Ingress inputs (``in_*``)      37.6   2.2    2.2    -22.2   ``u_slice0/in_data[57]``
+Other inputs from the strip    48.1   8.8    8.8    -22.0   ``u_slice0/reg_wdata[4]``
+``clock_enable``               73.4   20.5   20.5   -153.4  ``u_slice1/clock_enable``
+``out_tready``                 14.0   1.7    1.7    -28.8   ``u_slice3/out_tready``
+Scan inputs (``scan_in``)      5012.1 4991.7 4991.7 -26.8   ``u_slice0/scan_in[3]``
+Egress outputs                 13.2   2.5    2.5    -33.5   ``u_slice2/out_tdata[165]``
+Status outputs                 0.8    -3.7   -3.7   -49.1   ``u_slice2/idle``
+Scan outputs (``scan_out``)    48.9   25.2   25.2   -5013.7 ``u_slice3/scan_out[2]``
+============================== ====== ====== ====== ======= ========================
+
+FF binds every group in both modes. The scan inputs arrive about half a period
+after the mean because the lockup latch ahead of each chain launches on the
+falling edge.
+
+8.3 Status outputs of ``u_slice2``
+----------------------------------
+
+The check fails in both modes on two status outputs of ``u_slice2`` at FF::
+
+    FAIL: port budgets: reg_rdata uses 3.3 ps under its minimum budget at FF at u_slice2/reg_rdata[0], idle uses 3.7 ps under its minimum budget at FF at u_slice2/idle
+
+The two paths are listed in the next table, at FF.
+
+========================== ============================================ ===== =========== ===========
+Pin                        Capturing register                           Use   Flat hold   Clock at
+                                                                              slack       capture
+========================== ============================================ ===== =========== ===========
+``u_slice2/idle``          ``u_port2.slice_clock_enable$_SDFF_PP1_``    -3.7  69.4        237.4
+``u_slice2/reg_rdata[0]``  ``u_port2.reg_result[0]$_DFFE_PP_``          -3.3  61.4        238.9
+========================== ============================================ ===== =========== ===========
+
+Both leave the slice through an inverter and its output buffer, and cross
+one top gate (``NAND2x1`` and ``AO32x1``) into a register of ``u_port2``,
+about 11 to 14 ps outside the slice. ``u_slice2`` has the earliest mean of
+the four instances, 221.6 ps at FF, while these registers are clocked 16 to
+17 ps later. The hold time and that offset, less 7.0 ps of clock
+reconvergence, exceed the delay outside. Flat timing still meets hold on
+both paths by more than 60 ps, and the floor of the status outputs is
+-49.1 ps, so the slice holds the data long enough. The budget of 0 ps is
+left as it is.
+
+The 48-flow layouts were not measured on the minimum side. The TT corner is
+not measured, and the floor comes from flat timing and not from the slice
+timed alone.
