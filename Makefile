@@ -496,11 +496,13 @@ signoff-function-f16:
 	$(MAKE) --no-print-directory signoff-function-variant VARIANT=f16
 
 ifneq ($(VARIANT),)
-# Lock and design of both configurations, and the top's bench
+# Lock and design of both configurations. CI runs the derivative's bench in
+# the four-state simulator (bench-fourstate), since the compiled bench takes
+# about 20 minutes to build; the whole run builds it.
 signoff-function-variant: variant-source
 	signoff run signoff/$(SLICE_LP_CONFIG).toml --only lock,design -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/function-$(SLICE_LP_CONFIG)
-	signoff run signoff/$(TOP_LP_CONFIG).toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	signoff run signoff/$(TOP_LP_CONFIG).toml --only lock,design -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/function-$(TOP_LP_CONFIG)
 endif
 
