@@ -408,3 +408,51 @@ port of both levels agrees with the layout within 2.8 ps in both modes, the
 reset inputs within 0.8 ps, and every port group keeps positive slack in
 the layout against the level's constraints; the top's egress outputs keep
 the least, 13.3 ps at SS.
+
+10 The 64-flow derivative
+=========================
+
+The derivative (``FLOWS`` = 16, specification section 10) has the ports,
+pins, layers, clocks, resets, modes, edge budgets, register ring and scan
+of the 48-flow design. Its views are built by ``make handoff VARIANT=f16``
+into ``build/f16/handoff/`` under the names of section 1. What differs from
+the 48-flow views is given in the next table, from the derivative's closing
+run (``runs/derivative_2_0.rst``, section 8).
+
+============================== ============================ ============================
+Item                           48-flow design (release 1.3) 64-flow derivative (2.0)
+============================== ============================ ============================
+Top outline                    570.456 x 267.840 um         580.932 x 272.160 um
+Slice outline                  135.00 x 216.00 um           137.70 x 220.32 um
+Slice pitch, channel           145.152, 10.152 um           147.744, 10.044 um
+South pins ``out0_*``          25.2-122.1 um                26.1-125.3 um
+South pins ``out1_*``          170.3-267.4 um               173.8-273.1 um
+South pins ``out2_*``          315.5-412.4 um               321.5-420.8 um
+South pins ``out3_*``          460.6-557.5 um               469.2-568.5 um
+South pins ``core_clk``,       283.3-284.4 um               288.5-288.6 um
+``core_rst_n``
+West pins                      11.6-49.0 um                 10.7-48.8 um
+Flows, ``ID`` value            48, 0x5AB0_000C              64, 0x5AB0_0010
+Clock insertion, latest flop   379.8 ps at SS               393.4 ps at SS
+Full-load cell power (SS)      35.915 mW                    40.580 mW
+Idle power (SS, TT)            11.35%, 8.47%                11.97%, 7.92%
+============================== ============================ ============================
+
+The east pins keep their spans. The bump array of section 2 serves the
+derivative's die unchanged, every pad lying within it, and the static drop
+shares are the same.
+
+The egress outputs are the derivative's tightest ports at the top. Timed with
+the slice views, as sign-off times the top, ``out0_tdata[170]`` keeps
++5.7 ps at SS against the 550 ps south-edge budget; flat timing of both
+levels gives +41.1 ps at the same port. The arrivals agree within 0.1 ps.
+The required times differ by 35.5 ps, of which 13.7 ps comes from the
+reference register of the port delays (the register nearest the mean clock
+arrival, a register of the top's strip against the views and one of
+``u_slice0`` in flat timing) and 21.8 ps from clock reconvergence, which
+flat timing credits down through the slice's own tree because its reference
+register lies in the same slice as the launching one. A receiver on the chip
+shares no clock path inside the block, so the chip must read the figure
+against the views. The same two parts explain the 13.3 against 20.6 ps of
+release 1.3. ``make trace-egress`` prints the flat path of any port
+(``runs/derivative_2_0.rst``, section 7).
