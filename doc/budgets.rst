@@ -494,6 +494,21 @@ both paths by more than 60 ps, and the floor of the status outputs is
 -49.1 ps, so the slice holds the data long enough. The budget of 0 ps is
 left as it is.
 
-The 48-flow layouts were not measured on the minimum side. The TT corner is
-not measured, and the floor comes from flat timing and not from the slice
-timed alone.
+The TT corner is not measured, and the floor comes from flat timing and not
+from the slice timed alone.
+
+8.4 The 48-flow design
+----------------------
+
+The check was run once on the 48-flow design's recovered layouts, those of
+the clean build of commit 65bcbda, whose final DEFs are those of release
+1.3, with the scripts of commit 21922eb. It fails in both modes on one
+status output of ``u_slice2`` at FF::
+
+    FAIL: port budgets: reg_rdata uses 7.9 ps under its minimum budget at FF at u_slice2/reg_rdata[11]
+
+The floor of that group is -72.2 ps, so flat timing meets hold there. The
+least margin of every other group is 0.8 ps (``out_tready`` of ``u_slice3``
+at FF). As in the derivative, ``u_slice2`` has the earliest mean clock
+arrival at FF (210.1 ps), and the cause is the same.
+
