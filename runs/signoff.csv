@@ -13,6 +13,20 @@ sab_slice,setup_slack_ns,0.018423
 sab_slice,synth_cells,24955
 sab_slice,timed_endpoints,32926
 sab_slice,wire_length_um,344475
+sab_slice_f16,bench_ingress_words_per_cycle,1
+sab_slice_f16,bench_release_latency_cycles,8
+sab_slice_f16,cell_area_um2,5679.71
+sab_slice_f16,core_area_um2,26174
+sab_slice_f16,die_area_um2,30338.1
+sab_slice_f16,excepted_endpoints,0
+sab_slice_f16,exceptions,4
+sab_slice_f16,hold_slack_ns,0.010318
+sab_slice_f16,period_ns,1
+sab_slice_f16,power_mw,40.128
+sab_slice_f16,setup_slack_ns,0.014767
+sab_slice_f16,synth_cells,28557
+sab_slice_f16,timed_endpoints,36270
+sab_slice_f16,wire_length_um,384584
 sab_slice_lp,bench_ingress_words_per_cycle,1
 sab_slice_lp,bench_release_latency_cycles,8
 sab_slice_lp,cell_area_um2,5011.69
@@ -57,6 +71,21 @@ sab_top_eco,setup_slack_ns,0.040084
 sab_top_eco,synth_cells,16970
 sab_top_eco,timed_endpoints,29119
 sab_top_eco,wire_length_um,519002
+sab_top_f16,bench_ingress_words_per_cycle,1
+sab_top_f16,bench_release_latency_cycles,8
+sab_top_f16,cell_area_um2,3833.02
+sab_top_f16,core_area_um2,28860.7
+sab_top_f16,die_area_um2,158106
+sab_top_f16,excepted_endpoints,2625
+sab_top_f16,exceptions,11
+sab_top_f16,hold_slack_ns,0.005084
+sab_top_f16,max_delays_ns,11
+sab_top_f16,period_ns,1
+sab_top_f16,power_mw,174.17
+sab_top_f16,setup_slack_ns,0.026083
+sab_top_f16,synth_cells,16918
+sab_top_f16,timed_endpoints,29119
+sab_top_f16,wire_length_um,520779
 sab_top_lp,bench_ingress_words_per_cycle,1
 sab_top_lp,bench_release_latency_cycles,8
 sab_top_lp,cell_area_um2,3810.7

@@ -8,39 +8,49 @@ slices and releases it on that slice's egress stream when the time base
 reaches it, tagging a frame drop or repeat when a flow's offset leaves its
 window. It is built in ASAP7 for a 1.0 GHz core clock as a slice partition
 (`sab_slice`, 9 SRAM macros) placed four times plus top logic (2 SRAM macros),
-about 111,000 cells in all, and carries 48 flows (`FLOWS` = 12 a slice).
+about 111,000 cells in all. Two products build from the same sources: the
+48-flow design (`FLOWS` = 12 a slice) and the 64-flow derivative (`FLOWS` =
+16, `make ... VARIANT=f16`), which carries the front-end chip's 64 flows.
 
-![Routed top level](doc/images/sab_top.png)
+![Routed top level, 64-flow derivative](doc/images/sab_top_f16.png)
 
-![Routed slice](doc/images/sab_slice.png)
+![Routed slice, 64-flow derivative](doc/images/sab_slice_f16.png)
+
+The 48-flow design's pictures are `doc/images/sab_top.png` and
+`doc/images/sab_slice.png`.
 
 ## Status
 
-The design is **signed off** and this is **release 1.3**, commit 1d21292.
-Release 1.3 recovers leakage on the signed-off layouts of release 1.2 at both
-levels: cells with slack to give move to a slower threshold class of the same
-footprint (SLVT to LVT to RVT) in scripted rounds on the routed databases,
-and the slice's clock buffers that drive sinks move from SLVT to LVT, with
-function, registers, ports, pins, outlines, places and wires unchanged
-(`runs/power_1_3.rst`). `make signoff` on a clean checkout of d5cf465
-rebuilt both levels of release 1.1, ran the ECO of release 1.2 and the
-recovery of release 1.3, gave SIGNOFF PASS for `sab_slice_lp` and
-`sab_top_lp` with `--record`, and passed every check of the project's own on
-the recovered layouts. Leakage at SS fell from 1.862 to 0.895
-mW over all cells, and idle power from 13.7% to 11.35% of full-load cell
-power at SS (target 12.0%) and from 8.7% to 8.47% at TT.
+Both products are **signed off**:
 
-The layouts of release 1.1 (`sab_top`) and release 1.2 (`sab_slice`,
-`sab_top_eco`) were built as the recovery's starts in that run and were not
-signed off again; their sign-offs stand from releases 1.1 and 1.2, and
-`make signoff-slice`, `signoff-top` and `signoff-top-eco` repeat them.
-In the checkout of the closing run, at the release commit 1d21292 and with
-nothing rebuilt, the release runs (`signoff run --release` on `sab_slice_lp`
-and `sab_top_lp`) gave SIGNOFF PASS with every recorded figure matched, the
-top's with its clock tree among the frozen items, and `make handoff`,
-`make check-handoff` and `make test-handoff` passed on the recovered views.
-The layout pictures above are those of the recovered levels, unchanged from
-release 1.2 since no cell or wire moved.
+- the 48-flow design at **release 1.3**, commit 1d21292 (`sab_slice_lp`,
+  `sab_top_lp`);
+- the 64-flow derivative at **release 2.0**, commit 2991aad
+  (`sab_slice_f16`, `sab_top_f16`).
+
+Release 2.0 takes the derivative from synthesis to sign-off with the flow of
+release 1.3, whose scripts and Makefile take the product as a setting
+(`runs/derivative_2_0.rst`). The derivative's slice synthesized to 28,566
+cells against the 24,000 of the plan, recorded as it is, which gives a
+137.70 x 220.32 um slice and a 580.932 x 272.160 um die. `make signoff-f16`
+on a clean checkout of b90e475 rebuilt both levels, gave SIGNOFF PASS for
+`sab_slice_f16` and `sab_top_f16` with `--record`, and passed all 22 steps
+in 111 minutes. The release commit 2991aad adds to b90e475 the minimum
+side of the port budget check, the egress trace, a lighter CI step,
+documents and bench checks for three mutant survivors, and nothing that the
+layouts read. In the closing run's checkout at 2991aad,
+`signoff run --release` gave SIGNOFF PASS for
+`sab_slice_f16` (record 16 of 16, 43 minutes) and `sab_top_f16` (record 17
+of 17, frozen 7 of 7, 39 minutes), and `make handoff-f16`,
+`check-handoff-f16` and `test-handoff-f16` passed on the derivative's
+views.
+
+The flow change left the 48-flow design as released. A clean `make signoff`
+of it at 65bcbda rebuilt final DEFs of every level byte-identical to those
+that release 1.3 signed off and gave SIGNOFF PASS for `sab_slice_lp` and
+`sab_top_lp` again, with the figures of release 1.3 (17 of 17 steps, 99
+minutes). In that checkout at b90e475 the recovery stages ran again on
+their changed scripts and gave the same DEFs.
 
 | Release | Commit | Changes | Verdict |
 |---|---|---|---|
@@ -48,105 +58,132 @@ release 1.2 since no cell or wire moved.
 | 1.1 | b7ed5cc | Port buffers kept at their pins, hold padding only under the margin, shift port budgets, read-back of both levels and modes, reset arcs of the top's views | SIGNOFF PASS at both levels, release runs passed, hand-off read-back passed (`runs/release_1_1.rst`) |
 | 1.2 | d8386e2 | Far-past discard, as an ECO on the routed top of release 1.1 | SIGNOFF PASS for `sab_slice` and `sab_top_eco`, release runs passed, hand-off read-back passed (`runs/eco_1_2.rst`) |
 | 1.3 | 1d21292 | Leakage recovery by threshold class on the signed-off layouts of both levels | SIGNOFF PASS for `sab_slice_lp` and `sab_top_lp`, release runs passed, hand-off read-back passed (`runs/power_1_3.rst`) |
+| 2.0 | 2991aad | The 64-flow derivative (`FLOWS` = 16), synthesis to sign-off, beside the 48-flow design of release 1.3 | SIGNOFF PASS for `sab_slice_f16` and `sab_top_f16`, release runs passed, hand-off read-back passed at SS, TT and FF (`runs/derivative_2_0.rst`) |
 
-A checkout of 6dd415c, b7ed5cc or d8386e2 builds its release with
-`make signoff`. In the closing run of release 1.3 the rebuilt slice and the
-rebuilt top after the ECO had final DEFs identical to those that release 1.2
-signed off, so the recovery started from the signed-off layouts.
+A checkout of any release commit builds its release with `make signoff`, and
+from 2.0 on the derivative with `make signoff-f16`.
 
 Closed:
 
-- Specification, interface, design review (`doc/`), reference model and a
-  self-checking top-level bench of twelve runs that pass in the compiled and
-  the four-state simulator, with coverage and mutant bars met at both levels.
-- Both levels from synthesis to a merged GDS by a make-driven flow, signed off
-  at both levels by the sign-off command, with flat timing, port budgets,
-  clock insertion and balance, SLVT share, idle power, scan shift, four-state
-  reset, floorplan, outline and channel checks of the project's own, each seen
-  to fail on a bad input.
-- Far-past discard of release 1.2: patches of the RTL, the reference model
-  and the bench in `eco/`, an ECO stage on the routed top that replaces the
-  fan-in cone of the one changed register, within the bounds set before it
-  ran (`runs/eco_1_2.rst`).
-- Leakage recovery of release 1.3: a breakdown of cell power by level, group,
-  threshold class and role with the slack of the cells that leak
-  (`make power-breakdown`), recovery stages at both levels (`make lp-slice`,
-  `make lp-top`) that keep setup and hold guard bands at both corners, and
-  sign-off configurations that prove the function unchanged against the
-  netlists of release 1.2 and find ports, pins, outline, logic and placement
-  unchanged at both levels and the top's clock tree unchanged, with no cell
-  added or moved.
-- Clock balance: the top's tree balances its flops to the slices' mean
-  register latency, which the slice views carry (`runs/closure.rst`). The
-  recovery moved the slices' registers about 5 ps later and left the top's
-  tree as it was; the level means stay within the balance bound.
-- Port budgets: one set for all four slices, every group within its budget
-  in modes `func` and `shift` (`doc/budgets.rst`).
-- Hand-off views of both levels and both modes by `make handoff`, with
-  pin-safe abstracts and integration notes (`doc/integration.rst`, section 9
-  for what release 1.3 changed). Read back in a wrapper, every port of both
-  recovered levels agrees with the layout within 2.8 ps in both modes at
-  SS, TT and FF, the reset inputs within 0.8 ps. The TT corner was read
-  back after the release, on its layouts (`doc/integration.rst`, section 7).
+- Specification, interface, design review (`doc/`, the derivative in section
+  10 of the specification and findings 18 and 19 of the review), reference
+  model and a self-checking top-level bench of twelve runs that pass in the
+  compiled and the four-state simulator, with coverage and mutant bars met at
+  both levels of both products.
+- Both levels of both products from synthesis to a merged GDS by one
+  make-driven flow, signed off by the sign-off command, with flat timing,
+  port budgets, clock insertion and balance, SLVT share, idle power, scan
+  shift, four-state reset, floorplan, outline and channel checks of the
+  project's own, each seen to fail on a bad input.
+- Far-past discard of release 1.2 (`eco/`, `runs/eco_1_2.rst`), leakage
+  recovery of release 1.3 (`flow/recovery/`, `runs/power_1_3.rst`).
+- The derivative (release 2.0): its source copy from the locked RTL, model
+  and bench with the patches of release 1.2 and `variants/f16/`, its own
+  build folder and make targets, and six directed bench tests at its limits
+  (a 2,047-byte packet into an empty and into an occupied region, a full
+  16-entry descriptor ring, flows 48 to 63 on slice 3 and local flow 15 of
+  each slice, all 64 flows at one word per cycle, registers of flow 15 of
+  every slice during traffic, a packet close behind its flow's discarded
+  far-past frame start). The bench passes at 16 and at 12 flows, the new
+  case included, so the 48-flow function of release 1.2 has no miss there.
+  A mutant in the far-past term fails two runs (`make test-far-past-mutant-f16`),
+  and so does a copy without the far-past RTL (`make test-far-past-source-f16`),
+  which shows that the derivative's netlist carries that term.
+- Hand-off views of both products by `make handoff` and `make handoff-f16`,
+  the derivative's under cell and file names of its own (`_f16`), checked by
+  `make check-handoff-names`. Read back in a wrapper at SS, TT and FF, every
+  port of both levels and modes agrees with the layout within 2.8 ps
+  (`doc/integration.rst`, sections 7 and 10).
+- The egress finding of release 1.3: against the slice views the top's
+  egress outputs read less slack than in flat timing because of the port
+  delays' reference register and clock reconvergence credited inside a slice.
+  The integrator is to read the figure against the views
+  (`runs/derivative_2_0.rst`, section 7; `make trace-egress`).
 
 Open:
 
-- No target of the specification or of release 1.3 is open. Not checked:
-  the minimum port budgets of mode `shift` are not measured, and power and drop rest on the SRAMs'
-  typical-only views and are estimates. The slice's six and the top's one
-  surviving mutants are listed with the reason found for each
-  (`runs/slice_signoff_2.rst`, `runs/closure.rst`, `runs/eco_1_2.rst`),
-  within the mutant bars. No mutant fell in the far-past term of release
-  1.2, and the bench has no directed case of a packet close behind a
-  discarded frame start of its flow (`runs/eco_1_2.rst`, section 9); `tb/`,
-  `model/` and `eco/` are locked at their release 1.2 content.
-- Left as it was by the recovery: the top's clock tree, which keeps its SLVT
-  class (moved, it took the top's hold or the egress port budget under
-  their bands), so most of the top's idle power (its tree and flops,
-  clocked while idle) is unchanged; hold and repair buffers, which were
-  neither removed nor downsized. The top's egress outputs keep 13.3 ps of
-  setup slack at SS against the top's constraints when timed with the
-  slice views, against 51.9 ps in release 1.2; flat timing, from which the
-  bands are read, keeps +20.6 ps at the top's endpoints
-  (`runs/power_1_3.rst`, section 6; `doc/integration.rst`, section 9).
+- The minimum side of the slice port budgets, measured for the first time
+  in this release (`doc/budgets.rst`, section 8), misses at the status
+  outputs of `u_slice2` at FF in both modes, so `make check-port-budgets`
+  fails on both products: in the derivative `idle` and `reg_rdata` use 3.7
+  and 3.3 ps less than their 0 ps minimum budget, and in the 48-flow design
+  of release 1.3 `reg_rdata` uses 7.9 ps less. Flat hold holds on these
+  paths by more than 60 ps, so no path fails. The top's registers that
+  capture them are clocked up to 17 ps after that slice's mean clock arrival
+  with about 12 ps of delay between. The budget was not moved and the top
+  not changed in this release.
+- Guard bands at sign-off: the derivative's slice reads +14.8 ps of setup
+  at sign-off, 0.2 ps under release 1.3's band of +15 ps, while flat timing
+  reads +15.7 ps. A recovery band of 17 ps gave +16.1 ps but idle power at
+  the 12.0% limit (12.00%), so the release keeps 16 ps
+  (`runs/derivative_2_0.rst`, section 6).
+- Left as it was in the derivative: the clock trees of both levels keep
+  their class (moved, they spent the egress port margins), so the slices'
+  trees hold half of their leakage, and idle power stands at 11.97% at SS,
+  0.03 points under the target. The 48-flow design's top tree keeps its
+  class as in release 1.3. Hold and repair buffers were neither removed
+  nor downsized. Power and drop rest on the SRAMs' typical-only views and are
+  estimates.
+- Mutant survivors within the bars are listed with their reasons
+  (`runs/derivative_2_0.rst`, section 8.1, and the earlier records for the
+  48-flow design). Two of the derivative's top survivors (the refill search
+  of the descriptor queue in `u_slice2`, the open marker of `u_slice1`'s
+  write side) survive sign-off's draw although the bench fails on each when
+  it is applied by hand to that slice's RTL, in both simulators; the cause
+  was not found.
 
-The figures below come from the closing run at commit d5cf465. Commit
-1d21292, the release commit, adds the top's clock tree to the frozen items
-of `sab_top_lp` and changes nothing else that the run built or read; the
-release runs were made at 1d21292 in the checkout of the closing run, on its
-layouts, and the hand-off read-back in the same checkout. Later commits
-change documents and the recorded figures only.
+The derivative's figures below come from the closing run at b90e475 and the
+runs made after it in its checkout at 2991aad (section 8 of the record),
+the 48-flow design's from the closing run of release 1.3 at d5cf465. Later
+commits change documents and the recorded figures, and 6d7508e, after the
+release, extends one bench check over every flow pair (section 8.3).
 
 ## Targets and results
 
-The targets of the specification are listed against the measured results in
-the next table.
+The targets of the specification are listed against the measured results
+of the 64-flow derivative in the next table.
 
-| Target | Limit | Result | Check |
+| Target | Limit | Result, 64-flow derivative | Check |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz, SS, 5% OCV; release 1.3 bands +15 ps setup, +5 ps hold | setup +16.9 ps (SS), hold +9.3 ps (FF), SIGNOFF PASS | sign-off `sab_slice_lp` |
-| Core clock, top | 1.0 GHz, SS, 5% OCV; release 1.3 bands +15 ps setup, +5 ps hold | setup +26.9 ps (SS), hold +6.1 ps (FF), SIGNOFF PASS | sign-off `sab_top_lp` |
-| Flat timing, every instance | no negative slack, func and shift; release 1.3 bands | setup +18.1 ps (SS), hold +24.7 ps (SS), +8.0 ps (FF) | `check-flat-timing` |
-| Slice port budgets | each group within its budget; release 1.3: 10 ps inside | every group fits in func and shift, least margin 13.7 ps (egress) | `check-port-budgets` |
-| Clock insertion | at most 595 ps, level means balanced | 379.8 ps (SS), level means within 15.9 ps (SS) and 11.0 ps (FF) of the mean | `check-insertion` |
-| SLVT share | at most 32% per level | slice 4.0%, top 4.2% | `check-slvt` |
-| Static IR drop | 1.2% slice, 1.8% top | slice 0.31%, top 1.23% (estimates) | sign-off `ir` |
-| Idle power | at most 15% of full load; release 1.3: 12.0% at SS, no more than 8.7% at TT | 11.35% at SS, 8.47% at TT | `check-idle-power` |
-| Leakage (release 1.3) | each level below release 1.2 at SS | slices 1.533 to 0.687 mW, top 0.329 to 0.208 mW (SS, all four slices together) | `power-breakdown` |
-| Full-load cell power (release 1.3) | no higher than release 1.2 at SS and TT | 37.630 to 35.915 mW (SS), 44.214 to 43.583 mW (TT) | `check-idle-power` |
-| Recovery bounds (release 1.3) | no cell added or moved; power at most 45.644 (slice) and 197.807 mW (top); frozen ports, pins, outline, logic, placement, and the top's clock tree | 0 added, 0 moved, 3,575 and 2,314 resized; 45.580 and 197.503 mW; nothing frozen changed | sign-off `goals`, `frozen` |
+| Core clock, slice | 1.0 GHz, SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +14.8 ps (SS), hold +10.3 ps (FF), SIGNOFF PASS | sign-off `sab_slice_f16` |
+| Core clock, top | 1.0 GHz, SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +26.1 ps (SS), hold +5.1 ps (FF), SIGNOFF PASS | sign-off `sab_top_f16` |
+| Flat timing, every instance | no negative slack, func and shift; bands | setup +15.7 ps (SS), hold +27.2 ps (SS), +8.0 ps (FF) | `check-flat-timing` |
+| Slice port budgets, maximum side | each group within its budget; 10 ps inside | every group fits in func and shift, least margin 10.3 ps (`out_tready`) | `check-port-budgets` |
+| Slice port budgets, minimum side | each group within its budget | status outputs of `u_slice2` 3.7 ps under at FF; every other group fits | `check-port-budgets` (fails) |
+| Edge budgets | 450 ps west inputs, 550 ps south outputs, 3.5 ns ring | met; egress outputs +5.7 ps against the views, +41.1 ps flat | sign-off `slack`, `trace-egress` |
+| Clock insertion | at most 595 ps, level means balanced | 393.4 ps (SS), level means within 16.3 ps (SS) and 15.7 ps (FF) of the mean | `check-insertion` |
+| SLVT share | at most 32% per level | slice 5.2%, top 3.4% | `check-slvt` |
+| Static IR drop | 1.2% slice, 1.8% top | slice 0.27%, top 1.22% (estimates) | sign-off `ir` |
+| Idle power | at most 12.0% of full load at SS and TT (specification: 15%) | 11.97% at SS, 7.92% at TT (14.11% and 8.18% before the recovery) | `check-idle-power` |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as required | sign-off `routing`, `grid` |
 | Ingress throughput | 1 word per cycle | 1.000 | bench `workload` |
 | Release latency | at most 9 cycles | 8 | bench `latency` |
-| Compare-and-pick | two cycles | two (eligible vector, pick) | RTL, bench `release` |
-| Slice outline | 1.6:1 at 54% start, 28,500 to 29,800 um2 | 135.0 x 216.0 um, 29,160 um2 | `check-slice`, sign-off `goals` |
-| Top outline | four slices, channels of at most 12 um, strip, at most 155,000 um2 | 570.456 x 267.840 um, 152,790 um2, channels 10.152 um | `check-top`, sign-off `goals` |
-| Scan | every chain shifts | 8 slice chains, 9 top chains | `check-scan-slice`, `check-scan-top` |
+| Slice outline | 1.6:1 at 54% start, 29,500 to 31,200 um2 | 137.70 x 220.32 um, 30,338 um2 | `check-slice`, sign-off `goals` |
+| Top outline | four slices, channels of at most 12 um, strip, at most 162,500 um2 | 580.932 x 272.160 um, 158,106 um2, channels 10.044 um | `check-top`, sign-off `goals` |
+| Cells | slice 24,000, top 15,000 (plan) | slice 28,566 and top 16,924 at first synthesis (28,557 and 16,918 as sign-off counts them) | sign-off `size` |
+| Scan | every chain shifts | 8 slice chains of 1,026 to 1,027 flops, 9 top chains | `check-scan-slice`, `check-scan-top` |
 | Four-state reset | no unknown control output after reset | 270 checks pass on the patched RTL and on the final netlists | `check-fourstate`, `check-fourstate-layout` |
-| Mutants | 85% of all, 70% of control | slice 27 of 30, 17 of 20; top (patched) 29 of 30, 20 of 20 | sign-off `mutants` |
-| Cells | slice 24,000, top 15,000 | slice 24,955, top 16,970 (synthesis of the patched copy) | sign-off `size` |
-| Far-past discard | `off < -MAX_OFFSET` discarded, from release 1.2 | limits, frame start, -2^31, writes in mid-traffic, zero and negative limits pass | bench `tags` then `far_past` |
+| Mutants | 26 of 30, 14 of 20 | slice 26 of 30, 18 of 20; top 27 of 30, 20 of 20 (release runs) | sign-off `mutants` |
+| Recovery bounds | no cell added or moved; frozen ports, pins, outline, logic, placement, and the top's clock tree | 0 added, 0 moved, 4,603 and 2,345 resized; nothing frozen changed | sign-off `goals`, `frozen` |
 | SRAM macros | 38 | 38 | netlists |
-| Hand-off views | agree with the layout within 5 ps | within 2.8 ps at every port of both levels and modes at SS, TT and FF, resets within 0.8 ps | `check-handoff` |
+| Hand-off views | agree with the layout within 5 ps at SS, TT and FF | within 2.1 ps at every port of both levels and modes at SS, TT and FF, resets within 0.6 ps | `check-handoff` |
+
+The 48-flow design's targets were measured in the closing run of release
+1.3, as the next table gives.
+
+| Target | Result, 48-flow design (release 1.3) |
+|---|---|
+| Core clock | slice setup +16.9 ps (SS), hold +9.3 ps (FF); top +26.9 ps, +6.1 ps; SIGNOFF PASS |
+| Flat timing | setup +18.1 ps (SS), hold +24.7 ps (SS), +8.0 ps (FF) |
+| Slice port budgets | maximum side: every group fits in func and shift, least margin 13.7 ps (egress); minimum side, measured in release 2.0: `reg_rdata` of `u_slice2` 7.9 ps under at FF |
+| Clock insertion | 379.8 ps (SS), level means within 15.9 ps (SS) and 11.0 ps (FF) |
+| SLVT share | slice 4.0%, top 4.2% |
+| Static IR drop | slice 0.31%, top 1.23% (estimates) |
+| Idle power | 11.35% at SS, 8.47% at TT |
+| Outlines | slice 135.0 x 216.0 um, top 570.456 x 267.840 um, channels 10.152 um |
+| Cells | slice 24,955, top 16,970 (synthesis of the patched copy) |
+| Mutants | slice 27 of 30, 17 of 20; top 29 of 30, 20 of 20 |
+| Hand-off views | within 2.8 ps at every port of both levels and modes at SS, TT and FF |
 
 Power and drop rest on the SRAMs' typical-only views and are estimates.
 
@@ -160,15 +197,20 @@ It runs the lock, design, bench, coverage and mutant checks of the sign-off
 command at both levels, the lock, design and bench checks of the ECO's
 configuration (`signoff/sab_top_eco.toml`) on the copy that make patches, the
 lock and design checks of the recovered levels' configurations
-(`signoff/sab_slice_lp.toml`, `signoff/sab_top_lp.toml`), the slice flow through global placement with its floorplan, scan and equivalence
-checks, the early constraint checks of both levels, the four-state reset
-check, and each of the project's own checks on the bad input that it must
-reject. The steps run in three lanes side by side within the machine's
-cores. On a clean checkout of commit a00fa3e, with 5
-cores given to it (`CI_CORES=5`) and a sign-off run going on beside it, it
-passed 10 of 10 steps in 21 minutes. On a clean checkout of commit abb4d06,
-the documents of release 1.3, with 14 cores and nothing beside it, it
-passed 10 of 10 steps in 16 minutes.
+(`signoff/sab_slice_lp.toml`, `signoff/sab_top_lp.toml`) and of the
+derivative's (`signoff/sab_slice_f16.toml`, `signoff/sab_top_f16.toml`), the
+derivative's bench at 64 and at 48 flows in the four-state simulator with
+its far-past mutant and the copy without the far-past RTL, the slice flow
+through global placement with its floorplan, scan and equivalence checks,
+the early constraint checks of both levels, the four-state reset check, and
+each of the project's own checks on the bad input that it must reject. The
+steps run in three lanes side by side within the machine's cores.
+On a clean checkout of commit 2991aad, the release commit of 2.0, with 3
+cores given to it (`CI_CORES=3`) beside a release run, it passed 15 of 15
+steps in 34 minutes; the derivative's five steps took 55 seconds of that,
+and the 48-flow top's function checks on one core the longest, 34 minutes.
+On 14 cores with nothing beside it the 48-flow steps took 16 minutes at
+release 1.3.
 
 `make signoff` rebuilds both levels of release 1.1 from a clean checkout to
 GDS, applies the patches of `eco/` to a copy of the sources under
@@ -178,12 +220,23 @@ runs the leakage recovery on the slice and on the top after its ECO
 on both recovered levels (`sab_slice_lp`, `sab_top_lp`), and runs the
 project's own checks and the power breakdown on the recovered layouts.
 `make signoff-slice`, `signoff-top` and `signoff-top-eco` sign off the
-layouts of releases 1.1 and 1.2 on their own. `make handoff` writes the
-integration views of both recovered levels in modes `func` and `shift`,
-`make check-handoff` reads them back against the layouts, and
-`make check-handoff-names` checks the names of every view. With
-`VARIANT=f16` the 64-flow derivative's views carry the suffix `_f16` in
-every cell and file name (`doc/integration.rst`, section 1).
+layouts of releases 1.1 and 1.2 on their own.
+
+`make signoff-f16` does the same for the 64-flow derivative in
+`build/f16`: it makes the copy under `build/f16/source` with the patches of
+`eco/` and `variants/f16/`, builds both levels from synthesis to GDS with
+the top synthesized from that copy, runs the recovery on both, signs off
+`sab_slice_f16` and `sab_top_f16` with `--record`, runs the project's own
+checks, and runs the bench outside sign-off at 16 and 12 flows. Any target
+takes the derivative with `VARIANT=f16` (`variants/f16/variant.mk` holds
+every setting in which it differs).
+
+`make handoff` writes the integration views of both recovered levels in
+modes `func` and `shift`, `make check-handoff` reads them back against the
+layouts at SS, TT and FF, and `make check-handoff-names` checks the names of
+every view. `make handoff-f16` writes the derivative's views into
+`build/f16/handoff` under the suffix `_f16` in every cell and file name
+(`doc/integration.rst`, sections 1 and 10).
 
 The project needs the sign-off command `signoff`, the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), OpenROAD, KLayout,
@@ -202,6 +255,8 @@ folder.
 | `model/`, `tb/` | Reference model and self-checking top-level testbench |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | Layout flow: `lib/` shared Tcl, `sab_slice/` and `sab_top/` stage scripts, `recovery/` the leakage recovery of both levels |
+| `variants/` | The 64-flow derivative: its patches of the copied sources, its settings (`f16/variant.mk`) and its far-past mutant |
+| `eco/` | Patches of release 1.2 to the RTL, model and bench, and the registers of its ECO |
 | `tools/` | Tool commands, synthesis script, hooks, tool versions |
 | `scripts/` | The project's own checks (floorplan, channels, flat timing, port budgets, insertion and balance, SLVT share, idle power, scan shift, four-state reset, hand-off read-back) and the power breakdown |
 | `signoff/` | Sign-off configurations, locked limits, `pending` (the one list of open items, bench misses included, since the sign-off command reads one) and `signoff.csv` figures in `runs/` |
