@@ -209,8 +209,8 @@ On a clean checkout of commit 2991aad, the release commit of 2.0, with 3
 cores given to it (`CI_CORES=3`) beside a release run, it passed 15 of 15
 steps in 34 minutes; the derivative's five steps took 55 seconds of that,
 and the 48-flow top's function checks on one core the longest, 34 minutes.
-On 14 cores with nothing beside it the 48-flow steps took 16 minutes at
-release 1.3.
+On a clean checkout of commit 07a14c3, the records of release 2.0, with 14
+cores and nothing beside it, it passed 15 of 15 steps in 17 minutes.
 
 `make signoff` rebuilds both levels of release 1.1 from a clean checkout to
 GDS, applies the patches of `eco/` to a copy of the sources under
