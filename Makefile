@@ -52,7 +52,7 @@ LP_SLICE_VIEWS := $(SLICE_LP)/views
 LP_TOP_VIEWS   := $(TOP_LP)/views
 
 FLOW_LIB     := $(sort $(wildcard flow/lib/*.tcl))
-SLICE_SETUP  := flow/sab_slice/setup.tcl $(FLOW_LIB) constraints/sab_slice.sdc $(LAYOUT_HOOKS)
+SLICE_SETUP  := flow/sab_slice/setup.tcl $(FLOW_LIB) constraints/sab_slice.sdc $(SPEED_SDC) $(LAYOUT_HOOKS)
 
 .PHONY: all ci check-fourstate test-fourstate signoff-early-slice signoff-early-top synth-slice floorplan-slice place-slice clock-slice route-slice \
         eco-slice final-slice abstract-slice signoff-slice synth-top ci-flow check-slice \
@@ -111,7 +111,7 @@ endif
 # ----------------------------------------------------------------------------
 synth-slice: $(SLICE)/synth/sab_slice.v $(SLICE)/synth/vt_share.txt
 
-$(SLICE)/synth.stamp: $(SLICE_RTL) constraints/sab_slice.sdc tools/synth.tcl tools/tools.mk FORCE
+$(SLICE)/synth.stamp: $(SLICE_RTL) constraints/sab_slice.sdc $(SPEED_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(CELL_LIBS) $(SLICE_MACRO_LIBS) $(SLICE_RTL) $(SLICE_UNGATED))
 
 $(SLICE)/synth/sab_slice.v: $(SLICE)/synth.stamp
@@ -169,7 +169,7 @@ $(SLICE)/route/sab_slice.def: $(SLICE)/route.stamp $(SLICE)/clock/sab_slice.def
 
 eco-slice: $(SLICE)/eco/sab_slice.def
 
-$(SLICE)/eco.stamp: $(SLICE)/route.stamp $(FLOW_LIB) constraints/sab_slice.sdc $(LAYOUT_HOOKS) flow/sab_slice/eco.tcl FORCE
+$(SLICE)/eco.stamp: $(SLICE)/route.stamp $(FLOW_LIB) constraints/sab_slice.sdc $(SPEED_SDC) $(LAYOUT_HOOKS) flow/sab_slice/eco.tcl FORCE
 	$(call stamp,$(SIGNOFF_MODE) $(LAYOUT_FLAGS))
 
 $(SLICE)/eco/sab_slice.def: $(SLICE)/eco.stamp $(SLICE)/route/sab_slice.def
@@ -203,7 +203,7 @@ SLICE_FINAL_VIEWS  := $(SLICE_VIEW_DIR)/sab_slice.lef \
 
 abstract-slice: $(SLICE_FINAL_VIEWS)
 
-$(SLICE_VIEW_DIR)/sab_slice.sdc: constraints/sab_slice.sdc
+$(SLICE_VIEW_DIR)/sab_slice.sdc: constraints/sab_slice.sdc $(SPEED_SDC)
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
@@ -228,7 +228,7 @@ SLICE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # ----------------------------------------------------------------------------
 synth-top: $(TOP)/synth/sab_top.v $(TOP)/synth/vt_share.txt
 
-$(TOP)/synth.stamp: $(TOP_RTL) constraints/sab_top.sdc tools/synth.tcl tools/tools.mk FORCE
+$(TOP)/synth.stamp: $(TOP_RTL) constraints/sab_top.sdc $(SPEED_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_RTL))
 
 $(TOP)/synth/sab_top.v: $(TOP)/synth.stamp
@@ -507,3 +507,15 @@ signoff-function-variant: variant-source
 endif
 
 .PHONY: $(addsuffix -f16,$(F16_TARGETS)) signoff-function-f16 signoff-function-variant
+
+# ----------------------------------------------------------------------------
+# The 1.1 GHz speed grade of the 64-flow derivative
+# ----------------------------------------------------------------------------
+# Every target above runs on the speed grade with VARIANT=f16g11.
+$(addsuffix -f16g11,$(F16_TARGETS)):
+	$(MAKE) --no-print-directory $(@:-f16g11=) VARIANT=f16g11
+
+signoff-function-f16g11:
+	$(MAKE) --no-print-directory signoff-function-variant VARIANT=f16g11
+
+.PHONY: $(addsuffix -f16g11,$(F16_TARGETS)) signoff-function-f16g11

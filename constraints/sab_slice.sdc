@@ -14,10 +14,29 @@ if {[info exists ::SIGNOFF_MODE]} {
 # ----------------------------------------------------------------------------
 # Clock core_clk
 # ----------------------------------------------------------------------------
+# The functional period is 1000 ps unless a speed grade sets its own in a
+# settings file: the flow names it in SPEED_SDC, sign-off reads it ahead of
+# this file. It sets ::CORE_PERIOD and may set ::SPEED_BUDGET entries.
+if {[info exists ::env(SPEED_SDC)] && $::env(SPEED_SDC) ne ""} {
+    source $::env(SPEED_SDC)
+}
+set func_period 1000
+if {[info exists ::CORE_PERIOD]} {
+    set func_period $::CORE_PERIOD
+}
+
+# speed_budget NAME DEFAULT: a port budget in ps, the speed grade's if it
+# sets one
+proc speed_budget {name default} {
+    if {[info exists ::SPEED_BUDGET($name)]} {
+        return $::SPEED_BUDGET($name)
+    }
+    return $default
+}
 if {$mode eq "shift"} {
     set core_period 10000
 } else {
-    set core_period 1000
+    set core_period $func_period
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
@@ -69,14 +88,14 @@ set outside [at_mean_arrival core_clk]
 # The ingress word to the far slice crosses the top strip and takes 100 ps
 # more than the other inputs.
 set ingress_inputs [get_ports in_*]
-set_input_delay {*}$outside -max 450 $ingress_inputs
+set_input_delay {*}$outside -max [speed_budget ingress 450] $ingress_inputs
 set_input_delay {*}$outside -min 0 $ingress_inputs
 
 set early_inputs [get_ports {
     meta_* time_base* reg_valid reg_write reg_addr* reg_wdata*
     core_rst_n
 }]
-set_input_delay {*}$outside -max 350 $early_inputs
+set_input_delay {*}$outside -max [speed_budget early 350] $early_inputs
 set_input_delay {*}$outside -min 0 $early_inputs
 
 # The enable is captured by the entry gate, clocked about 250 ps ahead of the
@@ -87,20 +106,20 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 } else {
     set gate_advance 250
 }
-set_input_delay {*}$outside -max [expr {350 + $gate_advance}] [get_ports clock_enable]
+set_input_delay {*}$outside -max [expr {[speed_budget clock_enable 350] + $gate_advance}] [get_ports clock_enable]
 set_input_delay {*}$outside -min 0 [get_ports clock_enable]
 
 # The live ready holds the egress register, so it arrives as late as an
 # egress output leaves.
-set_input_delay {*}$outside -max 650 [get_ports out_tready]
+set_input_delay {*}$outside -max [speed_budget out_tready 650] [get_ports out_tready]
 set_input_delay {*}$outside -min 0 [get_ports out_tready]
 
 set egress_outputs [get_ports {out_tdata* out_tkeep* out_tlast out_tvalid out_tuser*}]
-set_output_delay {*}$outside -max 650 $egress_outputs
+set_output_delay {*}$outside -max [speed_budget egress 650] $egress_outputs
 set_output_delay {*}$outside -min 0 $egress_outputs
 
 set status_outputs [get_ports {idle reg_ready reg_rdata*}]
-set_output_delay {*}$outside -max 480 $status_outputs
+set_output_delay {*}$outside -max [speed_budget status 480] $status_outputs
 set_output_delay {*}$outside -min 0 $status_outputs
 
 # Scan budgets follow the period of the mode. In shift every chain segment

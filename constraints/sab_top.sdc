@@ -14,10 +14,29 @@ if {[info exists ::SIGNOFF_MODE]} {
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
+# The functional period is 1000 ps unless a speed grade sets its own in a
+# settings file: the flow names it in SPEED_SDC, sign-off reads it ahead of
+# this file. It sets ::CORE_PERIOD and may set ::SPEED_BUDGET entries.
+if {[info exists ::env(SPEED_SDC)] && $::env(SPEED_SDC) ne ""} {
+    source $::env(SPEED_SDC)
+}
+set func_period 1000
+if {[info exists ::CORE_PERIOD]} {
+    set func_period $::CORE_PERIOD
+}
+
+# speed_budget NAME DEFAULT: a port budget in ps, the speed grade's if it
+# sets one
+proc speed_budget {name default} {
+    if {[info exists ::SPEED_BUDGET($name)]} {
+        return $::SPEED_BUDGET($name)
+    }
+    return $default
+}
 if {$mode eq "shift"} {
     set core_period 10000
 } else {
-    set core_period 1000
+    set core_period $func_period
 }
 set ring_period 10000
 

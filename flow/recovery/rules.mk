@@ -53,7 +53,7 @@ TOP_LP_LEFS := $(filter-out $(VIEWS)/sab_slice.lef,$(TOP_LEFS)) $(LP_TOP_VIEWS)/
 # ----------------------------------------------------------------------------
 lp-slice: $(SLICE_LP_FINAL)
 
-$(SLICE_LP)/layout.stamp: $(SLICE)/final/sab_slice.def $(RECOVERY_SCRIPTS) $(FLOW_LIB) constraints/sab_slice.sdc \
+$(SLICE_LP)/layout.stamp: $(SLICE)/final/sab_slice.def $(RECOVERY_SCRIPTS) $(FLOW_LIB) constraints/sab_slice.sdc $(SPEED_SDC) \
                           $(LAYOUT_HOOKS) FORCE
 	$(call stamp,$(SLICE_POWER_BANDS) / $(SLICE_POWER_ROUNDS) / $(SLICE_CLOCK_TREES) $(CLOCK_HEIGHT) $(LAYOUT_FLAGS))
 
@@ -70,7 +70,7 @@ $(filter-out %.def,$(SLICE_LP_FINAL)): $(SLICE_LP)/final/sab_slice.def
 # without driving cells, as for the slice of release 1.2
 abstract-slice-lp: $(LP_VIEW_FILES) $(LP_SHIFT_VIEWS)
 
-$(LP_SLICE_VIEWS)/sab_slice.sdc: constraints/sab_slice.sdc
+$(LP_SLICE_VIEWS)/sab_slice.sdc: constraints/sab_slice.sdc $(SPEED_SDC)
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
@@ -117,7 +117,7 @@ $(LP_TOP_VIEWS)/sab_slice.lef: $(TOP_LP)/views.stamp
 lp-top: $(TOP_LP_FINAL)
 
 $(TOP_LP)/layout.stamp: $(TOP_RECOVERY_START).def $(LP_TOP_VIEW_FILES) $(RECOVERY_SCRIPTS) $(FLOW_LIB) \
-                        flow/sab_top/report.tcl constraints/sab_top.sdc $(LAYOUT_HOOKS) FORCE
+                        flow/sab_top/report.tcl constraints/sab_top.sdc $(SPEED_SDC) $(LAYOUT_HOOKS) FORCE
 	$(call stamp,$(TOP_POWER_BANDS) / $(TOP_POWER_ROUNDS) / $(TOP_CLOCK_TREES) $(CLOCK_HEIGHT) $(LAYOUT_FLAGS)$(if $(filter 1,$(TOP_KEEP_EDGE_PORTS)), / edge ports kept))
 
 $(TOP_LP)/final/sab_top.def: $(TOP_LP)/layout.stamp

@@ -6,7 +6,7 @@ VIEWS        := $(TOP)/views
 VIEW_CORNERS := SS TT FF
 SLICE_VIEWS  := $(VIEWS)/sab_slice.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sab_slice_$(corner).lib) \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sab_slice_$(corner).latency)
-TOP_SETUP    := flow/sab_top/setup.tcl flow/sab_top/report.tcl $(FLOW_LIB) constraints/sab_top.sdc $(LAYOUT_HOOKS)
+TOP_SETUP    := flow/sab_top/setup.tcl flow/sab_top/report.tcl $(FLOW_LIB) constraints/sab_top.sdc $(SPEED_SDC) $(LAYOUT_HOOKS)
 
 # The ECO of release 1.2 and its patched copy of the sources
 ECO          := $(BUILD)/sab_top_eco
@@ -68,7 +68,7 @@ else
 # The views are timed without the slice's input driver. The model would
 # otherwise count that buffer into every arc, on top of the top's own
 # drivers.
-$(VIEWS)/sab_slice.sdc: constraints/sab_slice.sdc
+$(VIEWS)/sab_slice.sdc: constraints/sab_slice.sdc $(SPEED_SDC)
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
@@ -272,9 +272,9 @@ handoff: $(addprefix $(TOP_LP)/final/sab_top.,def odb v gds) $(SLICE_LP)/final/s
 	for view in $(notdir $(wildcard $(LP_SLICE_VIEWS)/sab_slice_*.lib)); do \
 	    cp $(LP_SLICE_VIEWS)/$$view $(HANDOFF)/$(HANDOFF_SLICE)$${view#sab_slice} || exit 1; \
 	done
-	cp constraints/sab_top.sdc $(HANDOFF)/$(HANDOFF_TOP).sdc
-	cp constraints/sab_slice.sdc $(HANDOFF)/$(HANDOFF_SLICE).sdc
-	sed '/^set_driving_cell/d' constraints/sab_top.sdc > $(HANDOFF)/$(HANDOFF_TOP).view.sdc
+	cat $(SPEED_SDC) constraints/sab_top.sdc > $(HANDOFF)/$(HANDOFF_TOP).sdc
+	cat $(SPEED_SDC) constraints/sab_slice.sdc > $(HANDOFF)/$(HANDOFF_SLICE).sdc
+	cat $(SPEED_SDC) constraints/sab_top.sdc | sed '/^set_driving_cell/d' > $(HANDOFF)/$(HANDOFF_TOP).view.sdc
 	for corner in $(VIEW_CORNERS); do \
 	    VIEW_MODE=func VIEW_CORNER=$$corner VIEW_DIR=$(LP_TOP_VIEWS) HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=$(HANDOFF_TOP) \
 	    TOP_DB=$(TOP_LP)/final/sab_top.odb SDC_COPY=$(HANDOFF)/$(HANDOFF_TOP).view.sdc \

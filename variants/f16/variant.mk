@@ -8,11 +8,15 @@
 # The derivative is built from a copy of the RTL, model and bench with the
 # far-past patches of release 1.2 and its own: FLOWS = 16 and the bench's
 # directed runs. The second copy runs that bench on the 48-flow function.
-BUILD := $(BUILD)/f16
+# A product built on the derivative (the speed grade) names its own folder
+# and adds its patches after these.
+VARIANT_FOLDER ?= f16
+BUILD := $(BUILD)/$(VARIANT_FOLDER)
 
 VARIANT_SOURCE     := $(BUILD)/source
 VARIANT_SOURCE_12  := $(BUILD)/source_12
-VARIANT_PATCHES    := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard variants/f16/*.patch))
+VARIANT_PATCHES    := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard variants/f16/*.patch)) \
+                      $(VARIANT_OWN_PATCHES)
 VARIANT_PATCHES_12 := $(filter-out variants/f16/flows.patch,$(VARIANT_PATCHES))
 
 SLICE_RTL       := $(patsubst rtl/%,$(VARIANT_SOURCE)/rtl/%,$(SLICE_RTL))

@@ -1,0 +1,27 @@
+# ============================================================================
+# variant.mk  Settings of the 1.1 GHz speed grade of the 64-flow derivative
+# ============================================================================
+
+# The speed grade is the derivative (variants/f16) with its own patch on top:
+# the register slices at the south pins, the west capture, the retimed units
+# and the bench's latency figure. It builds in a folder of its own.
+VARIANT_FOLDER      := f16g11
+VARIANT_OWN_PATCHES := $(sort $(wildcard variants/f16g11/*.patch))
+include variants/f16/variant.mk
+
+# ----------------------------------------------------------------------------
+# Clock and port budgets
+# ----------------------------------------------------------------------------
+# The functional period (0.909 ns) and the slice port budgets of the speed
+# grade, read by every stage ahead of the constraints.
+export SPEED_SDC := constraints/speed_g11.sdc
+BENCH_PERIOD_NS  := 0.909
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+SLICE_LP_CONFIG := sab_slice_f16_g11
+TOP_LP_CONFIG   := sab_top_f16_g11
+
+PICTURE_SUFFIX := _f16_g11
+HANDOFF_SUFFIX := _f16_g11
