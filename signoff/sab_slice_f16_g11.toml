@@ -62,15 +62,17 @@ name     = ["meta_*", "time_base*", "reg_valid", "reg_write", "reg_addr*", "reg_
 modes    = ["func"]
 input_ns = [0.0, 0.35]
 
+# The top's register slice sends out_tready from a register and takes the
+# egress word into its entries.
 [[timing.port]]
 name     = ["out_tready"]
 modes    = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.40]
 
 [[timing.port]]
 name      = ["out_tdata*", "out_tkeep*", "out_tlast", "out_tvalid", "out_tuser*"]
 modes     = ["func"]
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.50]
 
 [[timing.port]]
 name      = ["idle", "reg_ready", "reg_rdata*"]
