@@ -27,6 +27,7 @@ TOP_MACRO_LIBS   := $(LIB_DIR)/fakeram7_128x64.lib
 
 # The egress output registers hold on the live ready, which arrives late.
 SLICE_UNGATED := u_egress.out_t*
+TOP_UNGATED   ?=
 
 COMMON_RTL := rtl/common/sab_pkg.sv $(filter-out rtl/common/sab_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 SLICE_RTL  ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
@@ -229,11 +230,11 @@ SLICE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 synth-top: $(TOP)/synth/sab_top.v $(TOP)/synth/vt_share.txt
 
 $(TOP)/synth.stamp: $(TOP_RTL) constraints/sab_top.sdc $(SPEED_SDC) tools/synth.tcl tools/tools.mk FORCE
-	$(call stamp,$(CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_RTL))
+	$(call stamp,$(CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_RTL)$(if $(TOP_UNGATED), $(TOP_UNGATED)))
 
 $(TOP)/synth/sab_top.v: $(TOP)/synth.stamp
 	@mkdir -p $(@D)
-	$(call run_synthesis,sab_top,$(@D),$(TOP_RTL),constraints/sab_top.sdc,sab_slice,$(TOP_MACRO_LIBS))
+	$(call run_synthesis,sab_top,$(@D),$(TOP_RTL),constraints/sab_top.sdc,sab_slice,$(TOP_MACRO_LIBS),$(TOP_UNGATED))
 
 $(TOP)/synth/vt_share.txt: $(TOP)/synth/sab_top.v scripts/vt_share.py
 	$(PYTHON) scripts/vt_share.py $< > $@

@@ -197,12 +197,12 @@ POWER_FILES  = scripts/idle_power.sv $(TOP_NETLIST) $(SLICE_NETLIST) $(SRAM_MODE
 
 $(POWER_DIR)/load.vcd: $(BENCH_FILES) $(POWER_FILES) $(CHECK_CELLS)
 	@mkdir -p $(@D)
-	echo "+test=workload +vcd=$@" > $(@D)/load.f
+	echo "+test=workload +vcd=$@$(if $(SPEED_SDC), +period_ns=$(BENCH_PERIOD_NS))" > $(@D)/load.f
 	$(call run_netlist_sim,$(BENCH_FILES) $(POWER_FILES),$(CHECK_CELLS),sab_tb idle_power_tb,ROLE="load",$(@D)/load.f,$(@D)/load.log)
 
 $(POWER_DIR)/idle.vcd: $(POWER_FILES) $(CHECK_CELLS)
 	@mkdir -p $(@D)
-	echo "+vcd=$@" > $(@D)/idle.f
+	echo "+vcd=$@$(if $(SPEED_SDC), +period_ns=$(BENCH_PERIOD_NS))" > $(@D)/idle.f
 	$(call run_netlist_sim,$(POWER_FILES),$(CHECK_CELLS),idle_power_tb,ROLE="idle",$(@D)/idle.f,$(@D)/idle.log)
 
 # power_env LOAD_VCD,LOAD_SCOPE,LOAD_WINDOW,IDLE_VCD,IDLE_SCOPE,IDLE_WINDOW

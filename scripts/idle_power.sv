@@ -60,9 +60,14 @@ module idle_power_tb;
     logic         ring_out_frame;
     logic [8:0]   scan_out;
 
+    // The core period follows the bench's plusarg, 1 ns unless given
+    real core_period;
+
     initial begin
+      if (!$value$plusargs("period_ns=%f", core_period))
+        core_period = 1.0;
       core_clk = 1'b0;
-      forever #0.5 core_clk = ~core_clk;
+      forever #(core_period / 2.0) core_clk = ~core_clk;
     end
 
     // The ring clock starts off a core edge, as in the bench

@@ -50,3 +50,17 @@ foreach path_end $ends {
 }
 close $table
 puts "worst_paths: [llength $ends] endpoints written to $::env(PATHS_OUT)"
+
+# ----------------------------------------------------------------------------
+# Full paths
+# ----------------------------------------------------------------------------
+# PATHS_DETAIL names endpoint pin patterns whose worst path is written in
+# full beside the table.
+if {[info exists ::env(PATHS_DETAIL)]} {
+    set detail $::env(PATHS_OUT).paths
+    file delete $detail
+    foreach pattern $::env(PATHS_DETAIL) {
+        report_checks -path_delay max -to [get_pins $pattern] -fields {fanout cap slew} \
+            -digits 1 >> $detail
+    }
+}
