@@ -118,9 +118,12 @@ set egress_outputs [get_ports {out_tdata* out_tkeep* out_tlast out_tvalid out_tu
 set_output_delay {*}$outside -max [speed_budget egress 650] $egress_outputs
 set_output_delay {*}$outside -min 0 $egress_outputs
 
+# A negative minimum asks the slice to hold its status outputs past the
+# mean, because the top's status registers under u_slice2 are clocked later
+# than that slice's mean at FF. The speed grade sets it.
 set status_outputs [get_ports {idle reg_ready reg_rdata*}]
 set_output_delay {*}$outside -max [speed_budget status 480] $status_outputs
-set_output_delay {*}$outside -min 0 $status_outputs
+set_output_delay {*}$outside -min [speed_budget status_min 0] $status_outputs
 
 # Scan budgets follow the period of the mode. In shift every chain segment
 # ends on a lockup latch, which launches on the falling edge, so the link

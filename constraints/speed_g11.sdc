@@ -14,3 +14,9 @@ set ::CORE_PERIOD 909
 # live pin paths (650 ps each) to short top paths.
 set ::SPEED_BUDGET(out_tready) 400
 set ::SPEED_BUDGET(egress)     500
+
+# The status outputs hold their data 20 ps past the mean. At FF the top's
+# status registers under u_slice2 need it held up to 7.9 ps past that
+# slice's mean, and the slices of releases 1.3 and 2.0 held it 42.8 ps or
+# more.
+set ::SPEED_BUDGET(status_min) -20

@@ -13,8 +13,9 @@ BUDGET_MODES := func shift
 # budget_report MODE: func keeps the plain name
 budget_report = $(CHECKS)/budgets/port_budgets$(if $(filter-out func,$(1)),_$(1)).txt
 
-# Flat design at SS against the slice budgets, every mode in turn
-check-port-budgets: $(FLAT_INPUTS) $(BUDGET_SDC) scripts/port_budgets.tcl
+# Flat design at SS against the slice budgets, every mode in turn. A speed
+# grade's settings file (SPEED_SDC) is read ahead of the budgets.
+check-port-budgets: $(FLAT_INPUTS) $(BUDGET_SDC) $(SPEED_SDC) scripts/port_budgets.tcl
 	@status=0; \
 	$(foreach mode,$(BUDGET_MODES), \
 	    $(call check_command,scripts/port_budgets.tcl,CHECK_MODE=$(mode) $(FLAT_ENV) CHECK_SLICE_SDC=$(BUDGET_SDC),$(call budget_report,$(mode))) \
@@ -25,16 +26,23 @@ check-port-budgets: $(FLAT_INPUTS) $(BUDGET_SDC) scripts/port_budgets.tcl
 # budget on q is below what that link uses, while d keeps room. The shift
 # case holds q within its func budget and below its use in shift alone. The
 # hold case asks of d a minimum that its earliest arrival meets at SS and
-# misses at FF.
+# misses at FF. The speed case passes alone and fails once its settings file
+# sets q's budget below its use.
 BUDGET_CASE_FLAT = $(call flat_env,tests/cases/idle_power_slice.v,tests/cases/flat_case_slice.spef, \
                    tests/cases/flat_case_top.v,tests/cases/flat_case_top.spef,tests/cases/flat_case.sdc)
 BUDGET_CASE       = $(BUDGET_CASE_FLAT) CHECK_SLICE_SDC=tests/cases/port_budgets_tight.sdc
 BUDGET_SHIFT_CASE = $(BUDGET_CASE_FLAT) CHECK_SLICE_SDC=tests/cases/port_budgets_tight_shift.sdc
 BUDGET_HOLD_CASE  = $(BUDGET_CASE_FLAT) CHECK_SLICE_SDC=tests/cases/port_budgets_hold.sdc
+BUDGET_SPEED_CASE = $(BUDGET_CASE_FLAT) CHECK_SLICE_SDC=tests/cases/port_budgets_speed_slice.sdc
 
 test-port-budgets: scripts/port_budgets.tcl scripts/flat_timing.tcl tests/cases/port_budgets_tight.sdc \
-                   tests/cases/port_budgets_tight_shift.sdc tests/cases/port_budgets_hold.sdc
+                   tests/cases/port_budgets_tight_shift.sdc tests/cases/port_budgets_hold.sdc \
+                   tests/cases/port_budgets_speed_slice.sdc tests/cases/port_budgets_speed.sdc
 	@mkdir -p $(CHECKS)/tests
 	$(call expect_failure,port_budgets,$(call check_command,scripts/port_budgets.tcl,CHECK_MODE=func $(BUDGET_CASE),$(CHECKS)/tests/port_budgets.txt),^FAIL: port budgets: q uses [0-9.]* ps over its budget at u_slice[0-3]/q$$,tests/cases/port_budgets_tight.sdc)
 	$(call expect_failure,port_budgets_shift,$(call check_command,scripts/port_budgets.tcl,CHECK_MODE=shift $(BUDGET_SHIFT_CASE),$(CHECKS)/tests/port_budgets_shift.txt),^FAIL: shift port budgets: q uses [0-9.]* ps over its budget at u_slice[0-3]/q$$,tests/cases/port_budgets_tight_shift.sdc)
 	$(call expect_failure,port_budgets_hold,$(call check_command,scripts/port_budgets.tcl,CHECK_MODE=func $(BUDGET_HOLD_CASE),$(CHECKS)/tests/port_budgets_hold.txt),^FAIL: port budgets: d uses [0-9.]* ps under its minimum budget at FF at u_slice[0-3]/d$$,tests/cases/port_budgets_hold.sdc)
+	@{ $(call check_command,scripts/port_budgets.tcl,CHECK_MODE=func SPEED_SDC= $(BUDGET_SPEED_CASE),$(CHECKS)/tests/port_budgets_speed_alone.txt); } \
+	    > $(CHECKS)/tests/port_budgets_speed_alone.out 2>&1 || \
+	    { cat $(CHECKS)/tests/port_budgets_speed_alone.out; echo "port_budgets_speed: the case fails without its settings file"; exit 1; }
+	$(call expect_failure,port_budgets_speed,$(call check_command,scripts/port_budgets.tcl,CHECK_MODE=func SPEED_SDC=tests/cases/port_budgets_speed.sdc $(BUDGET_SPEED_CASE),$(CHECKS)/tests/port_budgets_speed.txt),^FAIL: port budgets: q uses [0-9.]* ps over its budget at u_slice[0-3]/q$$,tests/cases/port_budgets_speed.sdc)

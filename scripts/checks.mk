@@ -197,12 +197,12 @@ POWER_FILES  = scripts/idle_power.sv $(TOP_NETLIST) $(SLICE_NETLIST) $(SRAM_MODE
 
 $(POWER_DIR)/load.vcd: $(BENCH_FILES) $(POWER_FILES) $(CHECK_CELLS)
 	@mkdir -p $(@D)
-	echo "+test=workload +vcd=$@$(if $(SPEED_SDC), +period_ns=$(BENCH_PERIOD_NS))" > $(@D)/load.f
+	echo "+test=workload +vcd=$@" > $(@D)/load.f
 	$(call run_netlist_sim,$(BENCH_FILES) $(POWER_FILES),$(CHECK_CELLS),sab_tb idle_power_tb,ROLE="load",$(@D)/load.f,$(@D)/load.log)
 
 $(POWER_DIR)/idle.vcd: $(POWER_FILES) $(CHECK_CELLS)
 	@mkdir -p $(@D)
-	echo "+vcd=$@$(if $(SPEED_SDC), +period_ns=$(BENCH_PERIOD_NS))" > $(@D)/idle.f
+	echo "+vcd=$@" > $(@D)/idle.f
 	$(call run_netlist_sim,$(POWER_FILES),$(CHECK_CELLS),idle_power_tb,ROLE="idle",$(@D)/idle.f,$(@D)/idle.log)
 
 # power_env LOAD_VCD,LOAD_SCOPE,LOAD_WINDOW,IDLE_VCD,IDLE_SCOPE,IDLE_WINDOW
@@ -312,3 +312,51 @@ trace-egress: $(FLAT_INPUTS) scripts/egress_trace.tcl
 	@$(call check_command,scripts/egress_trace.tcl,CHECK_MODE=func $(FLAT_ENV) TRACE_PORT='$(TRACE_PORT)',$(CHECKS)/trace/egress.txt)
 
 .PHONY: trace-egress
+
+# ----------------------------------------------------------------------------
+# Drop-in outline and pins
+# ----------------------------------------------------------------------------
+# The speed grade replaces release 2.0 in the chip, so the final outline and
+# every pin of both levels must be release 2.0's. The reference is read from
+# release 2.0's final DEFs (DROPIN_RELEASE, its build folder).
+DROPIN_REFERENCE := scripts/dropin_f16.json
+DROPIN_RELEASE   ?= build/f16
+DROPIN_LABEL     ?= release 2.0
+DROPIN_SLICE_DEF ?= $(SLICE_LP)/final/sab_slice.def
+DROPIN_TOP_DEF   ?= $(TOP_LP)/final/sab_top.def
+
+dropin-reference: scripts/check_dropin.py
+	$(PYTHON) scripts/check_dropin.py reference --release $(DROPIN_RELEASE) --label '$(DROPIN_LABEL)' \
+	    --out $(DROPIN_REFERENCE)
+
+# dropin_command SLICE_DEF,TOP_DEF,REPORT
+dropin_command = mkdir -p $(dir $(3)) && \
+    { $(PYTHON) scripts/check_dropin.py check --reference $(DROPIN_REFERENCE) --slice-def $(1) --top-def $(2) \
+          > $(3) 2>&1; \
+      status=$$?; cat $(3); [ $$status -eq 0 ] && grep -q '^PASS' $(3); }
+
+check-dropin: scripts/check_dropin.py $(DROPIN_REFERENCE) $(DROPIN_SLICE_DEF) $(DROPIN_TOP_DEF)
+	@$(call dropin_command,$(DROPIN_SLICE_DEF),$(DROPIN_TOP_DEF),$(CHECKS)/dropin/dropin.txt)
+
+# Release 2.0's own DEFs must pass. Copies of its slice DEF, one a width step
+# (1.35 um) wider and one with idle a track (48 nm) east, must fail. The test
+# reads release 2.0's build, so test-checks leaves it out.
+DROPIN_CASES         := $(CHECKS)/tests/dropin
+DROPIN_RELEASE_SLICE  = $(DROPIN_RELEASE)/sab_slice_lp/final/sab_slice.def
+DROPIN_RELEASE_TOP    = $(DROPIN_RELEASE)/sab_top_lp/final/sab_top.def
+
+$(DROPIN_CASES)/wide_slice.def: $(DROPIN_RELEASE_SLICE)
+	@mkdir -p $(@D)
+	sed 's/^DIEAREA ( 0 0 ) ( 137700 220320 ) ;/DIEAREA ( 0 0 ) ( 139050 220320 ) ;/' $< > $@
+
+$(DROPIN_CASES)/moved_pin_slice.def: $(DROPIN_RELEASE_SLICE)
+	@mkdir -p $(@D)
+	sed '/^    - idle + NET idle /,/;/ s/PLACED ( 83340 42 ) N/PLACED ( 83388 42 ) N/' $< > $@
+
+test-dropin: scripts/check_dropin.py $(DROPIN_REFERENCE) $(DROPIN_RELEASE_SLICE) $(DROPIN_RELEASE_TOP) \
+             $(DROPIN_CASES)/wide_slice.def $(DROPIN_CASES)/moved_pin_slice.def
+	@$(call dropin_command,$(DROPIN_RELEASE_SLICE),$(DROPIN_RELEASE_TOP),$(DROPIN_CASES)/release.txt)
+	$(call expect_failure,dropin_outline,$(call dropin_command,$(DROPIN_CASES)/wide_slice.def,$(DROPIN_RELEASE_TOP),$(DROPIN_CASES)/wide_slice.txt),^FAIL: drop-in: sab_slice outline is 139.050 x 220.320 um,a slice DEF one width step wider)
+	$(call expect_failure,dropin_pin,$(call dropin_command,$(DROPIN_CASES)/moved_pin_slice.def,$(DROPIN_RELEASE_TOP),$(DROPIN_CASES)/moved_pin_slice.txt),^FAIL: drop-in: sab_slice pins moved: idle$$,a slice DEF with idle one track east)
+
+.PHONY: dropin-reference check-dropin test-dropin

@@ -34,7 +34,14 @@ if {$mode eq "func"} {
 # The slice SDC runs in an interpreter of its own, in which every command but
 # the port delays does nothing. A port takes the last -max and the last -min
 # delay that name it, as in the timer.
-proc read_budgets {sdc mode} {
+proc read_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc read_budgets {sdc mode speed_sdc} {
     set reader [interp create]
     $reader eval [list set ::SIGNOFF_MODE $mode]
     $reader eval {
@@ -59,10 +66,12 @@ proc read_budgets {sdc mode} {
         proc set_output_delay {args} { keep_delay out $args }
     }
 
-    set channel [open $sdc]
-    set text [read $channel]
-    close $channel
-    $reader eval $text
+    # The stub of source skips the speed grade's settings file as well, so
+    # it is read here ahead of the SDC, as sign-off reads it.
+    if {$speed_sdc ne ""} {
+        $reader eval [read_text $speed_sdc]
+    }
+    $reader eval [read_text $sdc]
     set budgets [$reader eval { set ::budgets }]
     interp delete $reader
     return $budgets
@@ -83,11 +92,17 @@ if {[info exists ::env(CHECK_SLICE_SDC)]} {
 } else {
     set slice_sdc constraints/sab_slice.sdc
 }
-if {![file readable $slice_sdc]} {
-    say "FAIL: $check_name: no readable $slice_sdc"
-    exit 1
+set speed_sdc ""
+if {[info exists ::env(SPEED_SDC)]} {
+    set speed_sdc $::env(SPEED_SDC)
 }
-set budgets [read_budgets $slice_sdc $mode]
+foreach file [concat $speed_sdc $slice_sdc] {
+    if {![file readable $file]} {
+        say "FAIL: $check_name: no readable $file"
+        exit 1
+    }
+}
+set budgets [read_budgets $slice_sdc $mode $speed_sdc]
 
 # ----------------------------------------------------------------------------
 # Mean clock arrival at each slice
@@ -380,7 +395,7 @@ proc used_cells {group} {
 }
 
 say ""
-say "slice budgets from $slice_sdc, flat timing at SS in $mode"
+say "slice budgets from [join [concat $speed_sdc $slice_sdc] { and }], flat timing at SS in $mode"
 say [format "%-10s %7s %12s" instance flops mean_clk_ps]
 foreach instance $slice_instances {
     say [format "%-10s %7d %12.1f" $instance [dict get $flop_count $instance] \

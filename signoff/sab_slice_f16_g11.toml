@@ -45,10 +45,12 @@ sdc  = ["constraints/speed_g11.sdc", "constraints/sab_slice.sdc"]
 
 # Every port is driven by a buffer of the top below the slice and loads one
 # register input of the top; the named entries below tighten the delays.
+# The plain shares of the constraints follow the period: 0.35 and 0.25 of
+# 0.909 ns.
 [[timing.port]]
 name      = ["*"]
-input_ns  = [0.0, 0.35]
-output_ns = [0.0, 0.25]
+input_ns  = [0.0, 0.31815]
+output_ns = [0.0, 0.22725]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 3
 
@@ -74,10 +76,12 @@ name      = ["out_tdata*", "out_tkeep*", "out_tlast", "out_tvalid", "out_tuser*"
 modes     = ["func"]
 output_ns = [0.0, 0.50]
 
+# The status outputs are held 20 ps past the mean for the top's status
+# registers, which are clocked after it at FF.
 [[timing.port]]
 name      = ["idle", "reg_ready", "reg_rdata*"]
 modes     = ["func"]
-output_ns = [0.0, 0.48]
+output_ns = [-0.02, 0.48]
 
 # ----------------------------------------------------------------------------
 # Macros

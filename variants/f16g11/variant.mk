@@ -25,3 +25,7 @@ TOP_LP_CONFIG   := sab_top_f16_g11
 
 PICTURE_SUFFIX := _f16_g11
 HANDOFF_SUFFIX := _f16_g11
+
+# The whole run also compares both levels' outline and pins with release
+# 2.0's, which the chip's floorplan keeps.
+VARIANT_SIGNOFF_STEPS += check-dropin
