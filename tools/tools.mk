@@ -81,3 +81,7 @@ endef
 define run_bench_compiled
 	$(1)/V$(2) +verilator+quiet $(3) 2>&1 | grep -v '^- .*: Verilog \$$finish$$' > $(4)
 endef
+
+# Assertion messages of both simulators, which fail a bench run whatever its
+# last line says
+BENCH_ASSERTION_MESSAGE := \[ProcAssertFail\]|%Error: .*Assertion failed
