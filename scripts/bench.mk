@@ -31,7 +31,8 @@ BENCH := $(BUILD)/bench
 # ----------------------------------------------------------------------------
 # run_bench_all RUN_HOOK,SIM,LOG_DIR
 # Every run gets a log of its own and passes only with BENCH PASS as its last
-# line and no BENCH FAIL before it. A run that does not start fails too.
+# line, no BENCH FAIL before it and no failed assertion of the RTL. A run that
+# does not start fails too.
 define run_bench_all
 	@rm -rf $(3); mkdir -p $(3)
 	@passed=0; failed=0; index=0; \
@@ -42,7 +43,8 @@ define run_bench_all
 	    start=$$(date +%s.%N); \
 	    $(call $(1),$(2),$(BENCH_TOP),$$plusargs,$$log); \
 	    seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}'); \
-	    if [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    if [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
+	       && ! grep -Eq '$(BENCH_ASSERTION_MESSAGE)' $$log; then \
 	        verdict=pass; passed=$$((passed + 1)); \
 	    else \
 	        verdict=FAIL; failed=$$((failed + 1)); \
