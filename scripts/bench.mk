@@ -144,3 +144,36 @@ test-far-past-source: $(UNPATCHED_SOURCE)/applied
 	$(call expect_far_past_failure,$(UNPATCHED_SOURCE),$(BENCH)/without_far_past,copy without the far-past RTL)
 
 .PHONY: test-far-past-source
+
+# ----------------------------------------------------------------------------
+# Pass rule on a failed assertion
+# ----------------------------------------------------------------------------
+# A copy whose synchronizers carry an assertion that fails at every edge,
+# while the function stands, must fail its run through the assertion alone:
+# its log ends in BENCH PASS and holds the failed assertion.
+ASSERTION_FAULT  := variants/f16g11/faults/assertion_fault.patch
+ASSERTION_SOURCE := $(BENCH)/assertion_fault/source
+ASSERTION_RUNS   := $(BENCH)/assertion_fault/runs
+
+$(ASSERTION_SOURCE)/applied: $(VARIANT_SOURCE)/applied $(ASSERTION_FAULT)
+	@rm -rf $(ASSERTION_SOURCE); mkdir -p $(ASSERTION_SOURCE)
+	cp -a $(VARIANT_SOURCE)/rtl $(VARIANT_SOURCE)/model $(VARIANT_SOURCE)/tb $(ASSERTION_SOURCE)/
+	patch -p1 -s -d $(ASSERTION_SOURCE) < $(ASSERTION_FAULT)
+	@touch $@
+
+bench-assertion-fault: BENCH_RUNS := +test=unwrap
+bench-assertion-fault: $(ASSERTION_SOURCE)/applied
+	$(call run_bench_all,run_bench_fourstate,$(call bench_files,$(ASSERTION_SOURCE)),$(ASSERTION_RUNS))
+
+test-bench-assertion: $(ASSERTION_SOURCE)/applied
+	@if $(MAKE) --no-print-directory bench-assertion-fault > $(BENCH)/assertion_fault.log 2>&1; then \
+	    echo "bench passed a run whose assertion failed"; exit 1; \
+	fi
+	@log=$$(ls $(ASSERTION_RUNS)/*.log | head -n 1); \
+	if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && grep -Eq '$(BENCH_ASSERTION_MESSAGE)' $$log; then \
+	    echo "bench run fails on a failed assertion alone: $$(grep -Em 1 '$(BENCH_ASSERTION_MESSAGE)' $$log)"; \
+	else \
+	    echo "the faulty copy failed for another reason: $$(tail -n 1 $$log)"; exit 1; \
+	fi
+
+.PHONY: bench-assertion-fault test-bench-assertion
