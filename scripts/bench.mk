@@ -177,3 +177,32 @@ test-bench-assertion: $(ASSERTION_SOURCE)/applied
 	fi
 
 .PHONY: bench-assertion-fault test-bench-assertion
+
+# ----------------------------------------------------------------------------
+# One more egress stage
+# ----------------------------------------------------------------------------
+# The speed grade's release latency is 9 cycles, the limit. A copy with a
+# second register slice in series on egress 0 must fail the latency run at
+# its design check, with heads of slice 0 leaving 10 cycles after they were
+# due.
+STAGE_FAULT   := variants/f16g11/faults/extra_stage.patch
+STAGE_SOURCE  := $(BENCH)/extra_stage/source
+STAGE_MESSAGE := BENCH FAIL cycle [0-9]*: egress 0: .* left 10 cycles after it was due, 9 by design
+
+$(STAGE_SOURCE)/applied: $(VARIANT_SOURCE)/applied $(STAGE_FAULT)
+	@rm -rf $(STAGE_SOURCE); mkdir -p $(STAGE_SOURCE)
+	cp -a $(VARIANT_SOURCE)/rtl $(VARIANT_SOURCE)/model $(VARIANT_SOURCE)/tb $(STAGE_SOURCE)/
+	patch -p1 -s -d $(STAGE_SOURCE) < $(STAGE_FAULT)
+	@touch $@
+
+test-latency-stage: $(STAGE_SOURCE)/applied
+	@mkdir -p $(BENCH)/extra_stage
+	@log=$(BENCH)/extra_stage/latency.log; \
+	$(call run_bench_fourstate,$(call bench_files,$(STAGE_SOURCE)),$(BENCH_TOP),+test=latency +period_ns=$(BENCH_PERIOD_NS),$$log); \
+	if grep -Eq "$(STAGE_MESSAGE)" $$log && grep -q "^BENCH FAIL .*: [0-9]* errors" $$log; then \
+	    echo "caught  +test=latency: $$(grep -E -m 1 "$(STAGE_MESSAGE)" $$log)"; \
+	else \
+	    echo "missed  +test=latency: $$(tail -n 1 $$log)"; exit 1; \
+	fi
+
+.PHONY: test-latency-stage
