@@ -75,11 +75,14 @@ set die_width      [expr {($slice_pitch * ([llength $slices] - 1)) + $slice_widt
 # The bus to the farthest slice runs along the strip on M4 and M6 and may
 # take a quarter of their tracks. The rest is left to the logic under each
 # slice, the pin escapes and the SRAM wiring.
+# The egress stream ends at the south pins below its slice, through the
+# speed grade's register slice there, so it takes no bus track.
 set far_slice [lindex $slices end]
 set bus_signals 0
 foreach iterm [$far_slice getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    if {[string match out_t* [[$iterm getMTerm] getName]]} continue
     set other_slices 0
     foreach other [$net getITerms] {
         if {[$other getInst] ne $far_slice && [[[$other getInst] getMaster] isBlock]} {
