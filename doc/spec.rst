@@ -430,3 +430,104 @@ The derivative's hand-off carries its own cell and file names
 the 48-flow views. Its layout, sign-off and the attempts behind its settings
 are recorded in ``runs/derivative_2_0.rst``.
 
+
+11 The 1.1 GHz speed grade
+==========================
+
+The speed grade is the 64-flow derivative with its core clock at 1.1 GHz
+(0.909 ns), built to drop into the chip in place of release 2.0. Its levels
+are ``sab_slice_f16_g11`` and ``sab_top_f16_g11``. The four slices, the 38
+macros, the 64 flows, the pins, pin order, outlines and bump pattern are those
+of the derivative, and every other figure of this specification keeps its
+absolute value: uncertainty, corners and derates, the edge budgets of section
+6.1, ring and scan shift at 100 MHz, insertion, threshold share, idle power,
+static drop, layers, a release latency of at most nine cycles and one ingress
+word per cycle. The macro powers at full load scale with the clock (section
+7.1), to 4.4, 2.75 and 1.65 mW. ``make ... VARIANT=f16g11`` builds it in
+``build/f16g11`` from the derivative's copy of the sources and its own patches
+(``variants/f16g11/``), with the period and the changed slice port budgets in
+``constraints/speed_g11.sdc``.
+
+The figures that the period moves are given in the next table.
+
+=============================================== ================== ===================
+Item                                            64 flows, 1.0 GHz  64 flows, 1.1 GHz
+=============================================== ================== ===================
+``core_clk`` in ``func`` / ``shift``            1.0 ns / 10 ns     0.909 ns / 10 ns
+Register to register at SS, after uncertainty   970 ps             879 ps
+South edge, reference edge to pin               420 ps             329 ps
+``outN_tready``, pin to its registers           420 ps             329 ps
+West edge, pin to first register                520 ps             429 ps
+Release latency                                 8 cycles (8.0 ns)  9 cycles (8.2 ns)
+Macro power at full load (three sizes)          4.0, 2.5, 1.5 mW   4.4, 2.75, 1.65 mW
+=============================================== ================== ===================
+
+11.1 South edge
+---------------
+
+At 1.1 GHz no slice register can drive a south pin within 329 ps, because an
+egress word crosses about 52 um of the strip. The top therefore adds a
+register slice per egress stream under its slice (``sab_south_buffer``). It is
+a two-entry buffer. An entry is written only when a word arrives from the
+slice, and the slice's ``out_tready`` is a registered flag that is high while
+an entry is free. The pin's ``outN_t*`` come from a 2:1 mux of the entries,
+selected by a registered read pointer kept as 16 copies that each select 19
+bits. The live ``outN_tready`` moves only these copies, the full bits, the
+valid flag and the free flag, about 20 registers, and never the 300 data bits.
+``outN_tvalid`` is high while an entry is full, whatever the ready, and a word
+leaves at an edge where valid and ready are both high. Throughput stays one
+word per cycle with ready held high.
+
+The entries are clock-gated by a registered busy flag, which is set from the
+slice port's clock enable and the slice's valid. The slice can raise its valid
+only at an edge where its own clock ran, so the flag is high at every edge
+that writes an entry. An assertion of the RTL checks this in every
+simulation. The pointer copies, the flags and the valid register are not
+gated. The register slices join the top's scan segments.
+
+The register slice adds edge 9 to the table of section 2.3, at the south pin,
+and the release latency becomes nine cycles, the limit. No other stage may be
+added between the time base at the pin and the egress pin. The live ready path
+into the slice's 300-load hold tree, the worst slice path of the derivative,
+now starts at the top's free flag under the slice.
+
+11.2 West edge
+--------------
+
+The 288 ingress word registers (``word_data``, ``word_keep``) load on
+``in_tvalid`` alone, which gates their clock when no word comes. The framing
+stays in ``word_valid`` and ``word_first``, and the steering stage reads the
+word registers only when ``word_valid`` is high. ``in_tready`` keeps its reset
+gating and its one-cycle drop after a one-word packet. The ingress is not on
+the release path, so the latency does not change.
+
+11.3 Register to register
+-------------------------
+
+The longest paths were found at a trial placement of the derivative's
+netlists at 0.909 ns, grouped by unit, and shortened inside their units
+without a new stage on the release path: the flow context, the write side, the
+read engine, the scheduler's compare and the register block of the slice, and
+the register bus and flow table of the top. The compare and pick stays two
+cycles. The changes and their paths are recorded in ``runs/speed_2_1.rst``.
+
+11.4 Outline and power
+----------------------
+
+The slice outline follows from the rule of section 5.1. Between 4,285 and
+4,605 um2 of cells the rule gives 102 width steps, release 2.0's 137.70 x
+220.32 um. Above 4,605 um2 it gives 103 steps, which would move every slice
+pin and the die, so the speed grade keeps its synthesized slice cell area in
+that band. ``make check-dropin`` compares the outline and every pin of both
+levels with release 2.0's.
+
+Dynamic power rises by about a tenth with the clock. Retiming, the floorplan
+and LVT cells come before SLVT cells, and the leakage recovery of release 1.3
+runs again with its guard bands (+15 ps setup, +5 ps hold, 10 ps inside every
+port budget). Idle power is held at 12.0% of full load at SS and TT where the
+clock allows, and never above 15%.
+
+The slice port budgets of the speed grade are derived in the budget record
+(*Stream alignment buffer: slice port budgets*, section 9). The views of the
+speed grade carry their own cell and file names (``sab_top_f16_g11``,
+``sab_slice_f16_g11``).
