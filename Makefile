@@ -125,15 +125,26 @@ $(SLICE)/synth/vt_share.txt: $(SLICE)/synth/sab_slice.v scripts/vt_share.py
 # ----------------------------------------------------------------------------
 # Slice layout
 # ----------------------------------------------------------------------------
+# A product that drops in for another (PIN_REFERENCE) places every signal
+# pin of both levels from the other's final layouts.
+ifneq ($(PIN_REFERENCE),)
+SLICE_PIN_PLAN := $(BUILD)/pins/sab_slice.tcl
+TOP_PIN_PLAN   := $(BUILD)/pins/sab_top.tcl
+
+$(BUILD)/pins/%.tcl: $(PIN_REFERENCE) scripts/check_dropin.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_dropin.py pins --reference $(PIN_REFERENCE) --level $* --out $@
+endif
+
 floorplan-slice: $(SLICE)/floorplan/sab_slice.odb
 place-slice: $(SLICE)/place/sab_slice.def $(SLICE)/place/sab_slice.png
 
-$(SLICE)/floorplan.stamp: $(SLICE)/synth/sab_slice.v $(SLICE_SETUP) flow/sab_slice/floorplan.tcl FORCE
+$(SLICE)/floorplan.stamp: $(SLICE)/synth/sab_slice.v $(SLICE_SETUP) flow/sab_slice/floorplan.tcl $(SLICE_PIN_PLAN) FORCE
 	$(call stamp,$(SIGNOFF_MODE) $(LAYOUT_FLAGS))
 
 $(SLICE)/floorplan/sab_slice.odb: $(SLICE)/floorplan.stamp
 	@mkdir -p $(@D)
-	BUILD_DIR=$(SLICE) NETLIST=$(SLICE)/synth/sab_slice.v \
+	BUILD_DIR=$(SLICE) NETLIST=$(SLICE)/synth/sab_slice.v PIN_PLAN=$(SLICE_PIN_PLAN) \
 	$(call run_layout,flow/sab_slice/floorplan.tcl,$(@D)/floorplan.log)
 
 $(SLICE)/place.stamp: $(SLICE)/floorplan.stamp $(SLICE_SETUP) flow/sab_slice/place.tcl FORCE
@@ -141,7 +152,7 @@ $(SLICE)/place.stamp: $(SLICE)/floorplan.stamp $(SLICE_SETUP) flow/sab_slice/pla
 
 $(SLICE)/place/sab_slice.def: $(SLICE)/place.stamp $(SLICE)/floorplan/sab_slice.odb
 	@mkdir -p $(@D)
-	BUILD_DIR=$(SLICE) \
+	BUILD_DIR=$(SLICE) PIN_PLAN=$(SLICE_PIN_PLAN) \
 	$(call run_layout,flow/sab_slice/place.tcl,$(@D)/place.log)
 
 $(SLICE)/place/sab_slice.png: $(SLICE)/place/sab_slice.def scripts/picture.tcl

@@ -91,12 +91,13 @@ set ingress_inputs [get_ports in_*]
 set_input_delay {*}$outside -max [speed_budget ingress 450] $ingress_inputs
 set_input_delay {*}$outside -min 0 $ingress_inputs
 
-set early_inputs [get_ports {
-    meta_* time_base* reg_valid reg_write reg_addr* reg_wdata*
-    core_rst_n
-}]
+set early_inputs [get_ports {meta_* time_base* core_rst_n}]
 set_input_delay {*}$outside -max [speed_budget early 350] $early_inputs
 set_input_delay {*}$outside -min 0 $early_inputs
+
+set register_inputs [get_ports {reg_valid reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$outside -max [speed_budget register_inputs 350] $register_inputs
+set_input_delay {*}$outside -min 0 $register_inputs
 
 # The enable is captured by the entry gate, clocked about 250 ps ahead of the
 # registers. Ideal clocks hide that advance, so it is added by hand until the

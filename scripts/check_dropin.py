@@ -292,6 +292,37 @@ def check(args):
 
 
 # ----------------------------------------------------------------------------
+# Pin plan
+# ----------------------------------------------------------------------------
+def write_pin_plan(args):
+    """Router commands that place every signal pin of one level where
+    release 2.0 has it, one shape a pin."""
+    with open(args.reference) as handle:
+        reference = json.load(handle)
+    level = reference["levels"][args.level]
+    units = level["units"]
+    lines = [f"# Signal pins of {args.level} as in {reference['release']}, written by",
+             f"# scripts/check_dropin.py pins from {args.reference}; do not edit"]
+    count = 0
+    for name, (direction, use, shapes) in level["pins"].items():
+        if use in ("POWER", "GROUND"):
+            continue
+        if len(shapes) != 1:
+            sys.exit(f"pins: {args.level} pin {name} has {len(shapes)} shapes, one expected")
+        layer, x0, y0, x1, y1 = shapes[0]
+        lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} "
+                     f"-location {{{(x0 + x1) / 2 / units:.4f} {(y0 + y1) / 2 / units:.4f}}} "
+                     f"-pin_size {{{(x1 - x0) / units:.4f} {(y1 - y0) / units:.4f}}}")
+        count += 1
+    if not count:
+        sys.exit(f"pins: no signal pin of {args.level} in {args.reference}")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"pins: {count} signal pins of {args.level} written to {args.out}")
+    return 0
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main():
@@ -308,9 +339,16 @@ def main():
     checker.add_argument("--slice-def")
     checker.add_argument("--top-def")
 
+    planner = commands.add_parser("pins", help="write place_pin commands for one level from the reference")
+    planner.add_argument("--reference", required=True)
+    planner.add_argument("--level", required=True, choices=["sab_slice", "sab_top"])
+    planner.add_argument("--out", required=True)
+
     args = parser.parse_args()
     if args.command == "reference":
         return make_reference(args)
+    if args.command == "pins":
+        return write_pin_plan(args)
     return check(args)
 
 

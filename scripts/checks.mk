@@ -197,12 +197,12 @@ POWER_FILES  = scripts/idle_power.sv $(TOP_NETLIST) $(SLICE_NETLIST) $(SRAM_MODE
 
 $(POWER_DIR)/load.vcd: $(BENCH_FILES) $(POWER_FILES) $(CHECK_CELLS)
 	@mkdir -p $(@D)
-	echo "+test=workload +vcd=$@" > $(@D)/load.f
+	echo "+test=workload +vcd=$@$(if $(SPEED_SDC), +period_ns=$(BENCH_PERIOD_NS))" > $(@D)/load.f
 	$(call run_netlist_sim,$(BENCH_FILES) $(POWER_FILES),$(CHECK_CELLS),sab_tb idle_power_tb,ROLE="load",$(@D)/load.f,$(@D)/load.log)
 
 $(POWER_DIR)/idle.vcd: $(POWER_FILES) $(CHECK_CELLS)
 	@mkdir -p $(@D)
-	echo "+vcd=$@" > $(@D)/idle.f
+	echo "+vcd=$@$(if $(SPEED_SDC), +period_ns=$(BENCH_PERIOD_NS))" > $(@D)/idle.f
 	$(call run_netlist_sim,$(POWER_FILES),$(CHECK_CELLS),idle_power_tb,ROLE="idle",$(@D)/idle.f,$(@D)/idle.log)
 
 # power_env LOAD_VCD,LOAD_SCOPE,LOAD_WINDOW,IDLE_VCD,IDLE_SCOPE,IDLE_WINDOW
@@ -360,3 +360,15 @@ test-dropin: scripts/check_dropin.py $(DROPIN_REFERENCE) $(DROPIN_RELEASE_SLICE)
 	$(call expect_failure,dropin_pin,$(call dropin_command,$(DROPIN_CASES)/moved_pin_slice.def,$(DROPIN_RELEASE_TOP),$(DROPIN_CASES)/moved_pin_slice.txt),^FAIL: drop-in: sab_slice pins moved: idle$$,a slice DEF with idle one track east)
 
 .PHONY: dropin-reference check-dropin test-dropin
+
+# ----------------------------------------------------------------------------
+# Pin trace
+# ----------------------------------------------------------------------------
+# The worst flat setup path through one pin of the hierarchy, for example
+# make trace-pin TRACE_PIN=u_slice0/reg_addr[0].
+TRACE_PIN ?= u_slice0/out_tready
+
+trace-pin: $(FLAT_INPUTS) scripts/pin_trace.tcl
+	@$(call check_command,scripts/pin_trace.tcl,CHECK_MODE=func $(FLAT_ENV) TRACE_PIN='$(TRACE_PIN)',$(CHECKS)/trace/pin.txt)
+
+.PHONY: trace-pin

@@ -60,9 +60,14 @@ modes    = ["func"]
 input_ns = [0.0, 0.45]
 
 [[timing.port]]
-name     = ["meta_*", "time_base*", "reg_valid", "reg_write", "reg_addr*", "reg_wdata*", "core_rst_n", "clock_enable"]
+name     = ["meta_*", "time_base*", "core_rst_n", "clock_enable"]
 modes    = ["func"]
 input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name     = ["reg_valid", "reg_write", "reg_addr*", "reg_wdata*"]
+modes    = ["func"]
+input_ns = [0.0, 0.38]
 
 # The top's register slice sends out_tready from a register and takes the
 # egress word into its entries.
@@ -81,7 +86,7 @@ output_ns = [0.0, 0.50]
 [[timing.port]]
 name      = ["idle", "reg_ready", "reg_rdata*"]
 modes     = ["func"]
-output_ns = [-0.02, 0.48]
+output_ns = [-0.02, 0.51]
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -140,10 +140,15 @@ pdngen
 # ----------------------------------------------------------------------------
 # Every pin faces the top strip below the slice.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_io_pin_constraint -direction input -region bottom:*
-set_io_pin_constraint -direction output -region bottom:*
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v \
-    -exclude left:* -exclude right:* -exclude top:*
+# A product that replaces another in the chip takes its pins from a plan.
+if {[info exists ::env(PIN_PLAN)] && $::env(PIN_PLAN) ne ""} {
+    source $::env(PIN_PLAN)
+} else {
+    set_io_pin_constraint -direction input -region bottom:*
+    set_io_pin_constraint -direction output -region bottom:*
+    place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v \
+        -exclude left:* -exclude right:* -exclude top:*
+}
 
 # ----------------------------------------------------------------------------
 # Scan flops

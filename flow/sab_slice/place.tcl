@@ -33,8 +33,12 @@ buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
 buffer_ports -outputs
 keep_port_buffers
 global_connect
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v \
-    -exclude left:* -exclude right:* -exclude top:*
+if {[info exists ::env(PIN_PLAN)] && $::env(PIN_PLAN) ne ""} {
+    source $::env(PIN_PLAN)
+} else {
+    place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v \
+        -exclude left:* -exclude right:* -exclude top:*
+}
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement

@@ -307,10 +307,14 @@ set_io_pin_constraint -pin_names [port_names {core_clk core_rst_n}] \
     -region [format "bottom:%.3f-%.3f" [expr {$middle - 2}] [expr {$middle + 2}]]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v \
-    -min_distance $pin_spacing -min_distance_in_tracks -exclude top:* \
-    -exclude left:[format %.3f $band_top]-[format %.3f $die_height] \
-    -exclude right:[format %.3f $band_top]-[format %.3f $die_height]
+if {[info exists ::env(PIN_PLAN)] && $::env(PIN_PLAN) ne ""} {
+    source $::env(PIN_PLAN)
+} else {
+    place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v \
+        -min_distance $pin_spacing -min_distance_in_tracks -exclude top:* \
+        -exclude left:[format %.3f $band_top]-[format %.3f $die_height] \
+        -exclude right:[format %.3f $band_top]-[format %.3f $die_height]
+}
 
 # ----------------------------------------------------------------------------
 # Save

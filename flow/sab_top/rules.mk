@@ -102,12 +102,12 @@ floorplan-top: $(TOP)/floorplan/sab_top.odb
 place-top: $(TOP)/place/sab_top.def $(TOP)/place/sab_top.png
 clock-top: $(TOP)/clock/sab_top.def
 
-$(TOP)/floorplan.stamp: $(TOP)/synth/sab_top.v $(SLICE_VIEWS) $(TOP_SETUP) flow/sab_top/floorplan.tcl FORCE
+$(TOP)/floorplan.stamp: $(TOP)/synth/sab_top.v $(SLICE_VIEWS) $(TOP_SETUP) flow/sab_top/floorplan.tcl $(TOP_PIN_PLAN) FORCE
 	$(call stamp,$(SIGNOFF_MODE) $(LAYOUT_FLAGS))
 
 $(TOP)/floorplan/sab_top.odb: $(TOP)/floorplan.stamp
 	@mkdir -p $(@D)
-	BUILD_DIR=$(TOP) NETLIST=$(TOP)/synth/sab_top.v \
+	BUILD_DIR=$(TOP) NETLIST=$(TOP)/synth/sab_top.v PIN_PLAN=$(TOP_PIN_PLAN) \
 	$(call run_layout,flow/sab_top/floorplan.tcl,$(@D)/floorplan.log)
 
 $(TOP)/place.stamp: $(TOP)/floorplan.stamp $(TOP_SETUP) flow/sab_top/place.tcl FORCE

@@ -18,6 +18,13 @@ export SPEED_SDC := constraints/speed_g11.sdc
 BENCH_PERIOD_NS  := 0.909
 
 # ----------------------------------------------------------------------------
+# Drop-in
+# ----------------------------------------------------------------------------
+# Every signal pin of both levels stands where release 2.0 has it
+# (scripts/dropin_f16.json, read from its final layouts).
+PIN_REFERENCE := scripts/dropin_f16.json
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 SLICE_LP_CONFIG := sab_slice_f16_g11
