@@ -14,7 +14,8 @@ it: ordinary traffic, limits and error cases, mode changes, and its budgets.
 Every finding below held for the plan and changed it, except finding 17,
 which holds for releases 1.0 and 1.1 and is fixed in release 1.2 by an ECO
 (``runs/eco_1_2.rst``). Findings 18 and 19 hold for the plan of the 64-flow
-derivative (specification, section 10). The tests named are runs of the top-level testbench
+derivative (specification, section 10), and findings 20 to 23 hold for the
+plan of the 1.1 GHz speed grade (specification, section 11). The tests named are runs of the top-level testbench
 (``tb/sab_tb.sv``, run ``+test=NAME``) or checks of the sign-off and the
 project's scripts.
 
@@ -76,4 +77,22 @@ The findings are listed in the next table.
    patches of the locked RTL, so a top                    patches and one patch that sets ``FLOWS``;    ``eco/rtl.patch``), the far-past run on
    synthesized from ``rtl/`` would keep                   their design files name that copy.            the derivative's copy
    far-past packets.
+20 A register slice at the south pins still      High     A two-entry buffer written only on arrival;   ``test=ready`` on the speed grade's copy
+   needs the live ready. Registered, a one-cycle          the live ready moves only a registered read   (random ready drops, a 10,000-cycle stall,
+   ready drop loses a word and repeats the next;          pointer in 16 copies and the valid flag; the  ready after valid, hold assertion at the
+   passed through as the slice's ready, a                 slice's ``out_tready`` is a registered free   pin); flat timing at SS from
+   receiver that raises ready only after valid            flag; entries gated by a registered busy      ``outN_tready`` and to ``outN_t*``
+   deadlocks. Built plainly, the pin's ready              flag (specification, section 11.1).           (``make check-flat-timing VARIANT=f16g11``)
+   loads 301 hold flops with 329 ps.
+21 The 288 west word registers load on an        High     The word registers load on ``in_tvalid``      Flat timing at SS from every west input
+   enable formed from ``in_tvalid``,                      alone; framing stays in ``word_valid`` and    (``runs/speed_2_1.rst``); ``test=small``
+   ``in_tuser[39]`` and the packet state, about           ``word_first`` (section 11.2).                and ``test=core_reset`` on the copy
+   -22 ps flat at 0.909 ns.
+22 SLVT against idle power: near 11.6% at 1.1    High     Retiming, floorplan and LVT before SLVT;      ``make check-idle-power VARIANT=f16g11``
+   GHz, 12.0% holds only to about 6 to 7% SLVT,           the register-slice entries gated; 12.0%       at SS and TT with ``make check-slvt``
+   and 15% SLVT reaches the 15% limit.                    held where the clock allows (section 11.4).   beside it (``runs/speed_2_1.rst``)
+23 The drop-in outline is one width step from    High     The slice's synthesized cell area stays       ``make check-dropin`` (outline and every
+   moving: above 4,605 um2 of slice cells the             between 4,285 and 4,605 um2; pins are placed  pin of both levels against release 2.0)
+   rule gives 103 steps and every slice pin               from release 2.0's layouts; the check fails   and ``make test-dropin``
+   moves.                                                 if the outline or a pin moves.
 == ============================================= ======== ============================================= ===========================================
