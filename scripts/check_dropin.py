@@ -295,14 +295,29 @@ def check(args):
 # Pin plan
 # ----------------------------------------------------------------------------
 def write_pin_plan(args):
-    """Router commands that place every signal pin of one level where
-    release 2.0 has it, one shape a pin."""
+    """Database commands that give every signal pin of one level exactly
+    the shape that release 2.0 has, in database units."""
     with open(args.reference) as handle:
         reference = json.load(handle)
     level = reference["levels"][args.level]
-    units = level["units"]
     lines = [f"# Signal pins of {args.level} as in {reference['release']}, written by",
-             f"# scripts/check_dropin.py pins from {args.reference}; do not edit"]
+             f"# scripts/check_dropin.py pins from {args.reference}; do not edit",
+             f"set plan_units {level['units']}",
+             "proc plan_pin {name layer x0 y0 x1 y1} {",
+             "    set block [ord::get_db_block]",
+             "    set scale [expr {[$block getDbUnitsPerMicron] / $::plan_units}]",
+             "    set bterm [$block findBTerm $name]",
+             "    if {$bterm eq \"NULL\"} {",
+             "        error \"pin plan: no port $name\"",
+             "    }",
+             "    foreach bpin [$bterm getBPins] {",
+             "        odb::dbBPin_destroy $bpin",
+             "    }",
+             "    set bpin [odb::dbBPin_create $bterm]",
+             "    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \\",
+             "        [expr {$x0 * $scale}] [expr {$y0 * $scale}] [expr {$x1 * $scale}] [expr {$y1 * $scale}]",
+             "    $bpin setPlacementStatus FIXED",
+             "}"]
     count = 0
     for name, (direction, use, shapes) in level["pins"].items():
         if use in ("POWER", "GROUND"):
@@ -310,9 +325,7 @@ def write_pin_plan(args):
         if len(shapes) != 1:
             sys.exit(f"pins: {args.level} pin {name} has {len(shapes)} shapes, one expected")
         layer, x0, y0, x1, y1 = shapes[0]
-        lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} "
-                     f"-location {{{(x0 + x1) / 2 / units:.4f} {(y0 + y1) / 2 / units:.4f}}} "
-                     f"-pin_size {{{(x1 - x0) / units:.4f} {(y1 - y0) / units:.4f}}}")
+        lines.append(f"plan_pin {{{name}}} {layer} {x0} {y0} {x1} {y1}")
         count += 1
     if not count:
         sys.exit(f"pins: no signal pin of {args.level} in {args.reference}")
@@ -339,7 +352,7 @@ def main():
     checker.add_argument("--slice-def")
     checker.add_argument("--top-def")
 
-    planner = commands.add_parser("pins", help="write place_pin commands for one level from the reference")
+    planner = commands.add_parser("pins", help="write the database commands that place one level's pins as in the reference")
     planner.add_argument("--reference", required=True)
     planner.add_argument("--level", required=True, choices=["sab_slice", "sab_top"])
     planner.add_argument("--out", required=True)
