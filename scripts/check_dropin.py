@@ -316,7 +316,7 @@ def write_pin_plan(args):
              "    set bpin [odb::dbBPin_create $bterm]",
              "    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \\",
              "        [expr {$x0 * $scale}] [expr {$y0 * $scale}] [expr {$x1 * $scale}] [expr {$y1 * $scale}]",
-             "    $bpin setPlacementStatus FIXED",
+             "    $bpin setPlacementStatus FIRM",
              "}"]
     count = 0
     for name, (direction, use, shapes) in level["pins"].items():
