@@ -90,7 +90,7 @@ bench-compiled-12: $(BENCH)/compiled-12/model.done
 # A copy with one bit of the far-past term stuck must fail the runs below,
 # each at a bench check that names the far-past case. A run that ends
 # without the bench's closing BENCH FAIL line crashed and does not count.
-MUTANT_PATCH   := variants/$(VARIANT)/faults/far_past_mutant.patch
+MUTANT_PATCH   := variants/f16/faults/far_past_mutant.patch
 MUTANT_SOURCE  := $(BENCH)/far_past_mutant/source
 MUTANT_RUNS    := +test=small,+then=past_behind +test=tags,+then=far_past
 MUTANT_MESSAGE := BENCH FAIL cycle [0-9]*: .*(behind a discard|no packet expected|, saw serial)

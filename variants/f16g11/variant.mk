@@ -35,4 +35,4 @@ HANDOFF_SUFFIX := _f16_g11
 
 # The whole run also compares both levels' outline and pins with release
 # 2.0's, which the chip's floorplan keeps.
-VARIANT_SIGNOFF_STEPS += check-dropin
+VARIANT_SIGNOFF_STEPS += check-dropin test-latency-stage test-bench-assertion
