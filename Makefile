@@ -337,7 +337,8 @@ signoff-early-top: $(TOP)/synth/sab_top.v
 # which a kit library read for a second corner stops the flat timing run.
 CI_STEPS := signoff-function-sab_top signoff-function-sab_slice signoff-function-eco signoff-function-lp \
             signoff-function-f16 bench-fourstate-f16 bench-fourstate-12-f16 test-far-past-mutant-f16 \
-            test-far-past-source-f16 ci-flow \
+            test-far-past-source-f16 signoff-function-f16g11 bench-fourstate-f16g11 test-latency-stage-f16g11 \
+            test-bench-assertion-f16g11 ci-flow \
             test-checks signoff-early-slice signoff-early-top check-fourstate test-fourstate
 
 # Lanes
