@@ -512,3 +512,210 @@ least margin of every other group is 0.8 ps (``out_tready`` of ``u_slice3``
 at FF). As in the derivative, ``u_slice2`` has the earliest mean clock
 arrival at FF (210.1 ps), and the cause is the same.
 
+9 Speed grade
+=============
+
+9.1 Budgets at 0.909 ns
+-----------------------
+
+The 1.1 GHz speed grade (``VARIANT=f16g11``) runs ``core_clk`` at 909 ps in
+mode ``func``. After the 30 ps setup uncertainty the slice and the top share
+879 ps from register to register, 91 ps less than at 1.0 GHz. Mode ``shift``
+keeps its 10 ns period and the budgets of section 7. The budgets still count
+from the mean clock arrival at the slice registers, and the top's edge delays
+(450 and 550 ps) stay as they are, because they belong to the neighbouring
+blocks and not to this clock.
+
+The speed grade sets its budgets in ``constraints/speed_g11.sdc``, which every
+stage, sign-off and ``make check-port-budgets`` read ahead of
+``constraints/sab_slice.sdc``. A group that the file does not name keeps its
+1.0 GHz value. The ``[[timing.port]]`` entries of
+``signoff/sab_slice_f16_g11.toml`` hold the same values. The maximum budgets
+are listed in the next table, in ps, with the share that the slice keeps
+(879 ps less the budget) beside its share at 1.0 GHz (970 ps less the
+budget).
+
+============================== ======= ======= =========== =========== ==========================================
+Group                          1.0 GHz 1.1 GHz Slice share Slice share Reason
+                                               1.0 GHz     1.1 GHz
+============================== ======= ======= =========== =========== ==========================================
+Ingress inputs (``in_*``)      450     450     520         429         Set by the top wire to the far slice
+Other inputs from the strip    350     350     620         529         Top register below the slice, as before
+Register inputs (``reg_*``)    350     380     620         499         Address registers of the register bus
+``clock_enable``               350     350     620         529         As the other inputs, at the entry gate
+``out_tready``                 650     400     320         479         Sent from the register slice's flag
+Egress outputs                 650     500     320         379         Taken by the register slice's entries
+Status outputs                 480     510     490         369         Read result of the register bus
+============================== ======= ======= =========== =========== ==========================================
+
+At 1.0 GHz ``out_tready`` and the egress outputs were budgeted from the top's
+edge, 550 ps plus about 100 ps of strip wire and port buffer. In the speed
+grade the top's register slice at the south pins ends both paths inside the
+top. ``out_tready`` is its registered "entry free" flag, so it is launched
+by a top register like the other inputs from the strip. The register slice
+stands at the south pins, across the strip from the slice pins, and the
+50 ps over those inputs covers that crossing and its buffer. The egress word is written into
+the register slice's entries, and 500 ps covers the same crossing, the
+entry's write select and its setup. The live ready at the south pin no
+longer reaches the slice. The slice's path from ``out_tready`` into its
+300-load hold tree, release 2.0's worst slice path, then has 479 ps in place
+of 320 ps.
+
+The register inputs and the status outputs were first kept at 350 and
+480 ps. On the first recovered layouts of the speed grade the top used 352.8
+ps on ``u_slice0/reg_addr[0]``, whose address register in ``u_port0`` drives
+its wire with a single-strength flop, and 488.5 ps on ``u_slice2/reg_ready``,
+which selects the 32 bits of the port's read result through two buffer
+levels. The slice kept 472 and 607 ps of room on these groups, so they moved
+to 380 and 510 ps and split the register inputs from the other inputs of the
+strip. The other groups keep their budgets. Their outside paths are made of
+top wire, top gates and the top's registers under each slice, and none of
+these shortens with the clock. Each group leaves the slice 369 ps or more,
+and the slice captures its inputs close to the pins.
+
+9.2 Room on the release 2.0 layouts
+-----------------------------------
+
+The release 2.0 layouts give a first reading of both sides at 879 ps. The
+delay used outside does not depend on the period, while the room of a path
+falls by the 91 ps that its slack loses. The next table gives, in ps, the
+worst use and the room of each group on the recovered layouts of release 2.0
+at 1.0 ns (those of section 8.2), and the room less 91 ps against the speed
+grade's budget. The outside paths of ``out_tready`` and the egress outputs
+are new in the speed grade, so their use at 1.0 GHz does not apply.
+
+============================== ======= ========= ===== ============ ===================
+Group                          1.1 GHz Use at    Room  Room less    Slice slack
+                               budget  1.0 GHz         91 ps        at 1.1 GHz budget
+============================== ======= ========= ===== ============ ===================
+Ingress inputs (``in_*``)      450     262.2     606.9 515.9        65.9
+Other inputs from the strip    350     224.5     751.8 660.8        310.8
+``clock_enable``               350     176.2     664.7 573.7        223.7
+``out_tready``                 400     new path  666.9 575.9        175.9
+Egress outputs                 500     new path  643.1 552.1        52.1
+Status outputs                 510     323.7     663.8 572.8        62.8
+============================== ======= ========= ===== ============ ===================
+
+The register inputs are counted with the other inputs of the strip in this
+table, as release 2.0 budgets them. Every group leaves the slice positive
+slack on release 2.0's paths, and every outside use that carries over fits its
+budget by 125.5 ps or more. The speed
+grade's slice is retimed, so its own figures are read on its layouts
+(section 9.4).
+
+9.3 Minimum side
+----------------
+
+A minimum budget does not depend on the period, because the hold check
+compares a launch and a capture at the same edge. Every minimum budget stays
+at 0 ps except that of the status outputs, which becomes -20 ps.
+
+The status outputs of ``u_slice2`` use less than 0 ps at FF in both products
+(sections 8.3 and 8.4). ``u_slice2`` has the earliest mean of the four
+instances, and in release 2.0 the top's status registers under it are
+clocked 16 to 17 ps after that mean. Their hold time and that offset exceed
+the one gate and short wire outside. A budget of -20 ps asks the slice to
+keep the data 20 ps past the mean, and the slice's hold repair enforces that
+on every speed grade layout. The value is the least use over both products
+(-7.9 ps) less 10 ps for changes of the top's tree, rounded down to 10 ps.
+The floor of the status group lies 22.8 ps or more below it in flat timing.
+Timed alone with the speed grade's constraints at FF, the release 2.0 slice
+kept a hold slack of 44.2 ps at ``reg_rdata[9]`` and 60.8 ps at ``idle``, so
+it needs no padding for this budget. The top's capture is left as it is,
+since flat hold holds on these paths by more than 60 ps.
+
+The budget was checked on the layouts of releases 2.0 and 1.3 (those of
+sections 8.2 and 8.4), which were not changed. The check read a settings
+file that sets the status minimum alone, so the period and every other budget
+kept their 1.0 GHz values. The use in mode ``func`` on release 2.0 is given
+in the next table, in ps, with the least value over the four instances at
+each corner. The margin is the use less the group's minimum budget.
+
+============================== ====== ====== ====== ====== ====== ========================
+Group                          Budget Use SS Use FF Margin Floor  Worst pin (FF)
+============================== ====== ====== ====== ====== ====== ========================
+Ingress inputs (``in_*``)      0      37.6   2.2    2.2    -22.2  ``u_slice0/in_data[57]``
+Other inputs from the strip    0      48.1   8.8    8.8    -22.0  ``u_slice0/reg_wdata[4]``
+``clock_enable``               0      73.4   20.5   20.5   -153.4 ``u_slice1/clock_enable``
+``out_tready``                 0      14.0   1.7    1.7    -28.8  ``u_slice3/out_tready``
+Egress outputs                 0      13.2   2.5    2.5    -33.5  ``u_slice2/out_tdata[165]``
+Status outputs                 -20    0.8    -3.7   16.3   -49.1  ``u_slice2/idle``
+============================== ====== ====== ====== ====== ====== ========================
+
+The use on release 1.3 is given in the next table, in ps.
+
+============================== ====== ====== ====== ====== ====== ========================
+Group                          Budget Use SS Use FF Margin Floor  Worst pin (FF)
+============================== ====== ====== ====== ====== ====== ========================
+Ingress inputs (``in_*``)      0      55.5   14.8   14.8   -22.9  ``u_slice0/in_keep[10]``
+Other inputs from the strip    0      49.3   15.6   15.6   -22.5  ``u_slice0/reg_wdata[24]``
+``clock_enable``               0      58.6   19.5   19.5   -145.9 ``u_slice3/clock_enable``
+``out_tready``                 0      12.7   0.8    0.8    -30.2  ``u_slice3/out_tready``
+Egress outputs                 0      12.0   2.3    2.3    -35.6  ``u_slice2/out_tvalid``
+Status outputs                 -20    15.5   -7.9   12.1   -42.8  ``u_slice2/reg_rdata[11]``
+============================== ====== ====== ====== ====== ====== ========================
+
+FF binds every group. In mode ``shift`` every functional group uses the same
+delay as in ``func``, and the scan groups keep 4,991.7 and 25.2 ps of margin
+on release 2.0 and 5,030.2 and 25.2 ps on release 1.3. The check passed in
+both modes on both products. On release 2.0 it reported::
+
+    PASS: port budgets hold at every slice, least margin 10.3 ps on out_tready, minimum side 1.7 ps on out_tready at FF
+
+On release 1.3 the floor of the status group is that of ``u_slice1/idle``
+(-42.8 ps), while ``reg_rdata`` alone has -72.2 ps. The TT corner was not
+measured.
+
+The egress outputs are now captured by the register slice's entries, as the
+status outputs are by the top's status registers. Their minimum use is read
+on the speed grade's layouts in 9.4.
+
+9.4 Use on the speed grade's layouts
+------------------------------------
+
+The figures of the speed grade come from ``make check-port-budgets
+VARIANT=f16g11`` on its recovered layouts (``sab_slice_lp`` and
+``sab_top_lp`` of the closing run, ``runs/speed_2_1.rst``). The mean clock
+arrival at the slice registers was 330.3, 322.3, 318.8 and 321.6 ps at SS
+for ``u_slice0`` to ``u_slice3``. The maximum side is given in the next table,
+in ps, with the least margin over the group's pins and the four instances and
+the least room.
+
+============================== ====== ========= ======= ====== ==========================
+Group                          Budget Worst use Margin  Room   Worst pin
+============================== ====== ========= ======= ====== ==========================
+Ingress inputs (``in_*``)      450    289.8     160.2   462.1  ``u_slice0/in_valid``
+Other inputs from the strip    350    244.5     105.5   369.9  ``u_slice0/meta_valid``
+Register inputs (``reg_*``)    380    231.8     148.2   566.5  ``u_slice0/reg_valid``
+``clock_enable``               350    258.1     91.9    573.3  ``u_slice0/clock_enable``
+``out_tready``                 400    167.0     233.0   422.5  ``u_slice3/out_tready``
+Egress outputs                 500    478.1     21.9    501.2  ``u_slice3/out_tvalid``
+Status outputs                 510    363.3     146.7   571.0  ``u_slice0/reg_ready``
+============================== ====== ========= ======= ====== ==========================
+
+The egress outputs keep the least margin, at ``out_tvalid``, which enables
+the write of the register slice's 300-bit entries. Every group keeps the
+10 ps guard band. The minimum side is given in the next table, in ps.
+
+============================== ====== ====== ====== ====== ====== ===========================
+Group                          Budget Use SS Use FF Margin Floor  Worst pin (FF)
+============================== ====== ====== ====== ====== ====== ===========================
+Ingress inputs (``in_*``)      0      45.1   8.2    8.2    -24.5  ``u_slice0/in_data[39]``
+Other inputs from the strip    0      55.0   15.5   15.5   -25.6  ``u_slice0/meta_time[2]``
+Register inputs (``reg_*``)    0      65.3   21.5   21.5   -25.9  ``u_slice0/reg_wdata[19]``
+``clock_enable``               0      94.5   39.9   39.9   -156.2 ``u_slice3/clock_enable``
+``out_tready``                 0      72.0   25.5   25.5   -32.1  ``u_slice0/out_tready``
+Egress outputs                 0      13.2   5.9    5.9    -42.5  ``u_slice2/out_tdata[64]``
+Status outputs                 -20    -4.4   -5.3   14.7   -44.1  ``u_slice2/reg_rdata[19]``
+============================== ====== ====== ====== ====== ====== ===========================
+
+The status outputs of ``u_slice2`` again use less than 0 ps at FF, so the
+budget of 9.3 is needed on the speed grade as well. The egress outputs, which
+the register slice's entries capture below the slice, keep 5.9 ps at FF. In
+mode ``shift`` every functional group uses the same delay as in ``func``, and
+the check passed in both modes::
+
+    PASS: port budgets hold at every slice, least margin 21.9 ps on out_tvalid, minimum side 5.9 ps on out_tdata at FF
+
+The TT corner is not measured. The rooms of section 9.2 are derived from
+release 2.0's paths and do not stand for the speed grade's slice.
