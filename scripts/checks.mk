@@ -283,7 +283,7 @@ check-handoff-names: scripts/check_handoff_names.py
 # Each product's test plants the other's name, the 48-flow design's in the
 # derivative and the derivative's in the 48-flow design, once as a file name
 # beside the right views and once as the cell of a view.
-OTHER_SLICE := sab_slice$(if $(HANDOFF_SUFFIX),,_f16)
+OTHER_SLICE ?= sab_slice$(if $(HANDOFF_SUFFIX),,_f16)
 NAMES_CASE  := $(CHECKS)/tests/handoff_names
 
 # names_case NAME: links to every file of the hand-off folder

@@ -30,8 +30,11 @@ PIN_REFERENCE := scripts/dropin_f16.json
 SLICE_LP_CONFIG := sab_slice_f16_g11
 TOP_LP_CONFIG   := sab_top_f16_g11
 
+# Every cell and file of the hand-off carries the suffix, and the name test
+# plants the 1.0 GHz derivative's slice, the views it replaces.
 PICTURE_SUFFIX := _f16_g11
 HANDOFF_SUFFIX := _f16_g11
+OTHER_SLICE    := sab_slice_f16
 
 # The whole run also compares both levels' outline and pins with release
 # 2.0's, which the chip's floorplan keeps.
