@@ -500,7 +500,7 @@ readme-picture: $(TOP_LP)/final/sab_top.def $(SLICE_LP)/final/sab_slice.def
 # serve the whole run, the hand-off and CI.
 F16_TARGETS := signoff handoff check-handoff test-handoff check-handoff-names test-handoff-names readme-picture \
                bench-fourstate bench-fourstate-12 bench-compiled bench-compiled-12 test-far-past-mutant \
-               test-far-past-source test-bench-assertion test-latency-stage
+               test-far-past-source test-bench-assertion test-latency-stage check-dropin test-dropin
 
 $(addsuffix -f16,$(F16_TARGETS)):
 	$(MAKE) --no-print-directory $(@:-f16=) VARIANT=f16
