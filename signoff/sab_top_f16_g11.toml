@@ -36,10 +36,12 @@ max    = 0
 
 # Neighbouring blocks drive every input from a buffer and load every output
 # with one input pin and a short stub; the locked edge budgets tighten this.
+# The plain shares of the constraints follow the period: 0.35 and 0.25 of
+# 0.909 ns.
 [[timing.port]]
 name      = ["*"]
-input_ns  = [0.0, 0.35]
-output_ns = [0.0, 0.25]
+input_ns  = [0.0, 0.31815]
+output_ns = [0.0, 0.22725]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 
