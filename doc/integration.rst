@@ -58,7 +58,12 @@ SPEF ``*DESIGN``  ``sab_top``,          ``sab_top_f16``, ``sab_slice_f16``, the
                   ``sab_slice``         slices' pins with ``*D sab_slice_f16``
 ================= ===================== ========================================
 
-The suffix is set by ``HANDOFF_SUFFIX`` in ``variants/f16/variant.mk``. The
+The 1.1 GHz speed grade is handed over by ``make handoff VARIANT=f16g11``
+into ``build/f16g11/handoff/`` under the suffix ``_f16_g11`` in the same way
+(section 11).
+
+The suffix is set by ``HANDOFF_SUFFIX`` in ``variants/f16/variant.mk`` and
+``variants/f16g11/variant.mk``. The
 top's timing views are written under these names. The other views are made
 by stages that the layout reads as well, so they keep the plain names in the
 build, and ``flow/sab_top/handoff_names.py`` renames their copies in the
@@ -456,3 +461,45 @@ shares no clock path inside the block, so the chip must read the figure
 against the views. The same two parts explain the 13.3 against 20.6 ps of
 release 1.3. ``make trace-egress`` prints the flat path of any port
 (``runs/derivative_2_0.rst``, section 7).
+
+11 The 1.1 GHz speed grade
+==========================
+
+The speed grade (specification, section 11) replaces the 64-flow derivative
+of release 2.0 in the chip. Its pins, pin order, layers, outlines, bump
+pattern, resets, modes, edge budgets, register ring and scan are those of
+release 2.0: every signal pin of both levels is placed from release 2.0's
+final layouts, and ``make check-dropin VARIANT=f16g11`` compares the outline
+and every pin of both levels with them. Its views are built by ``make
+handoff VARIANT=f16g11`` into ``build/f16g11/handoff/`` and carry the suffix
+``_f16_g11`` in every cell and file name (``sab_top_f16_g11``,
+``sab_slice_f16_g11``), so that they cannot be mixed with release 2.0's.
+Their SDC copies start with the speed grade's settings
+(``constraints/speed_g11.sdc``).
+
+What differs for the chip is given in the next table, from the speed grade's
+layouts (``runs/speed_2_1.rst``), whose power is an estimate with the scaled
+macro powers.
+
+============================ ======================= =======================
+Item                         64 flows, 1.0 GHz (2.0) 64 flows, 1.1 GHz (2.1)
+============================ ======================= =======================
+``core_clk`` in ``func``     1.0 ns                  0.909 ns
+Release latency              8 cycles (8.0 ns)       9 cycles (8.2 ns)
+Register access on the ring  as in release 1.0       one more core cycle
+Clock insertion, latest flop 393.4 ps at SS          376.8 ps at SS
+Full-load cell power (SS)    40.580 mW               52.901 mW
+Idle power (SS, TT)          11.97%, 7.92%           11.88%, 8.34%
+Macro power at full load     4.0, 2.5, 1.5 mW        4.4, 2.75, 1.65 mW
+Outlines, pins, bumps        as released             the same
+============================ ======================= =======================
+
+The release latency rises by one cycle, the register slice at each south
+pin, and stays within the specification's nine cycles. The slice's
+``out_tready`` is now a registered flag of the top, so a receiver's ready
+reaches only the register slice under each slice, and ``outN_tvalid`` rises
+whenever an entry is full, whatever the ready. Each register access takes one
+more core cycle between the ring crossing and the register, which the
+crossing's handshake absorbs, so the ring protocol and its timing at the
+pins do not change. The full-load power rises by the clock and by the four
+register slices, whose entries are clock-gated when their slice is idle.

@@ -15,8 +15,10 @@ FF. From run 18 on, the top's sign-off and release rows are those of
 ``sab_top_eco``, the top after the ECO of release 1.2, and from run 21 on
 those of ``sab_slice_lp`` and ``sab_top_lp``, the levels after the leakage
 recovery of release 1.3. Run 23 is the 48-flow design rebuilt by the flow
-that takes the product as a setting, and runs 24 and 25 are those of the
-64-flow derivative. The records beside this table give the causes and
+that takes the product as a setting, runs 24 and 25 are those of the
+64-flow derivative, and runs 26 to 29 are those of its 1.1 GHz speed grade at
+0.909 ns, whose levels ``sab_slice_f16_g11`` and ``sab_top_f16_g11`` are
+listed as ``sab_slice_g11`` and ``sab_top_g11``. The records beside this table give the causes and
 fixes.
 
 == ======= ============= ========== ====== ======== ===== ======== === ======= =======================
@@ -83,4 +85,19 @@ fixes.
 24 b90e475 sab_top_f16   sign-off   +26.1  0.0      +5.1  --       0   --      derivative_2_0.rst
 25 2991aad sab_slice_f16 release    +14.8  0.0      +10.3 --       0   --      derivative_2_0.rst
 25 2991aad sab_top_f16   release    +26.1  0.0      +5.1  --       0   --      derivative_2_0.rst
+26 44e2768 sab_slice_f16 placement  -118.7 -46,908  +28.1 --       --  17,351  speed_2_1.rst
+26 44e2768 sab_top_f16   placement  -63.6  -1,920.0 +38.9 --       --  125,665 speed_2_1.rst
+27 402ae12 sab_slice_g11 synthesis  --     --       --    --       --  16,222  speed_2_1.rst
+27 402ae12 sab_slice_g11 placement  +12.6  0.0      +29.5 --       --  17,460  speed_2_1.rst
+27 402ae12 sab_slice_g11 clock tree +35.4  0.0      +10.1 --       --  17,609  speed_2_1.rst
+27 402ae12 sab_slice_g11 routing    +46.2  0.0      +10.0 --       0   17,642  speed_2_1.rst
+27 402ae12 sab_slice_g11 recovery   +15.4  0.0      +9.7  --       0   17,926  speed_2_1.rst
+27 402ae12 sab_top_g11   synthesis  --     --       --    --       --  4,687   speed_2_1.rst
+27 402ae12 sab_top_g11   placement  +8.9   0.0      +26.9 --       --  127,208 speed_2_1.rst
+27 402ae12 sab_top_g11   clock tree +25.2  0.0      +10.0 --       --  127,582 speed_2_1.rst
+27 402ae12 sab_top_g11   routing    +47.9  0.0      +7.0  --       0   127,576 speed_2_1.rst
+27 402ae12 sab_top_g11   recovery   +20.1  0.0      +8.0  --       0   127,694 speed_2_1.rst
+28 9575ec6 sab_slice_g11 sign-off   +24.1  0.0      +9.1  --       0   --      speed_2_1.rst
+29 9ecab8e sab_slice_g11 sign-off   +24.1  0.0      +9.1  --       0   --      speed_2_1.rst
+29 915f283 sab_top_g11   sign-off   +14.1  0.0      +4.5  --       0   --      speed_2_1.rst
 == ======= ============= ========== ====== ======== ===== ======== === ======= =======================

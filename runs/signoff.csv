@@ -27,6 +27,20 @@ sab_slice_f16,setup_slack_ns,0.014767
 sab_slice_f16,synth_cells,28557
 sab_slice_f16,timed_endpoints,36270
 sab_slice_f16,wire_length_um,384584
+sab_slice_f16_g11,bench_ingress_words_per_cycle,1
+sab_slice_f16_g11,bench_release_latency_cycles,9
+sab_slice_f16_g11,cell_area_um2,5846.01
+sab_slice_f16_g11,core_area_um2,26174
+sab_slice_f16_g11,die_area_um2,30338.1
+sab_slice_f16_g11,excepted_endpoints,0
+sab_slice_f16_g11,exceptions,4
+sab_slice_f16_g11,hold_slack_ns,0.009122
+sab_slice_f16_g11,period_ns,0.909
+sab_slice_f16_g11,power_mw,43.6933
+sab_slice_f16_g11,setup_slack_ns,0.02407
+sab_slice_f16_g11,synth_cells,29345
+sab_slice_f16_g11,timed_endpoints,36846
+sab_slice_f16_g11,wire_length_um,349381
 sab_slice_lp,bench_ingress_words_per_cycle,1
 sab_slice_lp,bench_release_latency_cycles,8
 sab_slice_lp,cell_area_um2,5011.69
@@ -86,6 +100,21 @@ sab_top_f16,setup_slack_ns,0.026083
 sab_top_f16,synth_cells,16918
 sab_top_f16,timed_endpoints,29119
 sab_top_f16,wire_length_um,520779
+sab_top_f16_g11,bench_ingress_words_per_cycle,1
+sab_top_f16_g11,bench_release_latency_cycles,9
+sab_top_f16_g11,cell_area_um2,5541.27
+sab_top_f16_g11,core_area_um2,28860.7
+sab_top_f16_g11,die_area_um2,158106
+sab_top_f16_g11,excepted_endpoints,2227
+sab_top_f16_g11,exceptions,11
+sab_top_f16_g11,hold_slack_ns,0.004481
+sab_top_f16_g11,max_delays_ns,10.909
+sab_top_f16_g11,period_ns,0.909
+sab_top_f16_g11,power_mw,191.64
+sab_top_f16_g11,setup_slack_ns,0.014135
+sab_top_f16_g11,synth_cells,25961
+sab_top_f16_g11,timed_endpoints,39605
+sab_top_f16_g11,wire_length_um,571018
 sab_top_lp,bench_ingress_words_per_cycle,1
 sab_top_lp,bench_release_latency_cycles,8
 sab_top_lp,cell_area_um2,3810.7
