@@ -188,7 +188,9 @@ The block is one node of the chip's register ring. The ring master addresses
 it by hop count and must wait for each response before it sends the next
 frame, because frames that arrive while the node is busy are discarded and
 counted. After a core reset the flow mappings must be written again, since the
-mapped bits are cleared while the flow table keeps its contents.
+mapped bits are cleared while the flow table keeps its contents. Software
+writes ``MAX_OFFSET`` before it maps flows, since at its reset value a
+far-future packet is kept.
 
 6 Test
 ======

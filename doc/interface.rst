@@ -125,9 +125,12 @@ count from the PTP epoch modulo 2^32, and 2^48 is not a whole number of RTP
 wraps, so the top extends the time base by the 16-bit register ``TB_EPOCH``.
 ``TB_EPOCH`` is written by software and is incremented by one whenever the
 sampled ``time_base`` wraps, that is when bit 47 of the sample falls from 1 to
-0 between two consecutive cycles. The sample that shows the wrap already
-uses the new count. A write of ``TB_EPOCH`` replaces the count, and a wrap
-seen in the cycle of the write is not added. The extended time is
+0 between two consecutive cycles. The first sample after a core reset is
+compared with none. The sample that shows the wrap already uses the new count.
+A write of ``TB_EPOCH`` replaces the count, and a wrap seen in the cycle of the
+write is not added. The write takes effect at a single ``core_clk`` edge,
+within the window that section 4.4 gives for a ``MAX_OFFSET`` write. The
+extended time is
 
     T = TB_EPOCH * 2^48 + tb
 
@@ -231,10 +234,10 @@ filter nor the filter-valid bit nor the previous-marker bit of its flow, also
 when it would have been a frame start. The flow's next packet is given the
 frame start, filter update and tag that it would have had without the
 discarded packet. The slice drops the discarded packet and counts it in the
-flow's ``DROPS`` register, so one packet with a wrong timestamp, or from a
-sender whose clock stepped back, can neither block its flow nor move its
-filter. Until its result arrives, the discarded packet holds region space as
-section 5.2 describes.
+flow's ``DROPS`` register. Once ``MAX_OFFSET`` is set to bound the flows'
+offsets, one packet with a wrong timestamp, or from a sender whose clock
+stepped back, can neither block its flow nor move its filter. Until its result
+arrives, the discarded packet holds region space as section 5.2 describes.
 
 A write of ``MAX_OFFSET`` takes effect at a single ``core_clk`` edge. That
 edge comes after the ``ring_clk`` edge that samples the last byte of the
@@ -283,10 +286,10 @@ flow holds at most ``RING_DEPTH`` stored packets.
 
 A result whose ``meta_flow`` differs from the flow of the packet that it is
 paired with increments ``PAIR_ERRORS``, and the packet is dropped without a
-``DROPS`` count. The space of a dropped packet is returned to its region once
-no later packet of the same flow is open or waiting for its result. Until
-then a packet dropped at pairing behind a kept packet of its flow holds its
-words, and the free part of the region is smaller by them.
+``DROPS`` count. A packet dropped for its length or for want of space holds
+no words. The words of a packet dropped at pairing are returned once no later
+packet of its flow is open or waiting for its result, or, if a later packet of
+the flow is kept, when that packet's first word is read.
 
 5.3 Release
 -----------
@@ -301,7 +304,9 @@ half the 40-bit range. Among the due heads of a slice one is chosen per cycle
 by round robin. A flow can be chosen again only after its next head has been
 loaded, so the same flow is released at most about once in four cycles, and
 different flows once per cycle. A chosen packet is sent whole, word after word,
-on the slice's egress before the next chosen packet starts.
+on the slice's egress before the next chosen packet starts. Each word returns
+to its flow's region as it is read. With ``outN_tready`` high, packets of
+different due flows leave with no idle cycle between them.
 
 5.4 Egress
 ----------
@@ -321,7 +326,8 @@ Field           Bits    Meaning
 ``tuser`` flow  [6:0]   The flow's ``FLOW_ID`` register, on every word
 ``tuser`` start [7]     First word of the packet
 ``tuser`` mark  [8]     The packet's RTP marker, on every word
-``tuser`` tag   [10:9]  The packet's tag (NONE, DROP or REPEAT), every word
+``tuser`` tag   [10:9]  The packet's tag (0 NONE, 1 DROP, 2 REPEAT),
+                        every word
 =============== ======= ===================================================
 
 With ``outN_tready`` held high each slice can send one word per cycle.
@@ -341,8 +347,9 @@ most 9 cycles, and 8 by design.
 ----------
 
 The ring carries frames of seven bytes, one byte per ``ring_clk`` cycle,
-with ``ring_in_frame`` high on each of the seven bytes. Bytes are sent most
-significant first, as shown in the next table.
+with ``ring_in_frame`` high on each of the seven bytes. Frames may follow each
+other with no idle cycle. Bytes are sent most significant first, as shown in
+the next table.
 
 ====== ==========================================================
 Byte   Content
@@ -361,7 +368,8 @@ frame in its place: byte 0 with done set and the write bit and hop count as
 received, the address as received, and the read data (a write returns the
 written data). A response is sent no earlier than the last byte of the request
 and no later than 64 ``ring_clk`` cycles after it, but later while the core is
-in reset (section 9.3). Between frames ``ring_out_frame`` is low and
+in reset, and then no later than 64 ``ring_clk`` cycles after the core reset
+ends (section 9.3). Between frames ``ring_out_frame`` is low and
 ``ring_out_data`` is 0.
 
 6.2 Frames while the node is busy
@@ -369,9 +377,10 @@ in reset (section 9.3). Between frames ``ring_out_frame`` is low and
 
 From the first byte of a frame for this node to the last byte of its response,
 the node is busy. Every frame that starts while the node is busy is discarded
-whole, whatever its address, and counted in ``RING_ERRORS``. A frame shorter
-than seven bytes is discarded and counted too. The ring master is expected to
-wait for each response before it sends the next frame.
+whole, whatever its address, and counted in ``RING_ERRORS``. A frame for this
+node shorter than seven bytes is discarded and counted too. A shorter frame for
+another node passes as section 6.1 describes and is counted. The ring master
+is expected to wait for each response before it sends the next frame.
 
 7 Slice ports
 =============
@@ -433,7 +442,9 @@ pins.
 
 Registers are 32 bits wide and are reached by their 16-bit word address over
 the ring. Bits that the tables do not name read 0 and are ignored on write.
-Counters saturate at their largest value and are cleared by any write.
+Counters (type RC) saturate at their largest value, are cleared by any write
+and are not changed by a read. Addresses that the tables do not name, and the
+flow registers of flows at or above ``FLOWS``, read 0 and ignore writes.
 
 8.1 Top registers
 -----------------
@@ -456,8 +467,9 @@ SLICE(n, a)     0x4000+    --   --                    Slice n register a: 0x4000
                 0x1000n+a                             0x1000 n + a, a below 0x1000
 =============== ========== ==== ===================== ==================================
 
-The flow-table SRAMs are not reset. A write of a LOW address is held in a
-64-bit write register and writes nothing. A write of a HIGH address writes the
+``DISCARD_WORDS`` and ``RING_ERRORS`` are 32 bits wide. The flow-table SRAMs
+are not reset. A write of a LOW address is held in a 64-bit write register and
+writes nothing. A write of a HIGH address writes the
 whole word, with the held low half, into the SRAM. One holding register
 serves both SRAMs. A read of either address reads the SRAM and returns that
 half. Mapping bits [63:52] and state bits [63:48] read as written by the ring,
@@ -509,9 +521,9 @@ RELEASED(f)     0x103+4f   RC   0                     [15:0] packets released
 =============== ========== ==== ===================== ==================================
 
 ``PAIR_ERRORS`` is 32 bits wide, and the other counters 16. ``RELEASED``
-counts a packet when its first word is read. A write of ``REGION(f)`` also
-empties flow ``f`` and moves its pointers to the new base. ``idle`` is 0 while
-the slice is in reset.
+counts a packet when its first word is read. A write of ``REGION(f)`` moves
+the pointers of flow ``f`` to the new base. ``idle`` is 0 while the slice is in
+reset.
 
 9 Clocks, resets and clock enable
 =================================
@@ -543,11 +555,13 @@ Reset          Minimum length                  Clears
 
 A core reset alone discards every stored packet, descriptor and result,
 returns the regions, ``FLOW_ID`` registers, ``MAX_OFFSET``, ``TB_EPOCH`` and
-counters to their reset values,
-clears every flow's mapped, filter-valid and previous-marker bits and ends
-any egress packet in progress (``outN_tvalid`` falls). The flow-table SRAMs
-keep their contents, and the flows must be mapped again. After the release the
-ingress discards words until the next word with ``start``, and counts them.
+the ``core_clk`` counters to their reset values, clears every flow's mapped,
+filter-valid and previous-marker bits and ends any egress packet in progress
+(``outN_tvalid`` falls). The flow-table SRAMs and the 64-bit write register
+keep their contents, and the flows must be mapped again. A packet in the top's
+pipeline when the core reset asserts may or may not write its state word back.
+After the release the ingress discards words until the next word with
+``start``, and counts them.
 
 A packet whose last word has no ``in_tkeep`` bit set is sent as
 ``ceil(length / 32)`` words, at least one.
@@ -555,7 +569,8 @@ A packet whose last word has no ``in_tkeep`` bit set is sent as
 A ring reset alone discards the frame in progress and any access that has not
 yet crossed to ``core_clk``, and clears ``RING_ERRORS``. An access that had
 already been taken by the core side completes there without a response. The
-core's traffic is not disturbed.
+core's traffic is not disturbed. The ring carries no frame while
+``ring_rst_n`` is low and for two ``ring_clk`` cycles after it rises.
 
 9.3 Ring access during a core reset
 -----------------------------------

@@ -46,15 +46,15 @@ they enter the slice's input register. Packets of unmapped flows go nowhere.
 The timestamp pipeline runs beside the words. It takes the time-base sample
 of the packet's first word, extends it by ``TB_EPOCH`` and unwraps the RTP
 timestamp against it as the interface document's section 4.2 states. The
-residues ``(T >> 32) mod 300`` and ``(T >> 31) mod 1125`` change only every
-2^31 ticks (80 s), so they are computed by a pipelined adder tree on a delayed
-copy of the time base. The unwrap uses that same delayed sample as its
-reference, which moves the result by a few nanoseconds at most and never
-across a wrap. The products ``300 * ts`` and ``1125 * ts`` are sums of shifted
-copies. The offset filter and the frame tag follow, and the state word is
-written back through a one-entry buffer. The per-packet result (presentation
-time low 40 bits, tag, local flow) goes to the slice on the ``meta_``
-interface, because the timestamp pipeline is longer than a short packet.
+residues ``(T >> 32) mod 300`` and ``(T >> 31) mod 1125`` are computed by a
+pipelined adder tree from the time-base sample of the packet's first word, and
+the unwrap uses that same sample as its reference, so the result is exact
+whatever the time base does. The products ``300 * ts`` and ``1125 * ts`` are
+sums of shifted copies. The offset filter and the frame tag follow, and the
+state word is written back through a one-entry buffer. The per-packet result
+(presentation time low 40 bits, tag, local flow) goes to the slice on the
+``meta_`` interface, because the timestamp pipeline is longer than a short
+packet.
 
 2.2 Slice
 ---------
