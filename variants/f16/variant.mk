@@ -13,10 +13,16 @@
 VARIANT_FOLDER ?= f16
 BUILD := $(BUILD)/$(VARIANT_FOLDER)
 
+# The repairs of the flow table, the ingress and the write side, and the
+# bench's tests of them, follow every other patch. A product whose own
+# patches change those files names its own RTL repair.
+REPAIR_RTL_PATCH ?= repairs/rtl.patch
+REPAIR_PATCHES   := $(REPAIR_RTL_PATCH)
+
 VARIANT_SOURCE     := $(BUILD)/source
 VARIANT_SOURCE_12  := $(BUILD)/source_12
-VARIANT_PATCHES    := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard variants/f16/*.patch)) \
-                      $(VARIANT_OWN_PATCHES)
+VARIANT_PATCHES    := $(filter-out $(VARIANT_SKIP_PATCHES),$(sort $(wildcard eco/*.patch)) \
+                      $(sort $(wildcard variants/f16/*.patch)) $(VARIANT_OWN_PATCHES)) $(REPAIR_PATCHES)
 VARIANT_PATCHES_12 := $(filter-out variants/f16/flows.patch,$(VARIANT_PATCHES))
 
 SLICE_RTL       := $(patsubst rtl/%,$(VARIANT_SOURCE)/rtl/%,$(SLICE_RTL))
@@ -43,7 +49,15 @@ PICTURE_SUFFIX := _f16
 # simulator at 16 and 12 flows, the compiled model at 12 flows, and the two
 # copies on which the far-past runs must fail.
 VARIANT_SIGNOFF_STEPS := bench-fourstate bench-fourstate-12 bench-compiled-12 test-far-past-mutant \
-                         test-far-past-source
+                         test-far-past-source check-dropin
+
+# ----------------------------------------------------------------------------
+# Drop-in
+# ----------------------------------------------------------------------------
+# Every signal pin of both levels stands where release 2.0 has it
+# (scripts/dropin_f16.json, read from its final layouts), so that the
+# repaired layouts and the speed grade replace it in the chip.
+PIN_REFERENCE ?= scripts/dropin_f16.json
 
 # The top's session reads the edge budgets from its own flops' mean clock
 # arrival, about 50 ps earlier than flat timing's reference in this design,
