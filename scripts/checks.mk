@@ -48,11 +48,12 @@ CHECK_LIBS_TT    := $(subst _SS_nldm,_TT_nldm,$(CELL_LIBS)) $(CHECK_MACRO_LIBS)
 # flat_env SLICE_NETLIST,SLICE_SPEF,TOP_NETLIST,TOP_SPEF,SDC
 flat_env = CHECK_LIBS_SS='$(CHECK_LIBS_SS)' CHECK_LIBS_FF='$(CHECK_LIBS_FF)' CHECK_LIBS_TT='$(CHECK_LIBS_TT)' \
            CHECK_SLICE_NETLIST=$(strip $(1)) CHECK_SLICE_SPEF=$(strip $(2)) \
-           CHECK_TOP_NETLIST=$(strip $(3)) CHECK_TOP_SPEF=$(strip $(4)) CHECK_SDC=$(strip $(5))
+           CHECK_TOP_NETLIST=$(strip $(3)) CHECK_TOP_SPEF=$(strip $(4)) CHECK_SDC=$(strip $(5)) \
+           CHECK_FLAT_SDC=constraints/sab_flat.sdc
 
 FLAT_ENV    = $(call flat_env,$(SLICE_NETLIST),$(SLICE_SPEF),$(TOP_NETLIST),$(TOP_SPEF),constraints/sab_top.sdc)
 FLAT_INPUTS = $(SLICE_NETLIST) $(SLICE_SPEF) $(TOP_NETLIST) $(TOP_SPEF) constraints/sab_top.sdc \
-              scripts/flat_timing.tcl
+              constraints/sab_flat.sdc scripts/flat_timing.tcl
 
 # check_command SCRIPT,ENVIRONMENT,REPORT
 # Runs one check and prints its report. It passes only on a clean exit with a

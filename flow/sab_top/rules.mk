@@ -272,7 +272,7 @@ handoff: $(addprefix $(TOP_LP)/final/sab_top.,def odb v gds) $(SLICE_LP)/final/s
 	for view in $(notdir $(wildcard $(LP_SLICE_VIEWS)/sab_slice_*.lib)); do \
 	    cp $(LP_SLICE_VIEWS)/$$view $(HANDOFF)/$(HANDOFF_SLICE)$${view#sab_slice} || exit 1; \
 	done
-	cat $(SPEED_SDC) constraints/sab_top.sdc > $(HANDOFF)/$(HANDOFF_TOP).sdc
+	cat $(SPEED_SDC) constraints/sab_top.sdc constraints/sab_flat.sdc > $(HANDOFF)/$(HANDOFF_TOP).sdc
 	cat $(SPEED_SDC) constraints/sab_slice.sdc > $(HANDOFF)/$(HANDOFF_SLICE).sdc
 	cat $(SPEED_SDC) constraints/sab_top.sdc | sed '/^set_driving_cell/d' > $(HANDOFF)/$(HANDOFF_TOP).view.sdc
 	for corner in $(VIEW_CORNERS); do \
