@@ -71,15 +71,15 @@
     "plusargs": [
       "+test=workload +then=every_flow",
       "+test=latency",
-      "+test=ready",
+      "+test=ready +then=empty_last",
       "+test=release +then=ring_full",
       "+test=small +then=past_behind",
       "+test=large +then=max_packet",
-      "+test=unwrap",
+      "+test=unwrap +then=table_bits",
       "+test=tags +then=far_past",
       "+test=registers +then=last_registers",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset +then=ring_slots",
       "+test=flows +then=high_flows"
     ]
   },

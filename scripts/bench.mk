@@ -11,10 +11,10 @@
 # One word per run, with the plusargs of a run joined by commas, in the order
 # of the design's plusargs list. The period of the first clock is added last,
 # as sign-off adds it.
-BENCH_RUNS ?= +test=workload,+then=every_flow +test=latency +test=ready \
+BENCH_RUNS ?= +test=workload,+then=every_flow +test=latency +test=ready,+then=empty_last \
               +test=release,+then=ring_full +test=small,+then=past_behind \
-              +test=large,+then=max_packet +test=unwrap +test=tags,+then=far_past \
-              +test=registers,+then=last_registers +test=core_reset +test=ring_reset \
+              +test=large,+then=max_packet +test=unwrap,+then=table_bits +test=tags,+then=far_past \
+              +test=registers,+then=last_registers +test=core_reset +test=ring_reset,+then=ring_slots \
               +test=flows,+then=high_flows
 BENCH_PERIOD_NS ?= 1.0
 BENCH_TOP       := sab_tb
@@ -144,6 +144,53 @@ test-far-past-source: $(UNPATCHED_SOURCE)/applied
 	$(call expect_far_past_failure,$(UNPATCHED_SOURCE),$(BENCH)/without_far_past,copy without the far-past RTL)
 
 .PHONY: test-far-past-source
+
+# ----------------------------------------------------------------------------
+# Copy without the RTL repairs
+# ----------------------------------------------------------------------------
+# The copy with the repaired model and bench but the RTL as it was must fail
+# each run that tests a repair, at the bench check that names it: a starved
+# ring access, the table's high bits read as 0, and a word of the region kept
+# after an empty last word.
+UNREPAIRED_SOURCE   := $(BENCH)/without_repairs/source
+UNREPAIRED_PATCHES  := $(filter-out $(REPAIR_RTL_PATCH),$(VARIANT_PATCHES))
+REPAIR_CASES        := ring_reset,ring_slots unwrap,table_bits ready,empty_last
+REPAIR_MESSAGE_ring_slots := BENCH FAIL cycle [0-9]*: .* answered [0-9]* ring cycles after its request, limit 64
+REPAIR_MESSAGE_table_bits := BENCH FAIL cycle [0-9]*: MAP_HIGH\(88\) at 0x08b1 reads 0x000789a1, expected 0x185789a1
+REPAIR_MESSAGE_empty_last := BENCH FAIL cycle [0-9]*: DROPS of flow [0-9]* at 0x[0-9a-f]* reads 0x00000001, expected 0x00000000
+
+$(UNREPAIRED_SOURCE)/applied: $(VARIANT_SOURCE)/applied
+	@rm -rf $(UNREPAIRED_SOURCE); mkdir -p $(UNREPAIRED_SOURCE)
+	cp -a rtl model tb $(UNREPAIRED_SOURCE)/
+	for patch in $(UNREPAIRED_PATCHES); do \
+	    patch -p1 -s -d $(UNREPAIRED_SOURCE) < $$patch || exit 1; \
+	done
+	@touch $@
+
+test-repairs-source: $(UNREPAIRED_SOURCE)/applied
+	@mkdir -p $(BENCH)/without_repairs
+	@caught=0; missed=0; \
+	for case in $(REPAIR_CASES); do \
+	    test=$${case%%,*}; part=$${case#*,}; \
+	    log=$(BENCH)/without_repairs/$$test-$$part.log; \
+	    $(call run_bench_fourstate,$(call bench_files,$(UNREPAIRED_SOURCE)),$(BENCH_TOP),+test=$$test +then=$$part +period_ns=$(BENCH_PERIOD_NS),$$log); \
+	    case $$part in \
+	        ring_slots) message='$(REPAIR_MESSAGE_ring_slots)';; \
+	        table_bits) message='$(REPAIR_MESSAGE_table_bits)';; \
+	        *)          message='$(REPAIR_MESSAGE_empty_last)';; \
+	    esac; \
+	    if grep -Eq "$$message" $$log && grep -q "^BENCH FAIL .*: [0-9]* errors" $$log; then \
+	        caught=$$((caught + 1)); \
+	        echo "caught  +test=$$test +then=$$part: $$(grep -E -m 1 "$$message" $$log)"; \
+	    else \
+	        missed=$$((missed + 1)); \
+	        echo "missed  +test=$$test +then=$$part: $$(tail -n 1 $$log)"; \
+	    fi; \
+	done; \
+	echo "copy without the RTL repairs: $$caught passed, $$missed failed"; \
+	[ $$missed -eq 0 ]
+
+.PHONY: test-repairs-source
 
 # ----------------------------------------------------------------------------
 # Pass rule on a failed assertion

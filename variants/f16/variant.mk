@@ -17,7 +17,7 @@ BUILD := $(BUILD)/$(VARIANT_FOLDER)
 # bench's tests of them, follow every other patch. A product whose own
 # patches change those files names its own RTL repair.
 REPAIR_RTL_PATCH ?= repairs/rtl.patch
-REPAIR_PATCHES   := $(REPAIR_RTL_PATCH)
+REPAIR_PATCHES   := repairs/model.patch repairs/bench.patch $(REPAIR_RTL_PATCH)
 
 VARIANT_SOURCE     := $(BUILD)/source
 VARIANT_SOURCE_12  := $(BUILD)/source_12
