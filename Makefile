@@ -34,9 +34,13 @@ SLICE_RTL  ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL    ?= $(COMMON_RTL) rtl/slice/sab_slice.sv $(sort $(wildcard rtl/top/*.sv))
 
 # Variant
-# The 64-flow derivative (VARIANT=f16) builds in a folder of its own from a
-# patched copy of the sources, with the same stages and scripts.
-VARIANT ?=
+# Every product builds in a folder of its own from a patched copy of the
+# sources, with the same stages and scripts: the 48-flow design (f12, the
+# default), the 64-flow derivative (f16) and its speed grade (f16g11). With
+# VARIANT empty the stages build releases 1.1 to 1.3 from the locked sources,
+# with the ECO of release 1.2 and the recovery of release 1.3 on their
+# layouts, which no product at this commit uses.
+VARIANT ?= f12
 ifneq ($(VARIANT),)
 include variants/$(VARIANT)/variant.mk
 endif
@@ -307,12 +311,15 @@ test-fourstate: $(FOURSTATE_FILES)
 SIGNOFF_JOBS ?= 4
 
 # Function checks of one level: lock, design, bench, coverage and mutants
-signoff-function-%:
+signoff-function-%: $(if $(VARIANT),variant-source)
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/function-$*
 
+EARLY_SLICE_CONFIG = $(if $(VARIANT),$(SLICE_LP_CONFIG),sab_slice)
+EARLY_TOP_CONFIG   = $(if $(VARIANT),$(TOP_LP_CONFIG),sab_top)
+
 signoff-early-slice: $(SLICE)/place/sab_slice.def
-	signoff run signoff/sab_slice.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early-sab_slice
+	signoff run signoff/$(EARLY_SLICE_CONFIG).toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early-sab_slice
 
 # The top is judged on its synthesized netlist, with the placed slice's views.
 # The whole run needs up to 36 GB, so it never runs beside another.
@@ -324,7 +331,7 @@ signoff-slice: $(SLICE_FINAL) $(SLICE)/synth/sab_slice.v
 
 signoff-early-top: $(TOP)/synth/sab_top.v
 	$(MAKE) --no-print-directory views-slice SLICE_VIEW_STAGE=place
-	signoff run signoff/sab_top.toml --early $< -D slice_views=$(TOP)/views -j $(SIGNOFF_JOBS) \
+	signoff run signoff/$(EARLY_TOP_CONFIG).toml --early $< -D slice_views=$(TOP)/views -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/early-sab_top
 
 # ----------------------------------------------------------------------------
@@ -335,17 +342,17 @@ signoff-early-top: $(TOP)/synth/sab_top.v
 # them.
 # The own checks' bad-input tests run outside the strict layout flags, under
 # which a kit library read for a second corner stops the flat timing run.
-CI_STEPS := signoff-function-sab_top signoff-function-sab_slice signoff-function-eco signoff-function-lp \
+CI_STEPS := signoff-function-sab_top_f12 signoff-function-sab_slice_f12 test-repairs-source \
             signoff-function-f16 bench-fourstate-f16 bench-fourstate-12-f16 test-far-past-mutant-f16 \
-            test-far-past-source-f16 signoff-function-f16g11 bench-fourstate-f16g11 test-latency-stage-f16g11 \
-            test-bench-assertion-f16g11 ci-flow \
+            test-far-past-source-f16 test-repairs-source-f16 signoff-function-f16g11 bench-fourstate-f16g11 \
+            test-latency-stage-f16g11 test-bench-assertion-f16g11 test-repairs-source-f16g11 ci-flow \
             test-checks signoff-early-slice signoff-early-top check-fourstate test-fourstate
 
 # Lanes
 # The early checks read the slice that ci-flow placed, and two make calls
 # must never build one stage at once, so every layout step shares a lane.
 # The slice's function checks and all other steps make up the third lane.
-CI_FUNCTION_LANE := signoff-function-sab_top
+CI_FUNCTION_LANE := signoff-function-sab_top_f12
 CI_LAYOUT_LANE   := ci-flow signoff-early-slice signoff-early-top
 
 CI_FUNCTION_STEPS := $(filter $(CI_STEPS),$(CI_FUNCTION_LANE))
@@ -433,15 +440,12 @@ check-slvt: $(SLICE_LP)/final/sab_slice.v $(TOP_LP)/final/sab_top.v
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Both levels of release 1.1 to GDS, the ECO of release 1.2 on the routed
-# top, the leakage recovery of release 1.3 on the slice and on the top after
-# its ECO, the sign-off command on both recovered levels, and the project's
-# own checks on the recovered layouts. The top of release 1.1 reads the
-# slice's views of release 1.2 (abstract-slice), which it never builds itself.
-# The layouts of releases 1.1 and 1.2
-# are built as the recovery's starts and not signed off again here (make
-# signoff-slice, signoff-top and signoff-top-eco do that). Every step runs,
-# and the last line counts them.
+# Both levels of the product to GDS from its patched copy, the leakage
+# recovery on both, the sign-off command on both recovered levels, and the
+# project's own checks on the recovered layouts. The top reads the slice's
+# views (abstract-slice). With VARIANT empty the same steps build release
+# 1.1, the ECO of release 1.2 on its routed top and the recovery of release
+# 1.3. Every step runs, and the last line counts them.
 SIGNOFF_STEPS := signoff-slice-lp abstract-slice abstract-slice-lp signoff-top-lp check-flat-timing check-port-budgets check-insertion \
                  check-slvt check-idle-power check-scan-slice check-scan-top check-fourstate check-fourstate-layout \
                  test-fourstate-layout check-slice check-top power-breakdown $(VARIANT_SIGNOFF_STEPS)
@@ -500,7 +504,8 @@ readme-picture: $(TOP_LP)/final/sab_top.def $(SLICE_LP)/final/sab_slice.def
 # serve the whole run, the hand-off and CI.
 F16_TARGETS := signoff handoff check-handoff test-handoff check-handoff-names test-handoff-names readme-picture \
                bench-fourstate bench-fourstate-12 bench-compiled bench-compiled-12 test-far-past-mutant \
-               test-far-past-source test-bench-assertion test-latency-stage check-dropin test-dropin
+               test-far-past-source test-bench-assertion test-latency-stage check-dropin test-dropin \
+               test-repairs-source
 
 $(addsuffix -f16,$(F16_TARGETS)):
 	$(MAKE) --no-print-directory $(@:-f16=) VARIANT=f16
@@ -520,6 +525,18 @@ signoff-function-variant: variant-source
 endif
 
 .PHONY: $(addsuffix -f16,$(F16_TARGETS)) signoff-function-f16 signoff-function-variant
+
+# ----------------------------------------------------------------------------
+# The 48-flow design from its patched copy
+# ----------------------------------------------------------------------------
+# Every target above runs on the 48-flow design's copy with VARIANT=f12.
+$(addsuffix -f12,$(F16_TARGETS)):
+	$(MAKE) --no-print-directory $(@:-f12=) VARIANT=f12
+
+signoff-function-f12:
+	$(MAKE) --no-print-directory signoff-function-variant VARIANT=f12
+
+.PHONY: $(addsuffix -f12,$(F16_TARGETS)) signoff-function-f12
 
 # ----------------------------------------------------------------------------
 # The 1.1 GHz speed grade of the 64-flow derivative

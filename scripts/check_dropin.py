@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_dropin.py  Outlines and pins against release 2.0
+# check_dropin.py  Outlines and pins against a released layout
 # ============================================================================
 
 import argparse
@@ -199,7 +199,7 @@ def format_shapes(shapes, units):
     return f"{layer} ({x0 / units:g}, {y0 / units:g}) ({x1 / units:g}, {y1 / units:g})"
 
 
-def compare_level(name, reference, layout):
+def compare_level(name, reference, layout, release):
     layout = scaled(layout, reference["units"])
     units = reference["units"]
     faults = []
@@ -208,7 +208,7 @@ def compare_level(name, reference, layout):
     die_same = layout["die"] == reference["die"]
     rows.append((name, "outline", format_die(reference), format_die(layout), die_same))
     if not die_same:
-        faults.append(f"{name} outline is {format_die(layout)}, release 2.0 {format_die(reference)}")
+        faults.append(f"{name} outline is {format_die(layout)}, {release} {format_die(reference)}")
 
     wanted = reference["pins"]
     found = layout["pins"]
@@ -253,6 +253,7 @@ def read_reference(path):
 
 def check(args):
     reference = read_reference(args.reference)
+    release = reference.get("release", "release 2.0")
     layouts = {"sab_slice": args.slice_def, "sab_top": args.top_def}
 
     rows = []
@@ -268,18 +269,18 @@ def check(args):
         except (OSError, ValueError) as error:
             faults.append(f"{level}: {error}")
             continue
-        level_rows, level_faults = compare_level(level, reference["levels"][level], layout)
+        level_rows, level_faults = compare_level(level, reference["levels"][level], layout, release)
         rows.extend(level_rows)
         faults.extend(level_faults)
     if not rows and not faults:
         faults.append("no DEF given")
 
-    print(f"outlines and pins against {args.reference} ({reference.get('release', 'release 2.0')})")
+    print(f"outlines and pins against {args.reference} ({release})")
     for level, path in layouts.items():
         if path is not None:
             print(f"{level:<10} {path}")
     print()
-    print(f"{'level':<10} {'item':<16} {'release 2.0':<40} {'this layout':<40} verdict")
+    print(f"{'level':<10} {'item':<16} {release:<40} {'this layout':<40} verdict")
     for level, item, wanted, found, same in rows:
         print(f"{level:<10} {item:<16} {wanted:<40} {found:<40} {'same' if same else 'differs'}")
     print()
@@ -287,7 +288,7 @@ def check(args):
         print(f"FAIL: drop-in: {'; '.join(faults)}")
         return 1
     levels = " and ".join(level for level, path in layouts.items() if path is not None)
-    print(f"PASS: drop-in: outline and every pin of {levels} as in release 2.0")
+    print(f"PASS: drop-in: outline and every pin of {levels} as in {release}")
     return 0
 
 
@@ -296,7 +297,7 @@ def check(args):
 # ----------------------------------------------------------------------------
 def write_pin_plan(args):
     """Database commands that give every signal pin of one level exactly
-    the shape that release 2.0 has, in database units."""
+    the shape that the reference has, in database units."""
     with open(args.reference) as handle:
         reference = json.load(handle)
     level = reference["levels"][args.level]
@@ -339,11 +340,11 @@ def write_pin_plan(args):
 # Main
 # ----------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description="Outlines and pins against release 2.0")
+    parser = argparse.ArgumentParser(description="Outlines and pins against a released layout")
     commands = parser.add_subparsers(dest="command", required=True)
 
-    writer = commands.add_parser("reference", help="write the reference from release 2.0's final DEFs")
-    writer.add_argument("--release", required=True, help="build folder of release 2.0 (build/f16)")
+    writer = commands.add_parser("reference", help="write the reference from a release's final DEFs")
+    writer.add_argument("--release", required=True, help="build folder of the release (build/f16)")
     writer.add_argument("--label", default="release 2.0")
     writer.add_argument("--out", required=True)
 

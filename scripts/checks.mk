@@ -317,10 +317,11 @@ trace-egress: $(FLAT_INPUTS) scripts/egress_trace.tcl
 # ----------------------------------------------------------------------------
 # Drop-in outline and pins
 # ----------------------------------------------------------------------------
-# The speed grade replaces release 2.0 in the chip, so the final outline and
-# every pin of both levels must be release 2.0's. The reference is read from
-# release 2.0's final DEFs (DROPIN_RELEASE, its build folder).
-DROPIN_REFERENCE := scripts/dropin_f16.json
+# A product replaces a release in the chip, so the final outline and every
+# pin of both levels must be that release's. The reference is read from the
+# release's final DEFs (DROPIN_RELEASE, its build folder): release 2.0's for
+# the 64-flow products, release 1.3's for the 48-flow design.
+DROPIN_REFERENCE := $(if $(PIN_REFERENCE),$(PIN_REFERENCE),scripts/dropin_f16.json)
 DROPIN_RELEASE   ?= build/f16
 DROPIN_LABEL     ?= release 2.0
 DROPIN_SLICE_DEF ?= $(SLICE_LP)/final/sab_slice.def

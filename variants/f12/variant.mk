@@ -1,0 +1,23 @@
+# ============================================================================
+# variant.mk  Settings of the 48-flow design built from its patched copy
+# ============================================================================
+
+# The 48-flow design (FLOWS = 12) is built from synthesis like the 64-flow
+# derivative, from the same patches without the flow count. Its sign-off
+# configurations read the 48-flow limits, and its hand-off keeps the names
+# of releases 1.0 to 1.3.
+VARIANT_FOLDER       := f12
+VARIANT_SKIP_PATCHES := variants/f16/flows.patch
+PIN_REFERENCE        := scripts/dropin_f12.json
+include variants/f16/variant.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+SLICE_LP_CONFIG := sab_slice_f12
+TOP_LP_CONFIG   := sab_top_f12
+PICTURE_SUFFIX  :=
+HANDOFF_SUFFIX  :=
+
+# The copy already holds 12 flows, so the bench outside sign-off runs once.
+VARIANT_SIGNOFF_STEPS := bench-fourstate test-far-past-mutant test-far-past-source check-dropin
