@@ -111,20 +111,21 @@ set_input_delay {*}$outside -max [expr {[speed_budget clock_enable 350] + $gate_
 set_input_delay {*}$outside -min 0 [get_ports clock_enable]
 
 # The live ready holds the egress register, so it arrives as late as an
-# egress output leaves.
+# egress output leaves. At FF it can reach the far slice a few picoseconds
+# before that slice's mean, so the slice holds its inputs from 20 ps before.
 set_input_delay {*}$outside -max [speed_budget out_tready 650] [get_ports out_tready]
-set_input_delay {*}$outside -min 0 [get_ports out_tready]
+set_input_delay {*}$outside -min -20 [get_ports out_tready]
 
 set egress_outputs [get_ports {out_tdata* out_tkeep* out_tlast out_tvalid out_tuser*}]
 set_output_delay {*}$outside -max [speed_budget egress 650] $egress_outputs
 set_output_delay {*}$outside -min 0 $egress_outputs
 
-# A negative minimum asks the slice to hold its status outputs past the
-# mean, because the top's status registers under u_slice2 are clocked later
-# than that slice's mean at FF. The speed grade sets it.
+# A negative minimum asks the slice to hold its status outputs 20 ps past
+# the mean, because the top's status registers under u_slice2 are clocked
+# later than that slice's mean at FF.
 set status_outputs [get_ports {idle reg_ready reg_rdata*}]
 set_output_delay {*}$outside -max [speed_budget status 480] $status_outputs
-set_output_delay {*}$outside -min [speed_budget status_min 0] $status_outputs
+set_output_delay {*}$outside -min -20 $status_outputs
 
 # Scan budgets follow the period of the mode. In shift every chain segment
 # ends on a lockup latch, which launches on the falling edge, so the link

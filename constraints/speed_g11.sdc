@@ -21,9 +21,3 @@ set ::SPEED_BUDGET(egress)     500
 # slice keeps over 470 and 600 ps of room on those pins.
 set ::SPEED_BUDGET(register_inputs) 380
 set ::SPEED_BUDGET(status)          510
-
-# The status outputs hold their data 20 ps past the mean. At FF the top's
-# status registers under u_slice2 need it held up to 7.9 ps past that
-# slice's mean, and the slices of releases 1.3 and 2.0 held it 42.8 ps or
-# more.
-set ::SPEED_BUDGET(status_min) -20

@@ -65,7 +65,7 @@ input_ns = [0.0, 0.35]
 [[timing.port]]
 name     = ["out_tready"]
 modes    = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [-0.02, 0.65]
 
 [[timing.port]]
 name      = ["out_tdata*", "out_tkeep*", "out_tlast", "out_tvalid", "out_tuser*"]
@@ -75,7 +75,7 @@ output_ns = [0.0, 0.65]
 [[timing.port]]
 name      = ["idle", "reg_ready", "reg_rdata*"]
 modes     = ["func"]
-output_ns = [0.0, 0.48]
+output_ns = [-0.02, 0.48]
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -74,7 +74,7 @@ input_ns = [0.0, 0.38]
 [[timing.port]]
 name     = ["out_tready"]
 modes    = ["func"]
-input_ns = [0.0, 0.40]
+input_ns = [-0.02, 0.40]
 
 [[timing.port]]
 name      = ["out_tdata*", "out_tkeep*", "out_tlast", "out_tvalid", "out_tuser*"]
