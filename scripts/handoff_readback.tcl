@@ -177,8 +177,7 @@ if {$step eq "compare"} {
     }
 
     # Residual: the view's slack against the layout's in each path group of
-    # a port, once the reference arrival and the pessimism credit are taken
-    # off. Path groups are kept apart, so that a clocked path is never
+    # a port, once the reference arrival is taken off. Path groups are kept apart, so that a clocked path is never
     # compared with a bound that ignores clock latency, and so are paths
     # straight from port to port.
     set summary {}
@@ -277,7 +276,7 @@ if {$step eq "compare"} {
         # --------------------------------------------------------------------
         set name [dict get $level_names $level]
         say $report "$name views in a wrapper against the final layout, mode $mode (slack in ps)"
-        say $report "residual: view less layout at each port, reference arrival and CRPR taken off"
+        say $report "residual: view less layout at each port, reference arrival taken off, layout without CRPR"
         say $report [format "%-8s %-9s %8s %8s %8s" corner clock mean early late]
         foreach corner $corners {
             foreach clock [dict get $level_clocks $level] {
@@ -549,6 +548,14 @@ if {$step eq "view"} {
     if {$level eq "sab_slice" && $mode eq "func"} {
         set_false_path -from [get_ports scan_in*]
     }
+
+    # A view's arc has no tree to share with the port reference, so the
+    # layout is timed without the pessimism credit. With it, the worst path
+    # at a port can be another than the one the arc stands for: at the speed
+    # grade's egress outputs, whose reference flop sits behind a clock gate,
+    # a register slice entry under that gate gave the earliest arrival while
+    # the credit made a read pointer's path the worst.
+    set ::sta_crpr_enabled 0
 }
 
 # ----------------------------------------------------------------------------
@@ -574,11 +581,9 @@ if {$step eq "layout"} {
 }
 
 # What the bare clock moves a layout slack by: the reference arrival, with
-# the sign of the check and direction, less the layout's pessimism credit
-# (CRPR) on the tree that the reference shares with the register. Delays
-# that ignore clock latency take no reference.
+# the sign of the check and direction. Delays that ignore clock latency take
+# no reference.
 proc reference_shift {end direction side} {
-    set credit [expr {abs([ps [$end check_crpr]])}]
     if {$direction eq "output"} {
         set arrival [ps [$end target_clk_delay]]
     } elseif {[$end is_path_delay]} {
@@ -588,7 +593,7 @@ proc reference_shift {end direction side} {
         set arrival [lindex $times [expr {$side eq "max" ? 2 : 1}]]
     }
     set sign [expr {($direction eq "input") == ($side eq "max") ? 1 : -1}]
-    expr {$sign * $arrival - $credit}
+    expr {$sign * $arrival}
 }
 
 # ----------------------------------------------------------------------------
