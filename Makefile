@@ -310,6 +310,11 @@ test-fourstate: $(FOURSTATE_FILES)
 # ----------------------------------------------------------------------------
 SIGNOFF_JOBS ?= 4
 
+# A whole run needs up to 36 GB, so whole runs started from different
+# checkouts on one machine take turns on this lock.
+SIGNOFF_LOCK  ?= /tmp/sab-signoff.lock
+WHOLE_SIGNOFF  = flock $(SIGNOFF_LOCK) signoff run
+
 # Function checks of one level: lock, design, bench, coverage and mutants
 signoff-function-%: $(if $(VARIANT),variant-source)
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
@@ -327,7 +332,7 @@ signoff-early-slice: $(SLICE)/place/sab_slice.def
 SIGNOFF_RECORD ?= --record
 
 signoff-slice: $(SLICE_FINAL) $(SLICE)/synth/sab_slice.v
-	signoff run signoff/sab_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sab_slice
+	$(WHOLE_SIGNOFF) signoff/sab_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sab_slice
 
 signoff-early-top: $(TOP)/synth/sab_top.v
 	$(MAKE) --no-print-directory views-slice SLICE_VIEW_STAGE=place

@@ -149,10 +149,10 @@ $(TOP_LP)/final/sab_top.png: $(TOP_LP)/final/sab_top.def scripts/picture.tcl
 # The top's configuration reads the recovered slice's run for its power and
 # its level check, so the slice runs first.
 signoff-slice-lp: $(SLICE_LP_FINAL) $(SLICE)/synth/sab_slice.v
-	signoff run signoff/$(SLICE_LP_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(SLICE_LP_CONFIG)
+	$(WHOLE_SIGNOFF) signoff/$(SLICE_LP_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(SLICE_LP_CONFIG)
 
 signoff-top-lp: $(TOP_LP_FINAL) $(TOP_SIGNOFF_SYNTH)
-	signoff run signoff/$(TOP_LP_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP_LP_CONFIG)
+	$(WHOLE_SIGNOFF) signoff/$(TOP_LP_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP_LP_CONFIG)
 
 # Lock and design of both configurations, for CI
 signoff-function-lp: eco-source

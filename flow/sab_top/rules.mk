@@ -190,11 +190,11 @@ $(TOP)/final/sab_top.gds: $(TOP)/gds.stamp
 # ----------------------------------------------------------------------------
 # The whole run needs most of the memory, so it never runs beside another.
 signoff-top: $(TOP_FINAL)
-	signoff run signoff/sab_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sab_top
+	$(WHOLE_SIGNOFF) signoff/sab_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sab_top
 
 # The top after its ECO, on the patched copy and its synthesis
 signoff-top-eco: $(ECO_FINAL) $(ECO)/synth/sab_top.v
-	signoff run signoff/sab_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sab_top_eco
+	$(WHOLE_SIGNOFF) signoff/sab_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sab_top_eco
 
 # Lock, design and bench of the ECO's configuration, for CI
 signoff-function-eco: eco-source
