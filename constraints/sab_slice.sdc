@@ -114,11 +114,14 @@ set_input_delay {*}$outside -min 0 [get_ports clock_enable]
 # egress output leaves. At FF it can reach the far slice a few picoseconds
 # before that slice's mean, so the slice holds its inputs from 20 ps before.
 set_input_delay {*}$outside -max [speed_budget out_tready 650] [get_ports out_tready]
-set_input_delay {*}$outside -min -20 [get_ports out_tready]
+set_input_delay {*}$outside -min [speed_budget out_tready_min -20] [get_ports out_tready]
 
+# The egress outputs are held 20 ps past the mean, because at FF the top's
+# paths from some slices to the egress pins take less than the top's clock
+# offset from that slice's mean.
 set egress_outputs [get_ports {out_tdata* out_tkeep* out_tlast out_tvalid out_tuser*}]
 set_output_delay {*}$outside -max [speed_budget egress 650] $egress_outputs
-set_output_delay {*}$outside -min 0 $egress_outputs
+set_output_delay {*}$outside -min -20 $egress_outputs
 
 # A negative minimum asks the slice to hold its status outputs 20 ps past
 # the mean, because the top's status registers under u_slice2 are clocked

@@ -11,9 +11,11 @@ set ::CORE_PERIOD 909
 # ----------------------------------------------------------------------------
 # The top's register slice below each slice sends out_tready from a register
 # and takes the egress word into its entries, so both budgets move from the
-# live pin paths (650 ps each) to short top paths.
-set ::SPEED_BUDGET(out_tready) 400
-set ::SPEED_BUDGET(egress)     500
+# live pin paths (650 ps each) to short top paths. The registered ready
+# reaches the slice well after its mean at FF, so its minimum stays 0.
+set ::SPEED_BUDGET(out_tready)     400
+set ::SPEED_BUDGET(out_tready_min) 0
+set ::SPEED_BUDGET(egress)         500
 
 # The register bus under each slice reaches the slice through the strip's
 # weakest cells: its address registers drive the slice's inputs with up to

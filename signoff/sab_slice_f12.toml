@@ -70,7 +70,7 @@ input_ns = [-0.02, 0.65]
 [[timing.port]]
 name      = ["out_tdata*", "out_tkeep*", "out_tlast", "out_tvalid", "out_tuser*"]
 modes     = ["func"]
-output_ns = [0.0, 0.65]
+output_ns = [-0.02, 0.65]
 
 [[timing.port]]
 name      = ["idle", "reg_ready", "reg_rdata*"]

@@ -74,12 +74,12 @@ input_ns = [0.0, 0.38]
 [[timing.port]]
 name     = ["out_tready"]
 modes    = ["func"]
-input_ns = [-0.02, 0.40]
+input_ns = [0.0, 0.40]
 
 [[timing.port]]
 name      = ["out_tdata*", "out_tkeep*", "out_tlast", "out_tvalid", "out_tuser*"]
 modes     = ["func"]
-output_ns = [0.0, 0.50]
+output_ns = [-0.02, 0.50]
 
 # The status outputs are held 20 ps past the mean for the top's status
 # registers, which are clocked after it at FF.
