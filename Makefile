@@ -399,6 +399,8 @@ ci:
 	@+mkdir -p $(BUILD)/ci
 	@+rm -f $(BUILD)/ci/*.passed $(BUILD)/ci/*.failed $(BUILD)/ci/*.log
 	@echo "ci: lanes of $(CI_FUNCTION_CORES), $(CI_LAYOUT_CORES) and $(CI_CHECK_CORES) cores"
+	@+$(if $(VARIANT),$(MAKE) --no-print-directory variant-source > $(BUILD)/ci/variant-source.log 2>&1 \
+	    || { cat $(BUILD)/ci/variant-source.log; exit 1; })
 	@+trap 'trap - INT TERM; kill 0' INT TERM; \
 	( $(call ci_lane,$(CI_FUNCTION_CORES),$(CI_FUNCTION_STEPS)) ) & \
 	( $(call ci_lane,$(CI_LAYOUT_CORES),$(CI_LAYOUT_STEPS)) ) & \
