@@ -70,12 +70,13 @@ all: place-slice
 # Content stamps
 # ----------------------------------------------------------------------------
 # A stamp is rewritten only when the contents of its inputs or its settings
-# change, so make redoes a stage for an edit and never for a touch.
+# change, so make redoes a stage for an edit and never for a touch. Each
+# shell writes its own draft, since CI's lanes stamp the same copy at once.
 # stamp SETTINGS
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@draft=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $$draft; \
+	if cmp -s $$draft $@; then rm -f $$draft; else mv -f $$draft $@; fi
 endef
 
 # ----------------------------------------------------------------------------
