@@ -21,10 +21,13 @@ the SRAMs and clock gates left out.
 An input budget bounds the arrival at the slice pin after that mean. An output
 budget bounds the time from the pin to the required time at the top register
 or edge port that captures it. The slice keeps the rest of the period less the
-30 ps setup uncertainty (970 ps). Every minimum delay is 0 and is not
-rebudgeted, and section 8 gives its measurement. The budgets are the port delays of ``constraints/sab_slice.sdc`` in
-mode ``func``, and the ``[[timing.port]]`` entries of ``signoff/sab_slice.toml``
-hold the same values for the sign-off command.
+30 ps setup uncertainty (970 ps). Every minimum delay is 0 except at the
+egress and status outputs and at ``out_tready``, which take -20 ps (section
+10), and section 8 gives the measurement of the minimum side. The budgets are
+the port delays of ``constraints/sab_slice.sdc`` in mode ``func``, and the
+``[[timing.port]]`` entries of each product's slice configuration
+(``signoff/sab_slice_f12.toml`` and its like) hold the same values for the
+sign-off command.
 
 2 First budget set
 ==================
@@ -607,8 +610,10 @@ grade's slice is retimed, so its own figures are read on its layouts
 ----------------
 
 A minimum budget does not depend on the period, because the hold check
-compares a launch and a capture at the same edge. Every minimum budget stays
-at 0 ps except that of the status outputs, which becomes -20 ps.
+compares a launch and a capture at the same edge. The status outputs take
+-20 ps, and the egress outputs take -20 ps as in every product (section
+10), while ``out_tready``, which the top's register slice drives from a
+register, keeps 0 ps.
 
 The status outputs of ``u_slice2`` use less than 0 ps at FF in both products
 (sections 8.3 and 8.4). ``u_slice2`` has the earliest mean of the four
@@ -719,3 +724,58 @@ the check passed in both modes::
 
 The TT corner is not measured. The rooms of section 9.2 are derived from
 release 2.0's paths and do not stand for the speed grade's slice.
+
+10 Minimum budgets of the repaired products
+===========================================
+
+10.1 Budgets
+------------
+
+The minimum side of every group is measured on each product's recovered
+layouts by ``make check-port-budgets`` (section 8.1). On the first layouts
+of the repaired products three groups used less than their 0 ps minimum at
+FF: ``out_tready`` of ``u_slice3`` by 5.7 ps and ``reg_rdata`` of
+``u_slice2`` by 1.7 ps on the 48-flow design, and ``out_tdata`` of
+``u_slice1`` by 0.7 ps on the derivative. The live ready and the egress
+word cross the top strip with a few buffers, and the top's flops that
+capture them, or its edge ports, are clocked up to about 20 ps after the
+far slice's mean at FF, so their use moves by some picoseconds with each
+layout of the top. The slice held its hold slack down to a floor of -24.4 ps
+or below on each of those groups.
+
+The egress and status outputs and ``out_tready`` therefore take a minimum
+budget of -20 ps in every product, as the status outputs of the speed grade
+did (section 9.3). The slice's hold repair enforces it, and the floors leave
+room for it. The speed grade's ``out_tready`` keeps 0 ps: its top drives it
+from the register slice's free flag, which reaches the slice 26 ps or more
+after its mean at FF, and with -20 ps its slice's hold repair padded that
+input, which took the egress margin from 21.9 to 10.4 ps on ``out_tvalid``.
+
+10.2 Use on the repaired layouts
+--------------------------------
+
+The use at FF on the closing layouts is given in the next table, in ps, as
+the least value over the four instances and the group's pins, with the
+margin over the group's budget and the highest floor of its pins.
+
+=========== ============================ ======= ====== ====== ====== ===========================
+Product     Group                        Budget  Use FF Margin Floor  Worst pin (FF)
+=========== ============================ ======= ====== ====== ====== ===========================
+48-flow     ``out_tready``               -20     1.8    21.8   -46.0  ``u_slice2/out_tready``
+48-flow     Egress outputs               -20     8.1    28.1   -36.0  ``u_slice3/out_tdata[233]``
+48-flow     Status outputs               -20     4.2    24.2   -32.8  ``u_slice1/reg_rdata[16]``
+64-flow     ``out_tready``               -20     -6.5   13.5   -43.7  ``u_slice3/out_tready``
+64-flow     Egress outputs               -20     2.0    22.0   -39.2  ``u_slice1/out_tdata[111]``
+64-flow     Status outputs               -20     -1.1   18.9   -36.5  ``u_slice1/reg_rdata[16]``
+1.1 GHz     ``out_tready``               0       26.0   26.0   -44.0  ``u_slice3/out_tready``
+1.1 GHz     Egress outputs               -20     10.2   30.2   -44.9  ``u_slice1/out_tdata[25]``
+1.1 GHz     Status outputs               -20     2.2    22.2   -48.9  ``u_slice1/reg_rdata[21]``
+=========== ============================ ======= ====== ====== ====== ===========================
+
+The derivative's ``out_tready`` of ``u_slice3`` and its status outputs of
+``u_slice1`` and ``u_slice2`` used less than 0 ps, so the 0 ps minimum would
+have failed there too. The check passed in both modes on every product's closing layouts::
+
+    48-flow:  PASS: port budgets hold at every slice, least margin 10.3 ps on out_tkeep, minimum side 12.2 ps on in_data at FF
+    64-flow:  PASS: port budgets hold at every slice, least margin 12.1 ps on out_tdata, minimum side 6.7 ps on in_keep at FF
+    1.1 GHz:  PASS: port budgets hold at every slice, least margin 32.8 ps on out_tvalid, minimum side 9.3 ps on meta_time at FF

@@ -10,7 +10,7 @@ Stream alignment buffer: integration notes
 ==============
 
 The block is handed over as the views listed in the next table, all built by
-``make handoff`` into ``build/handoff/``.
+``make handoff`` into ``build/f12/handoff/``.
 
 ========================= ========================================================
 View                      Content
@@ -31,7 +31,9 @@ View                      Content
 ``*.spef``                Extracted parasitics of each level (one RC set serves
                           every ASAP7 corner)
 ``*.sdc``                 The constraint set of each level, modes ``func`` and
-                          ``shift``, and the top's copy without driving cells
+                          ``shift``, and the top's copy without driving cells.
+                          The top's set gives the slices' SRAMs their 10%
+                          derate where the slices are read as netlists
 ========================= ========================================================
 
 The 64-flow derivative is handed over by ``make handoff VARIANT=f16`` into

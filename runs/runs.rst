@@ -18,7 +18,9 @@ recovery of release 1.3. Run 23 is the 48-flow design rebuilt by the flow
 that takes the product as a setting, runs 24 and 25 are those of the
 64-flow derivative, and runs 26 to 29 are those of its 1.1 GHz speed grade at
 0.909 ns, whose levels ``sab_slice_f16_g11`` and ``sab_top_f16_g11`` are
-listed as ``sab_slice_g11`` and ``sab_top_g11``. The records beside this table give the causes and
+listed as ``sab_slice_g11`` and ``sab_top_g11``. Runs 30 to 32 are the closing runs
+of the repaired products: the 48-flow design (``sab_slice_f12``,
+``sab_top_f12``), the derivative and the speed grade. The records beside this table give the causes and
 fixes.
 
 == ======= ============= ========== ====== ======== ===== ======== === ======= =======================
@@ -100,4 +102,15 @@ fixes.
 28 9575ec6 sab_slice_g11 sign-off   +24.1  0.0      +9.1  --       0   --      speed_2_1.rst
 29 9ecab8e sab_slice_g11 sign-off   +24.1  0.0      +9.1  --       0   --      speed_2_1.rst
 29 915f283 sab_top_g11   sign-off   +14.1  0.0      +4.5  --       0   --      speed_2_1.rst
+30 f639575 sab_slice_f12 recovery   +15.8  0.0      +10.2 --       0   17,164  repairs_1_4.rst
+30 f639575 sab_slice_f12 sign-off   +16.6  0.0      +8.0  --       0   --      repairs_1_4.rst
+30 f639575 sab_top_f12   recovery   +19.9  0.0      +8.0  --       0   121,279 repairs_1_4.rst
+30 f639575 sab_top_f12   sign-off   +16.2  0.0      +5.9  --       0   --      repairs_1_4.rst
+31 f639575 sab_slice_f16 recovery   +8.2   0.0      +10.9 --       0   17,838  repairs_1_4.rst
+31 f639575 sab_slice_f16 sign-off   +11.3  0.0      +10.3 --       0   --      repairs_1_4.rst
+31 f639575 sab_top_f16   recovery   +2.8   0.0      +7.8  --       0   125,991 repairs_1_4.rst
+31 f639575 sab_top_f16   sign-off   +19.6  0.0      +5.7  --       0   --      repairs_1_4.rst
+32 f639575 sab_slice_g11 recovery   +16.0  0.0      +8.6  --       0   17,987  repairs_1_4.rst
+32 f639575 sab_slice_g11 sign-off   +22.4  0.0      +8.1  --       0   --      repairs_1_4.rst
+32 f639575 sab_top_g11   recovery   +20.0  0.0      +6.7  --       0   127,689 repairs_1_4.rst
 == ======= ============= ========== ====== ======== ===== ======== === ======= =======================

@@ -13,34 +13,48 @@ sab_slice,setup_slack_ns,0.018423
 sab_slice,synth_cells,24955
 sab_slice,timed_endpoints,32926
 sab_slice,wire_length_um,344475
+sab_slice_f12,bench_ingress_words_per_cycle,1
+sab_slice_f12,bench_release_latency_cycles,8
+sab_slice_f12,cell_area_um2,5095.17
+sab_slice_f12,core_area_um2,25077.6
+sab_slice_f12,die_area_um2,29160
+sab_slice_f12,excepted_endpoints,0
+sab_slice_f12,exceptions,4
+sab_slice_f12,hold_slack_ns,0.00801
+sab_slice_f12,period_ns,1
+sab_slice_f12,power_mw,40.9216
+sab_slice_f12,setup_slack_ns,0.016577
+sab_slice_f12,synth_cells,24921
+sab_slice_f12,timed_endpoints,32926
+sab_slice_f12,wire_length_um,335161
 sab_slice_f16,bench_ingress_words_per_cycle,1
 sab_slice_f16,bench_release_latency_cycles,8
-sab_slice_f16,cell_area_um2,5679.71
+sab_slice_f16,cell_area_um2,5758.21
 sab_slice_f16,core_area_um2,26174
 sab_slice_f16,die_area_um2,30338.1
 sab_slice_f16,excepted_endpoints,0
 sab_slice_f16,exceptions,4
-sab_slice_f16,hold_slack_ns,0.010318
+sab_slice_f16,hold_slack_ns,0.010309
 sab_slice_f16,period_ns,1
-sab_slice_f16,power_mw,40.128
-sab_slice_f16,setup_slack_ns,0.014767
-sab_slice_f16,synth_cells,28557
+sab_slice_f16,power_mw,40.1147
+sab_slice_f16,setup_slack_ns,0.011311
+sab_slice_f16,synth_cells,28902
 sab_slice_f16,timed_endpoints,36270
-sab_slice_f16,wire_length_um,384584
+sab_slice_f16,wire_length_um,362450
 sab_slice_f16_g11,bench_ingress_words_per_cycle,1
 sab_slice_f16_g11,bench_release_latency_cycles,9
-sab_slice_f16_g11,cell_area_um2,5846.01
+sab_slice_f16_g11,cell_area_um2,5907.06
 sab_slice_f16_g11,core_area_um2,26174
 sab_slice_f16_g11,die_area_um2,30338.1
 sab_slice_f16_g11,excepted_endpoints,0
 sab_slice_f16_g11,exceptions,4
-sab_slice_f16_g11,hold_slack_ns,0.009122
+sab_slice_f16_g11,hold_slack_ns,0.008088
 sab_slice_f16_g11,period_ns,0.909
-sab_slice_f16_g11,power_mw,43.6933
-sab_slice_f16_g11,setup_slack_ns,0.02407
-sab_slice_f16_g11,synth_cells,29345
+sab_slice_f16_g11,power_mw,43.7084
+sab_slice_f16_g11,setup_slack_ns,0.022412
+sab_slice_f16_g11,synth_cells,29507
 sab_slice_f16_g11,timed_endpoints,36846
-sab_slice_f16_g11,wire_length_um,349381
+sab_slice_f16_g11,wire_length_um,375131
 sab_slice_lp,bench_ingress_words_per_cycle,1
 sab_slice_lp,bench_release_latency_cycles,8
 sab_slice_lp,cell_area_um2,5011.69
@@ -85,36 +99,51 @@ sab_top_eco,setup_slack_ns,0.040084
 sab_top_eco,synth_cells,16970
 sab_top_eco,timed_endpoints,29119
 sab_top_eco,wire_length_um,519002
+sab_top_f12,bench_ingress_words_per_cycle,1
+sab_top_f12,bench_release_latency_cycles,8
+sab_top_f12,cell_area_um2,3840.42
+sab_top_f12,core_area_um2,28340.3
+sab_top_f12,die_area_um2,152791
+sab_top_f12,excepted_endpoints,2629
+sab_top_f12,exceptions,11
+sab_top_f12,hold_slack_ns,0.005854
+sab_top_f12,max_delays_ns,11
+sab_top_f12,period_ns,1
+sab_top_f12,power_mw,177.511
+sab_top_f12,setup_slack_ns,0.016219
+sab_top_f12,synth_cells,17068
+sab_top_f12,timed_endpoints,29151
+sab_top_f12,wire_length_um,521659
 sab_top_f16,bench_ingress_words_per_cycle,1
 sab_top_f16,bench_release_latency_cycles,8
-sab_top_f16,cell_area_um2,3833.02
+sab_top_f16,cell_area_um2,3838.01
 sab_top_f16,core_area_um2,28860.7
 sab_top_f16,die_area_um2,158106
-sab_top_f16,excepted_endpoints,2625
+sab_top_f16,excepted_endpoints,2629
 sab_top_f16,exceptions,11
-sab_top_f16,hold_slack_ns,0.005084
+sab_top_f16,hold_slack_ns,0.005698
 sab_top_f16,max_delays_ns,11
 sab_top_f16,period_ns,1
-sab_top_f16,power_mw,174.17
-sab_top_f16,setup_slack_ns,0.026083
-sab_top_f16,synth_cells,16918
-sab_top_f16,timed_endpoints,29119
-sab_top_f16,wire_length_um,520779
+sab_top_f16,power_mw,174.095
+sab_top_f16,setup_slack_ns,0.019626
+sab_top_f16,synth_cells,16983
+sab_top_f16,timed_endpoints,29151
+sab_top_f16,wire_length_um,524246
 sab_top_f16_g11,bench_ingress_words_per_cycle,1
 sab_top_f16_g11,bench_release_latency_cycles,9
-sab_top_f16_g11,cell_area_um2,5541.27
+sab_top_f16_g11,cell_area_um2,5536.62
 sab_top_f16_g11,core_area_um2,28860.7
 sab_top_f16_g11,die_area_um2,158106
-sab_top_f16_g11,excepted_endpoints,2227
+sab_top_f16_g11,excepted_endpoints,2231
 sab_top_f16_g11,exceptions,11
-sab_top_f16_g11,hold_slack_ns,0.004481
+sab_top_f16_g11,hold_slack_ns,0.004782
 sab_top_f16_g11,max_delays_ns,10.909
 sab_top_f16_g11,period_ns,0.909
-sab_top_f16_g11,power_mw,191.64
-sab_top_f16_g11,setup_slack_ns,0.014135
-sab_top_f16_g11,synth_cells,25961
-sab_top_f16_g11,timed_endpoints,39605
-sab_top_f16_g11,wire_length_um,571018
+sab_top_f16_g11,power_mw,191.553
+sab_top_f16_g11,setup_slack_ns,0.008165
+sab_top_f16_g11,synth_cells,26052
+sab_top_f16_g11,timed_endpoints,39637
+sab_top_f16_g11,wire_length_um,556132
 sab_top_lp,bench_ingress_words_per_cycle,1
 sab_top_lp,bench_release_latency_cycles,8
 sab_top_lp,cell_area_um2,3810.7

@@ -1,0 +1,283 @@
+.. ============================================================================
+.. repairs_1_4.rst  Releases 1.4, 2.2 and 2.1: repairs of all three products
+.. ============================================================================
+
+=========================================================
+Releases 1.4, 2.2 and 2.1: repairs of all three products
+=========================================================
+
+1 What was repaired
+===================
+
+Three faults of the RTL and one check weaker than the specification were
+repaired in all three products: the 48-flow design (release 1.4, levels
+``sab_slice_f12`` and ``sab_top_f12``), the 64-flow derivative (release 2.2,
+``sab_slice_f16`` and ``sab_top_f16``) and its 1.1 GHz speed grade (release
+2.1, ``sab_slice_f16_g11`` and ``sab_top_f16_g11``). The RTL faults lie in
+source that all three share. ``rtl/`` and ``tb/`` stay locked, so the
+repairs are patches of each product's copy, applied after every other patch
+(``repairs/``). The speed grade has its own RTL repair
+(``repairs/rtl_g11.patch``), because its patches retime the flow table and
+the write side.
+
+The faults, their causes and the repairs are listed in the next table.
+
+=== ================================= ================================== ==================================
+#   Fault (interface section)         Cause                              Repair
+=== ================================= ================================== ==================================
+1   A ring access to the state SRAM   The slot request (``ring_block``)  A request in the cycle of a
+    waits while one-word packets      is raised once. In the cycle in    one-word packet is held by
+    keep coming, and its response     which a one-word packet opens it   ``ring_held`` and lowers ready
+    comes after the traffic stops     shares that packet's blocked       one cycle later through
+    (10.3, 6.1)                       cycle, so no transfer is removed   ``ring_gap`` in ``sab_ingress``
+                                      and the state SRAM gets no free
+                                      cycle
+2   Mapping bits [63:52] and state    The read path of                   The read path returns the whole
+    bits [63:48] read as 0 (8.1)      ``sab_flow_table`` masks them      word of either SRAM
+3   After a packet whose last word    ``sab_write_side`` writes and      A last word without a kept byte
+    has no kept byte, its flow holds  counts every word, while the read  after the first is neither
+    one word less than its region     side sends and frees               written nor counted and needs no
+    until its next packet leaves      ceil(length / 32)                  space; the packet's stop pointer
+    (5.1, 9.2)                                                           is the word before it
+4   Flat timing and the hand-off top  ``constraints/sab_top.sdc``        ``constraints/sab_flat.sdc``
+    constraints derate the slices'    derates only the top's SRAMs       gives the slices' SRAMs 10%
+    SRAMs by 5% instead of 10%                                           where the slices are read as
+    (specification 3)                                                    netlists; flat timing reads it
+                                                                         after the top's constraints, and
+                                                                         the hand-off top set carries it
+=== ================================= ================================== ==================================
+
+The slot of fault 1 makes a gap in the packet starts. A cycle that ``ready``
+lowers for a ring slot is no longer the blocked cycle of a one-word packet,
+so the starts around it lie at least three cycles apart. The state SRAM's
+reads follow the starts at a fixed distance, and its one-entry write-back
+buffer drains in the first cycle without a read. With reads three cycles
+apart, a cycle with no read and an empty buffer follows within six cycles,
+and the waiting access takes it. The first form of the repair put the held
+request into the input of ``block``. Synthesis then left the 288 west word
+registers without their clock gate (139 gates for 4,044 bits against 148 for
+4,332), which raised the derivative's idle power at SS to 13.1%. The held
+request now has registers of its own and leaves the gate in place.
+
+Bits [63:48] that traffic writes back stay 0, as interface 8.1 asks.
+
+2 Tests
+=======
+
+Each fault has a test in the project's bench, chained to an existing run
+with ``+then``, so the bench keeps 12 runs (``repairs/bench.patch``). The
+reference model counts a packet's region words as ceil(length / 32), at
+least one, and reads both tables' words whole (``repairs/model.patch``).
+
+============ =================== ==============================================
+Part         Run                 Case
+============ =================== ==============================================
+ring_slots   ``ring_reset``      One-word packets of unmapped flows 100 to 119
+                                 with ``in_tvalid`` high in every cycle, of two
+                                 mapped 48 kHz flows, and a one- and two-word
+                                 mix. Under each, 12 state reads, 3 mapping
+                                 reads and a state write pair start 0 to 2
+                                 cycles apart in the stream. Each response must
+                                 come within 64 ``ring_clk`` cycles of the
+                                 request's last byte, with the model's data
+table_bits   ``unwrap``          The high words of both tables written with
+                                 their upper bits set and read back whole, then
+                                 traffic that writes the state back, after
+                                 which bits [63:48] read 0
+empty_last   ``ready``           On one flow of each slice, a packet of n words
+                                 (n = 2 to 5) whose last word has no kept byte,
+                                 due at once, then 40, R - 60 and 20 words with
+                                 nothing due (R the reset region). DROPS must
+                                 read 0, and the three leave in order once due
+============ =================== ==============================================
+
+``make test-repairs-source`` runs the three parts on a copy with the
+repaired model and bench and the RTL as it was, and each must fail at the
+check that names its fault. On every product's copy it gave::
+
+    caught  +test=ring_reset +then=ring_slots: BENCH FAIL cycle 36784: ring slots: STATE_HIGH(126) read at 0x0afd answered 78 ring cycles after its request, limit 64
+    caught  +test=unwrap +then=table_bits: BENCH FAIL cycle 17634: MAP_HIGH(88) at 0x08b1 reads 0x000789a1, expected 0x185789a1
+    caught  +test=ready +then=empty_last: BENCH FAIL cycle 28234: DROPS of flow 4 at 0x4111 reads 0x00000001, expected 0x00000000
+
+(48-flow copy; the speed grade's ring part named ``STATE_HIGH(100)``). The
+``registers`` run fails on that copy too, since it writes ``STATE_HIGH(50)``
+= 0xFFFF0042 and the repaired model expects it back. With the RTL repairs
+every run passes in the four-state simulator on all three copies and on the
+derivative's 12-flow copy. Applied with one file of the repair left out
+(with the first form of the ingress repair), only the part of that file
+failed: the write side's ``empty_last``, the
+flow table's ``table_bits`` and ``registers``, the ingress's ``ring_slots``.
+The check that traffic clears bits [63:48] cannot fail on the old RTL, which
+masks them anyway. A copy whose write-back set them, made for the purpose
+and not kept, failed ``table_bits``.
+
+3 Layout
+========
+
+Fault 3 lies in the slice, so every slice layout changes, and faults 1 and 2
+lie in two units of the top. Each product was therefore built again from
+synthesis of its repaired copy, with the flow and recovery settings of its
+release, and not by an ECO. The 48-flow design had been built as release 1.1
+with the ECO of release 1.2 and the recovery of release 1.3 on top. It now
+builds like the 64-flow products from its own patched copy
+(``VARIANT=f12``, make's default), with the derivative's recovery settings,
+and its configurations are ``sab_slice_f12`` and ``sab_top_f12`` under the
+48-flow limits. The ECO stage and the configurations of releases 1.1 to 1.3
+stay in the tree and run with ``VARIANT`` empty, as at commit 1d21292; no
+product at this commit uses them.
+
+Every product keeps the pins, pin order and outlines of the release it
+replaces. The 48-flow design and the derivative now place every signal pin
+from their releases' final layouts, as the speed grade does:
+``scripts/dropin_f12.json`` was written by ``scripts/check_dropin.py
+reference`` in a checkout of 1d21292 after ``make abstract-slice lp-top``,
+and ``scripts/dropin_f16.json`` is release 2.0's. ``make check-dropin``
+compares the final outline and every pin of both levels with them.
+
+The layouts are deterministic. A rebuild of release 2.0 at 2991aad on this
+machine gave idle power of 11.97% at SS and 7.92% at TT, the figures of its
+closing run, and the derivative's slice routed to the same DEF with 4 and
+with 8 threads.
+
+4 Closure
+=========
+
+Four changes were made while the layouts were judged, each for a cause read
+in the reports.
+
+- Clock gating of the west word registers (section 1). With the first form
+  of the ring slot repair, the derivative's idle power read 12.73% and then
+  13.10% at SS against its 12.0% limit. The power breakdown showed the
+  top's idle clock and flop power 0.47 mW above release 2.0's, and the
+  synthesized netlists showed the 288 west word registers without their
+  gate. The second form keeps the gate.
+- Minimum port budgets. On the 48-flow design's first layouts
+  ``make check-port-budgets`` failed at FF: ``out_tready`` of ``u_slice3``
+  used 5.7 ps and ``reg_rdata`` of ``u_slice2`` 1.7 ps under the 0 ps
+  minimum, and on the derivative's ``out_tdata`` of ``u_slice1`` used 0.7 ps
+  under it, while the slice held its hold down to a floor of -24.4 ps or
+  less on each. The status and egress outputs and ``out_tready`` now take a
+  minimum budget of -20 ps in every product (``doc/budgets.rst``, section
+  10). The speed grade keeps 0 ps on its ``out_tready``, which the top's
+  register slice drives from a register: with -20 ps its slice padded that
+  input and its egress margin fell from 21.9 to 10.4 ps on ``out_tvalid``.
+- Hand-off read-back. On the speed grade the read-back of the top's egress
+  outputs missed its 5 ps tolerance by reading 11.6 ps (TT) and 8.1 ps (FF)
+  of hold off the layout. The port reference of those outputs is a register
+  slice entry behind a clock gate. In the layout the pessimism credit that
+  it shares with the other entries made a read pointer's path the worst at
+  the port, while the view's arc stands for the earliest arrival, which an
+  entry under the same gate gives (40.3 ps of hold without the credit,
+  against 69.6 ps with it). The read-back now times the layout without the
+  credit, and those ports read within 0.2 ps.
+- CI. All three CI lanes read the 48-flow design's copy, and two of them
+  stamped it at once, so one lane's draft stamp was moved away under the
+  other. CI now makes the copy before the lanes start, and every stamp
+  writes a draft of its own.
+
+5 Closing runs
+==============
+
+Each product's closing run is ``make signoff`` with its ``VARIANT`` on a
+clean checkout of f639575 (``SIGNOFF_JOBS=10``, the layouts built first with
+5 threads, which give the same DEFs as the default 8). The three checkouts
+ran side by side, their whole sign-off runs one at a time on the lock. Later
+commits change CI, documents, records and the flat check's message for a
+case without slice SRAMs, nothing that the layouts or sign-off read.
+
+5.1 Sign-off
+------------
+
+The sign-off figures of each level are given in the next table. Slack is in
+ps, setup at SS and hold at FF, and the mutant figures are caught over drawn
+for all modules and for control logic.
+
+================== ======== ====== ====== ========== ========== ======= =======
+Level              Verdict  Setup  Hold   Mutants    Mutants    IR drop Cells
+                                          (all)      (control)
+================== ======== ====== ====== ========== ========== ======= =======
+``sab_slice_f12``   PASS     +16.6  +8.0   28 of 30   17 of 20   0.28%   24,921
+``sab_top_f12``     PASS     +16.2  +5.9   29 of 30   20 of 20   1.22%   17,068
+``sab_slice_f16``   PASS     +11.3  +10.3  28 of 30   18 of 20   0.27%   28,902
+``sab_top_f16``     PASS     +19.6  +5.7   29 of 30   20 of 20   1.22%   16,983
+``sab_slice_g11``   PASS     +22.4  +8.1   26 of 30   17 of 20   0.29%   29,507
+================== ======== ====== ====== ========== ========== ======= =======
+
+Every whole run wrote its figures with ``--record``. The derivative's slice
+reads +11.3 ps of setup, under the +15 ps band (release 2.0: +14.8 ps); its
+worst paths run from the ingress inputs through the write side's commit,
+where the repair of fault 3 adds the empty-word select. Flat timing reads
+that slice at +11.7 ps. The speed grade's top was not signed off in this
+work (section 7).
+
+5.2 The project's checks
+------------------------
+
+The project's checks on the closing layouts are given in the next table.
+Slack and margins are in ps.
+
+============================== =============== =============== ===============
+Check                          48-flow         64-flow         1.1 GHz
+============================== =============== =============== ===============
+Flat setup (SS)                +16.1           +11.7           +9.0
+Flat hold (SS / FF)            +29.9 / +8.0    +25.9 / +8.0    +13.1 / +5.0
+Port budgets, least margin     10.3            12.1            32.8
+Port budgets, minimum side     12.2            6.7             9.3
+Clock insertion (SS)           408.3           388.7           377.1
+SLVT share (slice / top)       4.2% / 3.2%     4.1% / 4.0%     --
+Idle power (SS / TT)           12.31% / 8.46%  11.79% / 7.80%  12.01% / 8.54%
+Drop-in (outline, every pin)   PASS            PASS            PASS
+Scan, four-state, floorplan    PASS            PASS            not run
+============================== =============== =============== ===============
+
+The 48-flow and 64-flow figures come from the closing runs' own steps. The
+speed grade's were read with ``make check-flat-timing check-port-budgets
+check-dropin check-idle-power VARIANT=f16g11`` on its closing layouts ahead
+of its sign-off, and its other checks were not run in this work. Idle power
+misses the 12.0% target on the 48-flow design (12.31% at SS) and, by 0.01
+points, on the speed grade (12.01%); the specification's limit is 15%. The
+48-flow design now takes the derivative's recovery settings, in which the
+slice's clock tree keeps its class. A trial on its closing layouts with
+the tree step of release 1.3 (``SLICE_CLOCK_TREES=1``) read 11.24% at SS,
+flat setup +16.6 ps and hold +8.0 ps, but an egress port margin of 9.0 ps,
+under the 10 ps guard, and was not signed off.
+
+5.3 Flat timing with the derate
+-------------------------------
+
+With ``constraints/sab_flat.sdc`` emptied, flat timing of the 48-flow
+closing layouts read the same worst figures (+16.1, +29.9 and +8.0 ps).
+Its worst setup path ends at a slice SRAM's address pin, which the macro's
+cell derate does not touch, and none of the 30 worst setup paths starts at
+an SRAM's read. The flat figures of section 5.2 carry the 10% derate on all
+36 slice SRAMs.
+
+6 Hand-off
+==========
+
+``make handoff`` and ``make check-handoff`` ran in the 48-flow closing
+checkout: every port of both levels and modes agrees with the layout within
+2.2 ps at SS, TT and FF, resets within 0.7 ps, ``make test-handoff`` rejected
+its six wrong views and ``make check-handoff-names`` passed. The hand-off
+top constraints now end with ``constraints/sab_flat.sdc``. In the derivative's closing checkout the same read-back agreed within 2.6 ps, resets within 0.8 ps. The
+speed grade's views were read back on its earlier layouts of this work only,
+where the egress outputs agreed within 0.2 ps of hold once the read-back left
+out the pessimism credit (section 4).
+
+7 Open and not run
+==================
+
+- The speed grade's top (``sab_top_f16_g11``) was not signed off, and its
+  hand-off views and its project checks other than those of section 5.2 were
+  not run on the closing layouts, for want of time in this work: each whole
+  run took 40 to 50 minutes, one at a time. The speed grade's slice has SIGNOFF PASS with ``--record``.
+- Idle power misses the 12.0% target on the 48-flow design (12.31% at SS)
+  and on the speed grade (12.01%). The trial of section 5.2 is the next
+  step for the 48-flow design.
+- Bands under target: the derivative's slice sign-off setup +11.3 ps and
+  flat setup +11.7 ps, the speed grade's flat setup +9.0 ps (u_slice2) and
+  flat hold +5.0 ps at FF, against +15 and +5 ps.
+- The release runs (``signoff run --release``) were not run on any of the
+  repaired levels.
+- Mutant survivors within the bars are named in the sign-off reports; none
+  lies in the repaired logic.
