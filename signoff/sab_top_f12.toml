@@ -19,12 +19,14 @@ gds   = "build/f12/sab_top_lp/final/sab_top.gds"
 # ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
-# The top after its route and ECO is the start of the leakage recovery, which
-# only swaps cells to a slower threshold class of the same footprint and
-# leaves the top's clock tree in its class.
+# The routed top is the start of the leakage recovery, which only swaps cells
+# to a slower threshold class of the same footprint. It moves the buffers of
+# the top's tree that drive registers one class slower as well, so the tree's
+# nets, sinks and places stay, but not its cells' classes, and the clock tree
+# is not among the frozen items.
 [frozen]
 start = "build/f12/sab_top/final/sab_top.def"
-keep  = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
+keep  = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
 
 [[goal]]
 figure = "cells_added"
