@@ -425,11 +425,12 @@ The derivative (``FLOWS`` = 16, specification section 10) has the ports,
 pins, layers, clocks, resets, modes, edge budgets, register ring and scan
 of the 48-flow design. Its views are built by ``make handoff VARIANT=f16``
 into ``build/f16/handoff/`` under the names of section 1. What differs from
-the 48-flow views is given in the next table, from the derivative's closing
-run (``runs/derivative_2_0.rst``, section 8).
+the 48-flow views is given in the next table, from the closing runs of the
+repaired products (``runs/repairs_1_4.rst``, section 5), whose outlines and
+pins are those of releases 1.3 and 2.0.
 
 ============================== ============================ ============================
-Item                           48-flow design (release 1.3) 64-flow derivative (2.0)
+Item                           48-flow design (release 1.4) 64-flow derivative (2.2)
 ============================== ============================ ============================
 Top outline                    570.456 x 267.840 um         580.932 x 272.160 um
 Slice outline                  135.00 x 216.00 um           137.70 x 220.32 um
@@ -442,19 +443,20 @@ South pins ``core_clk``,       283.3-284.4 um               288.5-288.6 um
 ``core_rst_n``
 West pins                      11.6-49.0 um                 10.7-48.8 um
 Flows, ``ID`` value            48, 0x5AB0_000C              64, 0x5AB0_0010
-Clock insertion, latest flop   379.8 ps at SS               393.4 ps at SS
-Full-load cell power (SS)      35.915 mW                    40.580 mW
-Idle power (SS, TT)            11.35%, 8.47%                11.97%, 7.92%
+Clock insertion, latest flop   413.2 ps at SS               388.7 ps at SS
+Full-load cell power (SS)      35.722 mW                    40.538 mW
+Idle power (SS, TT)            10.98%, 8.30%                11.79%, 7.80%
 ============================== ============================ ============================
 
 The east pins keep their spans. The bump array of section 2 serves the
 derivative's die unchanged, every pad lying within it, and the static drop
 shares are the same.
 
-The egress outputs are the derivative's tightest ports at the top. Timed with
-the slice views, as sign-off times the top, ``out0_tdata[170]`` keeps
+In release 2.0 the egress outputs were the derivative's tightest ports at
+the top, as the following figures of its closing run show. Timed with
+the slice views, as sign-off times the top, ``out0_tdata[170]`` kept
 +5.7 ps at SS against the 550 ps south-edge budget; flat timing of both
-levels gives +41.1 ps at the same port. The arrivals agree within 0.1 ps.
+levels gave +41.1 ps at the same port. The arrivals agree within 0.1 ps.
 The required times differ by 35.5 ps, of which 13.7 ps comes from the
 reference register of the port delays (the register nearest the mean clock
 arrival, a register of the top's strip against the views and one of
@@ -481,19 +483,19 @@ handoff VARIANT=f16g11`` into ``build/f16g11/handoff/`` and carry the suffix
 Their SDC copies start with the speed grade's settings
 (``constraints/speed_g11.sdc``).
 
-What differs for the chip is given in the next table, from the speed grade's
-layouts (``runs/speed_2_1.rst``), whose power is an estimate with the scaled
-macro powers.
+What differs for the chip is given in the next table, from the closing runs
+of the repaired derivative and speed grade (``runs/repairs_1_4.rst``), whose
+power is an estimate with the scaled macro powers.
 
 ============================ ======================= =======================
-Item                         64 flows, 1.0 GHz (2.0) 64 flows, 1.1 GHz (2.1)
+Item                         64 flows, 1.0 GHz (2.2) 64 flows, 1.1 GHz (2.1)
 ============================ ======================= =======================
 ``core_clk`` in ``func``     1.0 ns                  0.909 ns
 Release latency              8 cycles (8.0 ns)       9 cycles (8.2 ns)
 Register access on the ring  as in release 1.0       one more core cycle
-Clock insertion, latest flop 393.4 ps at SS          376.8 ps at SS
-Full-load cell power (SS)    40.580 mW               52.901 mW
-Idle power (SS, TT)          11.97%, 7.92%           11.88%, 8.34%
+Clock insertion, latest flop 388.7 ps at SS          380.7 ps at SS
+Full-load cell power (SS)    40.538 mW               52.046 mW
+Idle power (SS, TT)          11.79%, 7.80%           12.01%, 8.54%
 Macro power at full load     4.0, 2.5, 1.5 mW        4.4, 2.75, 1.65 mW
 Outlines, pins, bumps        as released             the same
 ============================ ======================= =======================

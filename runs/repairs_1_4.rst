@@ -120,8 +120,8 @@ synthesis of its repaired copy, with the flow and recovery settings of its
 release, and not by an ECO. The 48-flow design had been built as release 1.1
 with the ECO of release 1.2 and the recovery of release 1.3 on top. It now
 builds like the 64-flow products from its own patched copy
-(``VARIANT=f12``, make's default), with the derivative's recovery settings,
-and its configurations are ``sab_slice_f12`` and ``sab_top_f12`` under the
+(``VARIANT=f12``, make's default), with the derivative's recovery settings
+but for its clock trees (section 4), and its configurations are ``sab_slice_f12`` and ``sab_top_f12`` under the
 48-flow limits. The ECO stage and the configurations of releases 1.1 to 1.3
 stay in the tree and run with ``VARIANT`` empty, as at commit 1d21292; no
 product at this commit uses them.
@@ -170,6 +170,36 @@ in the reports.
   entry under the same gate gives (40.3 ps of hold without the credit,
   against 69.6 ps with it). The read-back now times the layout without the
   credit, and those ports read within 0.2 ps.
+- Idle power of the 48-flow design. Its first closing layouts (f639575),
+  built with the derivative's recovery settings, read 12.31% at SS against
+  the 12.0% target. The breakdown gave 0.64 mW at SS to the leakage of the
+  four slices' clock trees, which stay SLVT and idle behind the slices'
+  entry gates, and 0.15 mW to the top's. Four forms of the tree step of
+  release 1.3 were tried on those layouts, in a copy of that checkout with
+  the settings given on make's command line, each followed by the project's
+  checks, as the next table gives. The egress margin is counted from each
+  slice's mean clock arrival, against the output reference of the top,
+  which lies at the mean of all registers, so it follows the slice's
+  registers against the top's. The 48-flow design now takes the second form
+  (``variants/f12/variant.mk``), which leaves the egress margin 0.4 ps under
+  the 10 ps guard band of release 1.3; the top's sign-off no longer freezes
+  its tree's classes.
+
+  ====================================== ======= ============= ============ =======
+  Trees moved one class slower           Idle SS Egress margin Flat hold FF Budgets
+  ====================================== ======= ============= ============ =======
+  none (f639575)                         12.31%  10.3 ps       +8.0 ps      pass
+  slice, buffers driving registers       11.24%  9.0 ps        +8.0 ps      pass
+  both levels, buffers driving registers 10.98%  9.6 ps        +7.8 ps      pass
+  slice, and the top's two lowest levels 10.73%  9.9 ps        +6.4 ps      pass
+  slice, and the top's whole tree        --      --            --           fail
+  ====================================== ======= ============= ============ =======
+
+  With the top's whole tree moved, ``reg_rdata`` of ``u_slice1`` used 17.5
+  ps under its minimum budget at SS and the recovery's hold at FF ended at
+  +4.9 ps. The two-level form gains 0.3 ps of margin for 1.4 ps of flat
+  hold, and its recovery left the top's hold at +6.4 ps, under its +8 ps
+  band.
 - CI. All three CI lanes read the 48-flow design's copy, and two of them
   stamped it at once, so one lane's draft stamp was moved away under the
   other. CI now makes the copy before the lanes start, and every stamp
@@ -179,11 +209,17 @@ in the reports.
 ==============
 
 Each product's closing run is ``make signoff`` with its ``VARIANT`` on a
-clean checkout of f639575 (``SIGNOFF_JOBS=10``, the layouts built first with
-5 threads, which give the same DEFs as the default 8). The three checkouts
-ran side by side, their whole sign-off runs one at a time on the lock. Later
-commits change CI, documents, records and the flat check's message for a
-case without slice SRAMs, nothing that the layouts or sign-off read.
+clean checkout (``SIGNOFF_JOBS=10``, the layouts built with 5 threads, which
+give the same DEFs as the default 8). The derivative's and the speed grade's
+ran at f639575, their whole sign-off runs one at a time on the lock; the
+speed grade's top was signed off after the others, on the same checkout and
+layouts (``make signoff-top-lp VARIANT=f16g11``), and its remaining checks
+and hand-off followed there. The 48-flow design's closing run is that of
+35c41fd, which changes only its recovery settings and its top's frozen
+items: its build folder started as a copy of its f639575 run's, so the
+stages whose inputs' content changed were redone, the recovery of both
+levels and all that follows, and the earlier stages were kept. Later
+commits change documents and records only.
 
 5.1 Sign-off
 ------------
@@ -196,19 +232,24 @@ for all modules and for control logic.
 Level              Verdict  Setup  Hold   Mutants    Mutants    IR drop Cells
                                           (all)      (control)
 ================== ======== ====== ====== ========== ========== ======= =======
-``sab_slice_f12``   PASS     +16.6  +8.0   28 of 30   17 of 20   0.28%   24,921
-``sab_top_f12``     PASS     +16.2  +5.9   29 of 30   20 of 20   1.22%   17,068
+``sab_slice_f12``   PASS     +17.3  +9.7   28 of 30   17 of 20   0.28%   24,921
+``sab_top_f12``     PASS     +25.1  +5.8   29 of 30   20 of 20   1.22%   17,068
 ``sab_slice_f16``   PASS     +11.3  +10.3  28 of 30   18 of 20   0.27%   28,902
 ``sab_top_f16``     PASS     +19.6  +5.7   29 of 30   20 of 20   1.22%   16,983
 ``sab_slice_g11``   PASS     +22.4  +8.1   26 of 30   17 of 20   0.29%   29,507
+``sab_top_g11``     PASS     +8.2   +4.8   29 of 30   19 of 20   1.35%   26,052
 ================== ======== ====== ====== ========== ========== ======= =======
 
 Every whole run wrote its figures with ``--record``. The derivative's slice
 reads +11.3 ps of setup, under the +15 ps band (release 2.0: +14.8 ps); its
 worst paths run from the ingress inputs through the write side's commit,
 where the repair of fault 3 adds the empty-word select. Flat timing reads
-that slice at +11.7 ps. The speed grade's top was not signed off in this
-work (section 7).
+that slice at +11.7 ps. The speed grade's top passes with setup +8.2 ps and
+hold +4.8 ps, both under the bands: its worst setup path runs from the
+steering unit to slice 3's port register
+(``u_steer.out_data[88]`` to ``u_port3.slice_in_data[88]``), and its worst
+hold path from ``time_base[7]`` to the west capture register
+``u_timestamp.time_west[7]``, whose minimum input budget is 0 ps.
 
 5.2 The project's checks
 ------------------------
@@ -219,65 +260,74 @@ Slack and margins are in ps.
 ============================== =============== =============== ===============
 Check                          48-flow         64-flow         1.1 GHz
 ============================== =============== =============== ===============
-Flat setup (SS)                +16.1           +11.7           +9.0
-Flat hold (SS / FF)            +29.9 / +8.0    +25.9 / +8.0    +13.1 / +5.0
-Port budgets, least margin     10.3            12.1            32.8
-Port budgets, minimum side     12.2            6.7             9.3
-Clock insertion (SS)           408.3           388.7           377.1
-SLVT share (slice / top)       4.2% / 3.2%     4.1% / 4.0%     --
-Idle power (SS / TT)           12.31% / 8.46%  11.79% / 7.80%  12.01% / 8.54%
+Flat setup (SS)                +16.6           +11.7           +9.0
+Flat hold (SS / FF)            +22.4 / +7.8    +25.9 / +8.0    +13.1 / +5.0
+Port budgets, least margin     9.6             12.1            32.8
+Port budgets, minimum side     12.1            6.7             9.3
+Clock insertion (SS)           413.2           388.7           380.7
+SLVT share (slice / top)       3.7% / 1.7%     4.1% / 4.0%     2.1% / 9.7%
+Idle power (SS / TT)           10.98% / 8.30%  11.79% / 7.80%  12.01% / 8.54%
 Drop-in (outline, every pin)   PASS            PASS            PASS
-Scan, four-state, floorplan    PASS            PASS            not run
+Scan, four-state, floorplan    PASS            PASS            PASS
 ============================== =============== =============== ===============
 
 The 48-flow and 64-flow figures come from the closing runs' own steps. The
-speed grade's were read with ``make check-flat-timing check-port-budgets
-check-dropin check-idle-power VARIANT=f16g11`` on its closing layouts ahead
-of its sign-off, and its other checks were not run in this work. Idle power
-misses the 12.0% target on the 48-flow design (12.31% at SS) and, by 0.01
-points, on the speed grade (12.01%); the specification's limit is 15%. The
-48-flow design now takes the derivative's recovery settings, in which the
-slice's clock tree keeps its class. A trial on its closing layouts with
-the tree step of release 1.3 (``SLICE_CLOCK_TREES=1``) read 11.24% at SS,
-flat setup +16.6 ps and hold +8.0 ps, but an egress port margin of 9.0 ps,
-under the 10 ps guard, and was not signed off.
+speed grade's flat timing, port budgets, drop-in and idle power were read
+with ``make check-flat-timing check-port-budgets check-dropin
+check-idle-power VARIANT=f16g11`` on its closing layouts ahead of its top's
+sign-off, and its other checks and the bench runs outside sign-off
+(``make check-slvt check-scan-slice check-scan-top check-fourstate
+check-fourstate-layout test-fourstate-layout check-insertion check-slice
+check-top bench-fourstate bench-fourstate-12 test-far-past-mutant
+test-far-past-source test-latency-stage test-bench-assertion
+power-breakdown bench-compiled-12``) after it, on the same layouts; every
+one passed. Idle power misses the 12.0% target on the speed grade by 0.01
+points (12.01% at SS); the specification's limit is 15%, and section 11.4
+of the specification holds the speed grade to 12.0% where the clock allows.
+The 48-flow design meets it with the clock trees of both levels in its
+recovery (section 4), whose egress margin of 9.6 ps misses the 10 ps guard
+band of release 1.3 by 0.4 ps, while the budget itself holds.
 
 5.3 Flat timing with the derate
 -------------------------------
 
 With ``constraints/sab_flat.sdc`` emptied, flat timing of the 48-flow
-closing layouts read the same worst figures (+16.1, +29.9 and +8.0 ps).
+design's layouts of f639575 read the same worst figures as with it (+16.1,
++29.9 and +8.0 ps).
 Its worst setup path ends at a slice SRAM's address pin, which the macro's
 cell derate does not touch, and none of the 30 worst setup paths starts at
-an SRAM's read. The flat figures of section 5.2 carry the 10% derate on all
-36 slice SRAMs.
+an SRAM's read. That case was not repeated on the layouts of 35c41fd. The
+flat figures of section 5.2 carry the 10% derate on all 36 slice SRAMs.
 
 6 Hand-off
 ==========
 
-``make handoff`` and ``make check-handoff`` ran in the 48-flow closing
-checkout: every port of both levels and modes agrees with the layout within
-2.2 ps at SS, TT and FF, resets within 0.7 ps, ``make test-handoff`` rejected
-its six wrong views and ``make check-handoff-names`` passed. The hand-off
-top constraints now end with ``constraints/sab_flat.sdc``. In the derivative's closing checkout the same read-back agreed within 2.6 ps, resets within 0.8 ps. The
-speed grade's views were read back on its earlier layouts of this work only,
-where the egress outputs agreed within 0.2 ps of hold once the read-back left
-out the pessimism credit (section 4).
+``make handoff``, ``make check-handoff``, ``make test-handoff``, ``make
+check-handoff-names`` and ``make test-handoff-names`` ran in each product's
+closing checkout after its whole run. Every port of both levels and modes
+agrees with the layout at SS, TT and FF within 2.2 ps on the 48-flow design
+(35c41fd), 2.6 ps on the derivative and 1.1 ps on the speed grade (both
+f639575), the reset inputs within 0.8 ps. On every product ``make
+test-handoff`` rejected its six wrong views, and the name checks passed and
+rejected their wrong views. The derivative's tests ran on its closing
+layouts after its whole run had ended, beside its read-back once more, which
+gave the same figures. The hand-off top constraints
+end with ``constraints/sab_flat.sdc``.
 
 7 Open and not run
 ==================
 
-- The speed grade's top (``sab_top_f16_g11``) was not signed off, and its
-  hand-off views and its project checks other than those of section 5.2 were
-  not run on the closing layouts, for want of time in this work: each whole
-  run took 40 to 50 minutes, one at a time. The speed grade's slice has SIGNOFF PASS with ``--record``.
-- Idle power misses the 12.0% target on the 48-flow design (12.31% at SS)
-  and on the speed grade (12.01%). The trial of section 5.2 is the next
-  step for the 48-flow design.
+- Idle power misses the 12.0% target on the speed grade by 0.01 points
+  (12.01% at SS, 8.54% at TT); the specification's limit is 15%. Its
+  recovery keeps the slice's tree in its class, as the derivative's does;
+  the tree step of section 4 was not tried on it.
 - Bands under target: the derivative's slice sign-off setup +11.3 ps and
-  flat setup +11.7 ps, the speed grade's flat setup +9.0 ps (u_slice2) and
-  flat hold +5.0 ps at FF, against +15 and +5 ps.
+  flat setup +11.7 ps; the speed grade's top sign-off setup +8.2 ps and
+  hold +4.8 ps, flat setup +9.0 ps (``u_slice2``) and flat hold +5.0 ps at
+  FF, against +15 and +5 ps; the 48-flow design's egress port margin 9.6 ps
+  against the 10 ps guard band.
 - The release runs (``signoff run --release``) were not run on any of the
-  repaired levels.
+  repaired levels, so releases 1.4, 2.1 and 2.2 are not cut.
 - Mutant survivors within the bars are named in the sign-off reports; none
-  lies in the repaired logic.
+  lies in a line that the repair patches change (read from the closing
+  runs' notes against the patches' hunks).

@@ -20,10 +20,10 @@ sab_slice_f12,core_area_um2,25077.6
 sab_slice_f12,die_area_um2,29160
 sab_slice_f12,excepted_endpoints,0
 sab_slice_f12,exceptions,4
-sab_slice_f12,hold_slack_ns,0.00801
+sab_slice_f12,hold_slack_ns,0.009687
 sab_slice_f12,period_ns,1
-sab_slice_f12,power_mw,40.9216
-sab_slice_f12,setup_slack_ns,0.016577
+sab_slice_f12,power_mw,40.8864
+sab_slice_f12,setup_slack_ns,0.01732
 sab_slice_f12,synth_cells,24921
 sab_slice_f12,timed_endpoints,32926
 sab_slice_f12,wire_length_um,335161
@@ -106,11 +106,11 @@ sab_top_f12,core_area_um2,28340.3
 sab_top_f12,die_area_um2,152791
 sab_top_f12,excepted_endpoints,2629
 sab_top_f12,exceptions,11
-sab_top_f12,hold_slack_ns,0.005854
+sab_top_f12,hold_slack_ns,0.005827
 sab_top_f12,max_delays_ns,11
 sab_top_f12,period_ns,1
-sab_top_f12,power_mw,177.511
-sab_top_f12,setup_slack_ns,0.016219
+sab_top_f12,power_mw,177.324
+sab_top_f12,setup_slack_ns,0.025068
 sab_top_f12,synth_cells,17068
 sab_top_f12,timed_endpoints,29151
 sab_top_f12,wire_length_um,521659

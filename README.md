@@ -46,19 +46,28 @@ out again from synthesis of its repaired copy, with the pins, pin order and
 outlines of the release it replaces.
 
 Results of the closing runs (`make signoff` with each product's `VARIANT`
-on clean checkouts of f639575, their whole sign-off runs one at a time):
+on clean checkouts, their whole sign-off runs one at a time; the 48-flow
+design's at 35c41fd, the others at f639575):
 
 - **48-flow design, release 1.4** (`sab_slice_f12`, `sab_top_f12`):
-  SIGNOFF PASS at both levels with `--record`. Every check of the project's
-  own passes but idle power, 12.31% at SS against the 12.0% target
-  (specification: 15%). The hand-off views read back within 2.2 ps.
+  SIGNOFF PASS at both levels with `--record`, and every check of the
+  project's own passes, idle power at 10.98% at SS. Its leakage recovery
+  moves the register-driving buffers of both levels' clock trees one class
+  slower, which leaves the egress port margin at 9.6 ps, 0.4 ps under the
+  10 ps guard band. The hand-off views read back within 2.2 ps.
 - **64-flow derivative, release 2.2** (`sab_slice_f16`, `sab_top_f16`):
   SIGNOFF PASS at both levels with `--record`, and every check of the
-  project's own passes, idle power at 11.79% at SS. The hand-off views read back within 2.6 ps.
+  project's own passes, idle power at 11.79% at SS. The hand-off views read
+  back within 2.6 ps.
 - **1.1 GHz speed grade, release 2.1** (`sab_slice_f16_g11`,
-  `sab_top_f16_g11`): SIGNOFF PASS for the slice with `--record` (setup +22.4 ps, hold +8.1 ps). The top was not signed off in this work, so
-  release 2.1 is not cut. On its closing layouts flat timing, port budgets
-  and drop-in pass, and idle power reads 12.01% at SS.
+  `sab_top_f16_g11`): SIGNOFF PASS at both levels with `--record`, the top
+  at setup +8.2 ps and hold +4.8 ps, under the bands. Every check of the
+  project's own passes but idle power, 12.01% at SS against the 12.0%
+  target (specification: 15%). The hand-off views read back within 1.1 ps.
+
+No release run (`signoff run --release`) was made on a repaired level, so
+releases 1.4, 2.1 and 2.2 are not cut. The misses are rows of
+`signoff/pending`.
 
 The layouts and configurations of releases 1.1 to 1.3 (the ECO stage of
 release 1.2, `signoff/sab_top_eco.toml`, `sab_slice_lp.toml`,
@@ -72,9 +81,9 @@ commit 1d21292.
 | 1.2 | d8386e2 | Far-past discard, as an ECO on the routed top of release 1.1 | SIGNOFF PASS for `sab_slice` and `sab_top_eco`, release runs passed, hand-off read-back passed (`runs/eco_1_2.rst`) |
 | 1.3 | 1d21292 | Leakage recovery by threshold class on the signed-off layouts of both levels | SIGNOFF PASS for `sab_slice_lp` and `sab_top_lp`, release runs passed, hand-off read-back passed (`runs/power_1_3.rst`) |
 | 2.0 | 2991aad | The 64-flow derivative (`FLOWS` = 16), synthesis to sign-off, beside the 48-flow design of release 1.3 | SIGNOFF PASS for `sab_slice_f16` and `sab_top_f16`, release runs passed, hand-off read-back passed at SS, TT and FF (`runs/derivative_2_0.rst`) |
-| 1.4 | f639575 | The 48-flow design from synthesis of its repaired copy, with release 1.3's pins and outlines | SIGNOFF PASS for `sab_slice_f12` and `sab_top_f12`, hand-off read-back passed; idle power over its target; release runs not run (`runs/repairs_1_4.rst`) |
-| 2.2 | f639575 | The repairs in the 64-flow derivative, from synthesis, with release 2.0's pins and outlines | SIGNOFF PASS for `sab_slice_f16` and `sab_top_f16`; release runs not run (`runs/repairs_1_4.rst`) |
-| 2.1 | -- | The 1.1 GHz speed grade of the 64-flow derivative, with the repairs | SIGNOFF PASS for `sab_slice_f16_g11`; top not signed off in this work, release not cut (`runs/speed_2_1.rst`, `runs/repairs_1_4.rst`) |
+| 1.4 | 35c41fd | The 48-flow design from synthesis of its repaired copy, with release 1.3's pins and outlines, and the clock trees of both levels in its recovery | SIGNOFF PASS for `sab_slice_f12` and `sab_top_f12`, every project check passed, hand-off read-back passed; release runs not run, not cut (`runs/repairs_1_4.rst`) |
+| 2.2 | f639575 | The repairs in the 64-flow derivative, from synthesis, with release 2.0's pins and outlines | SIGNOFF PASS for `sab_slice_f16` and `sab_top_f16`, every project check passed, hand-off read-back passed; release runs not run, not cut (`runs/repairs_1_4.rst`) |
+| 2.1 | f639575 | The 1.1 GHz speed grade of the 64-flow derivative, with the repairs | SIGNOFF PASS for `sab_slice_f16_g11` and `sab_top_f16_g11`, hand-off read-back passed; idle power 0.01 points over its target; release runs not run, not cut (`runs/speed_2_1.rst`, `runs/repairs_1_4.rst`) |
 
 A checkout of any release commit builds its release with `make signoff`,
 from 2.0 on the derivative with `make signoff-f16`, and at this commit the
@@ -99,11 +108,16 @@ Closed:
 - The slices' SRAM derate of 10% in flat timing and the hand-off top
   constraints (`constraints/sab_flat.sdc`), met by flat timing on every
   product's closing layouts.
-- The 48-flow design and the derivative from synthesis to a merged GDS,
-  signed off at both levels by the sign-off command, with flat timing, port
-  budgets on both sides, clock insertion, SLVT share, scan shift, four-state
-  reset, floorplan, channel, outline and drop-in checks of the project's
-  own, each seen to fail on a bad input.
+- All three products from synthesis to a merged GDS, signed off at both
+  levels by the sign-off command, with flat timing, port budgets on both
+  sides, clock insertion, SLVT share, scan shift, four-state reset,
+  floorplan, channel, outline and drop-in checks of the project's own, each
+  seen to fail on a bad input; all pass on every product but the speed
+  grade's idle power.
+- Idle power of the 48-flow design within its 12.0% target (10.98% at SS),
+  with the clock trees of both levels in its recovery.
+- Hand-off views of every product, read back against the layouts within
+  2.6 ps at every port of both levels and modes.
 - Minimum port budgets of -20 ps for the egress and status outputs and
   `out_tready` (`doc/budgets.rst`, section 10), which the closing layouts of
   every product meet in both modes.
@@ -115,19 +129,15 @@ Closed:
   RTL, budgets and drop-in of release 2.1, all carried into the repaired
   products.
 
-Open:
+Open (each a row of `signoff/pending`):
 
-- The speed grade's top, `sab_top_f16_g11`, was not signed off, nor were
-  the speed grade's hand-off views, scan, four-state and SLVT checks run on
-  its closing layouts, for want of time: each whole run took 40 to 50
-  minutes, one at a time. Release 2.1 is not cut.
-- Idle power over the 12.0% target: 48-flow design 12.31% at SS, speed
-  grade 12.01% (specification: 15%). On the 48-flow layouts the slice's tree
-  step of release 1.3 read 11.24% but an egress port margin of 9.0 ps, under
-  the 10 ps guard; it was not signed off.
+- Idle power of the speed grade 12.01% at SS, 0.01 points over the 12.0%
+  target (specification: 15%).
 - Bands missed: the derivative's slice sign-off setup +11.3 ps and flat
-  setup +11.7 ps, the speed grade's flat setup +9.0 ps and flat hold +5.0 ps
-  at FF, against +15 and +5 ps.
+  setup +11.7 ps; the speed grade's top sign-off setup +8.2 ps and hold
+  +4.8 ps, flat setup +9.0 ps and flat hold +5.0 ps at FF, against +15 and
+  +5 ps; the 48-flow design's egress port margin 9.6 ps against the 10 ps
+  guard band.
 - No release run (`signoff run --release`) was made on a repaired level.
 - Carried over: mutant survivors within the bars (named in the records),
   and power and drop resting on the SRAMs' typical-only views, so they are
@@ -135,18 +145,18 @@ Open:
 
 ## Targets and results
 
-The 48-flow design's targets were measured in its closing run at f639575,
+The 48-flow design's targets were measured in its closing run at 35c41fd,
 as the next table gives.
 
 | Target | Limit | Result, 48-flow design (release 1.4) | Check |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz, SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +16.6 ps (SS), hold +8.0 ps (FF), SIGNOFF PASS | sign-off `sab_slice_f12` |
-| Core clock, top | 1.0 GHz, SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +16.2 ps (SS), hold +5.9 ps (FF), SIGNOFF PASS | sign-off `sab_top_f12` |
-| Flat timing, every instance | no negative slack, func and shift; bands; slice SRAMs derated 10% | setup +16.1 ps (SS), hold +29.9 ps (SS), +8.0 ps (FF) | `check-flat-timing` |
-| Slice port budgets | both sides, func and shift; 10 ps inside | every group fits, least margin 10.3 ps (`out_tkeep`), minimum side 12.2 ps (`in_data` at FF) | `check-port-budgets` |
-| Clock insertion | at most 595 ps, level means balanced | 408.3 ps (SS), level means within 30 ps | `check-insertion` |
-| SLVT share | at most 32% per level | slice 4.2%, top 3.2% | `check-slvt` |
-| Idle power | at most 12.0% at SS and TT (specification: 15%) | 12.31% at SS (over), 8.46% at TT | `check-idle-power` (fails) |
+| Core clock, slice | 1.0 GHz, SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +17.3 ps (SS), hold +9.7 ps (FF), SIGNOFF PASS | sign-off `sab_slice_f12` |
+| Core clock, top | 1.0 GHz, SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +25.1 ps (SS), hold +5.8 ps (FF), SIGNOFF PASS | sign-off `sab_top_f12` |
+| Flat timing, every instance | no negative slack, func and shift; bands; slice SRAMs derated 10% | setup +16.6 ps (SS), hold +22.4 ps (SS), +7.8 ps (FF) | `check-flat-timing` |
+| Slice port budgets | both sides, func and shift; 10 ps inside | every group fits, least margin 9.6 ps (`out_tkeep`, 0.4 ps under the guard), minimum side 12.1 ps (`in_data` at FF) | `check-port-budgets` |
+| Clock insertion | at most 595 ps, level means balanced | 413.2 ps (SS), level means within 30 ps | `check-insertion` |
+| SLVT share | at most 32% per level | slice 3.7%, top 1.7% | `check-slvt` |
+| Idle power | at most 12.0% at SS and TT (specification: 15%) | 10.98% at SS, 8.30% at TT | `check-idle-power` |
 | Static IR drop | 1.2% slice, 1.8% top | slice 0.28%, top 1.22% (estimates) | sign-off `ir` |
 | Outlines and pins | release 1.3's | 135.00 x 216.00 um and 570.456 x 267.840 um, channels 10.152 um, every pin as in release 1.3 | `check-dropin`, `check-slice`, `check-top` |
 | Cells | slice 24,000, top 15,000 (plan) | slice 24,921, top 17,068 (sign-off's count of the synthesized netlists) | sign-off `size` |
@@ -173,9 +183,27 @@ f639575, as the next table gives.
 | Release latency, throughput | at most 9 cycles, 1 word per cycle | 8 cycles, 1.000 | bench `latency`, `workload` |
 | Scan, four-state reset | every chain shifts; no unknown control output | 8 slice chains, 9 top chains; four-state passes | `check-scan-*`, `check-fourstate*` |
 | Mutants | 26 of 30, 14 of 20 | slice 28 of 30, 18 of 20; top 29 of 30, 20 of 20 | sign-off `mutants` |
-| Hand-off views | within 5 ps at SS, TT and FF | within 2.6 ps at every port of both levels and modes, resets within 0.8 ps | `check-handoff` |
+| Hand-off views | within 5 ps at SS, TT and FF | within 2.6 ps at every port of both levels and modes, resets within 0.8 ps; names checked; six wrong views rejected | `check-handoff`, `test-handoff` |
 
-The speed grade's slice (`sab_slice_f16_g11`) has SIGNOFF PASS in its closing run at f639575: setup +22.4 ps (SS), hold +8.1 ps (FF), IR drop 0.29%, mutants 26 of 30 and 17 of 20, 29,507 cells. On its closing layouts flat timing reads setup +9.0 ps and hold +13.1 ps (SS) and +5.0 ps (FF), the port budgets keep a least margin of 32.8 ps and a minimum side of 9.3 ps, the drop-in check passes, and idle power reads 12.01% at SS and 8.54% at TT. Its top has not been signed off, and its figures of release 2.1's first closing run (`runs/speed_2_1.rst`) are those of the unrepaired design.
+The speed grade's targets were measured in its closing run at f639575, its
+top signed off after the other products' runs, as the next table gives.
+
+| Target | Limit | Result, 1.1 GHz speed grade (release 2.1) | Check |
+|---|---|---|---|
+| Core clock, slice | 1.1 GHz (0.909 ns), SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +22.4 ps (SS), hold +8.1 ps (FF), SIGNOFF PASS | sign-off `sab_slice_f16_g11` |
+| Core clock, top | 1.1 GHz (0.909 ns), SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +8.2 ps (SS) and hold +4.8 ps (FF), both under the band, SIGNOFF PASS | sign-off `sab_top_f16_g11` |
+| Flat timing, every instance | no negative slack, func and shift; bands; slice SRAMs derated 10% | setup +9.0 ps (SS, under the band), hold +13.1 ps (SS), +5.0 ps (FF) | `check-flat-timing` |
+| Slice port budgets | both sides, func and shift; 10 ps inside | every group fits, least margin 32.8 ps, minimum side 9.3 ps | `check-port-budgets` |
+| Clock insertion | at most 595 ps, level means balanced | 380.7 ps (SS), level means within 30 ps | `check-insertion` |
+| SLVT share | at most 32% per level | slice 2.1%, top 9.7% | `check-slvt` |
+| Idle power | at most 12.0% at SS and TT where the clock allows (specification: 15%) | 12.01% at SS (over by 0.01 points), 8.54% at TT | `check-idle-power` (fails) |
+| Static IR drop | 1.2% slice, 1.8% top | slice 0.29%, top 1.35% (estimates) | sign-off `ir` |
+| Outlines and pins | release 2.0's | every pin and both outlines as in release 2.0 | `check-dropin` |
+| Cells | slice 24,000, top 15,000 (plan) | slice 29,507, top 26,052 (sign-off's count of the synthesized netlists) | sign-off `size` |
+| Release latency, throughput | at most 9 cycles, 1 word per cycle | 9 cycles (the limit), 1.000 | bench `latency`, `workload` |
+| Scan, four-state reset | every chain shifts; no unknown control output | 8 slice chains, 9 top chains; four-state passes on the RTL and the final netlists | `check-scan-*`, `check-fourstate*` |
+| Mutants | 26 of 30, 14 of 20 | slice 26 of 30, 17 of 20; top 29 of 30, 19 of 20 | sign-off `mutants` |
+| Hand-off views | within 5 ps at SS, TT and FF | within 1.1 ps at every port of both levels and modes, resets within 0.7 ps; names checked; six wrong views rejected | `check-handoff`, `test-handoff` |
 
 ## Building and testing
 
@@ -199,7 +227,10 @@ with its floorplan, scan and equivalence checks, the early constraint
 checks of both levels, the four-state reset check, and each of the
 project's own checks on the bad input that it must reject. The steps run in
 three lanes side by side within the machine's cores, after the 48-flow
-design's copy is made. On a clean checkout of commit 3ffce92 with 3 cores given to it (`CI_CORES=3`) beside the closing runs, it passed 20 of 20 steps; the 48-flow top's function checks on one core took the longest.
+design's copy is made. On a clean checkout of commit 35c41fd with 6 cores
+given to it (`CI_CORES=6`), beside the 48-flow design's closing checks, it
+passed 20 of 20 steps in 51 minutes; the 48-flow top's function checks on
+two cores took the longest.
 
 `make signoff` builds the 48-flow design in `build/f12`: it makes the copy
 under `build/f12/source` with the patches of `eco/`, the derivative's bench
