@@ -319,8 +319,14 @@ end with ``constraints/sab_flat.sdc``.
 
 - Idle power misses the 12.0% target on the speed grade by 0.01 points
   (12.01% at SS, 8.54% at TT); the specification's limit is 15%. Its
-  recovery keeps the slice's tree in its class, as the derivative's does;
-  the tree step of section 4 was not tried on it.
+  recovery keeps the slice's tree in its class, as the derivative's does.
+  The tree step of section 4 was tried on its closing layouts, in a copy of
+  that checkout with the settings on make's command line, and not taken:
+  with the slice's tree alone idle power read 11.20% at SS, but flat hold
+  at FF missed by 1.4 ps at ``out3_tdata[95]``, whose output delay counts
+  from a slice register that came later; with the trees of both levels it
+  read 10.88%, with flat hold +2.5 ps at FF at that port and flat setup
+  +7.9 ps, further under the bands than the layouts kept.
 - Bands under target: the derivative's slice sign-off setup +11.3 ps and
   flat setup +11.7 ps; the speed grade's top sign-off setup +8.2 ps and
   hold +4.8 ps, flat setup +9.0 ps (``u_slice2``) and flat hold +5.0 ps at

@@ -132,7 +132,9 @@ Closed:
 Open (each a row of `signoff/pending`):
 
 - Idle power of the speed grade 12.01% at SS, 0.01 points over the 12.0%
-  target (specification: 15%).
+  target (specification: 15%). The 48-flow design's clock-tree step read
+  10.88% on its layouts but left flat hold at +2.5 ps at FF, so it was not
+  taken (`runs/repairs_1_4.rst`, section 7).
 - Bands missed: the derivative's slice sign-off setup +11.3 ps and flat
   setup +11.7 ps; the speed grade's top sign-off setup +8.2 ps and hold
   +4.8 ps, flat setup +9.0 ps and flat hold +5.0 ps at FF, against +15 and
