@@ -148,12 +148,12 @@ Both resets are active low and asynchronous. Assertion and release each pass
 through the two-flop synchronizer of their own domain, and each reset must be
 held while its clock runs for the length given in the next table.
 
-============== ======================== ======================================
+============== ======================== ====================================================================================
 Reset          Minimum length           Clears
-============== ======================== ======================================
-``core_rst_n`` 16 ``core_clk`` cycles   Every register clocked by ``core_clk``
+============== ======================== ====================================================================================
+``core_rst_n`` 16 ``core_clk`` cycles   Every register clocked by ``core_clk`` but the 64-bit write register (interface 8.1)
 ``ring_rst_n`` 8 ``ring_clk`` cycles    Every register clocked by ``ring_clk``
-============== ======================== ======================================
+============== ======================== ====================================================================================
 
 4 Edge budgets
 ==============

@@ -287,7 +287,7 @@ flow holds at most ``RING_DEPTH`` stored packets.
 A result whose ``meta_flow`` differs from the flow of the packet that it is
 paired with increments ``PAIR_ERRORS``, and the packet is dropped without a
 ``DROPS`` count. A packet dropped for its length or for want of space holds
-no words. The words of a packet dropped at pairing are returned once no later
+no words. The words of any other dropped packet are returned once no later
 packet of its flow is open or waiting for its result, or, if a later packet of
 the flow is kept, when that packet's first word is read.
 
@@ -306,7 +306,8 @@ loaded, so the same flow is released at most about once in four cycles, and
 different flows once per cycle. A chosen packet is sent whole, word after word,
 on the slice's egress before the next chosen packet starts. Each word returns
 to its flow's region as it is read. With ``outN_tready`` high, packets of
-different due flows leave with no idle cycle between them.
+different due flows leave with no idle cycle between them, but for the
+one-cycle read waits of section 10.1.
 
 5.4 Egress
 ----------
@@ -546,12 +547,12 @@ before they reach any flop, so every flop of a domain enters and leaves reset
 on the same edge. Only ``in_tready`` sees ``core_rst_n`` directly. The minimum
 reset lengths, with the clock running, are given in the next table.
 
-============== =============================== ===========================
+============== =============================== =================================================================================
 Reset          Minimum length                  Clears
-============== =============================== ===========================
-``core_rst_n`` 16 ``core_clk`` cycles          Everything in ``core_clk``
+============== =============================== =================================================================================
+``core_rst_n`` 16 ``core_clk`` cycles          Everything in ``core_clk`` but the flow-table SRAMs and the 64-bit write register
 ``ring_rst_n`` 8 ``ring_clk`` cycles           Everything in ``ring_clk``
-============== =============================== ===========================
+============== =============================== =================================================================================
 
 A core reset alone discards every stored packet, descriptor and result,
 returns the regions, ``FLOW_ID`` registers, ``MAX_OFFSET``, ``TB_EPOCH`` and
