@@ -332,8 +332,50 @@ end with ``constraints/sab_flat.sdc``.
   hold +4.8 ps, flat setup +9.0 ps (``u_slice2``) and flat hold +5.0 ps at
   FF, against +15 and +5 ps; the 48-flow design's egress port margin 9.6 ps
   against the 10 ps guard band.
-- The release runs (``signoff run --release``) were not run on any of the
-  repaired levels, so releases 1.4, 2.1 and 2.2 are not cut.
 - Mutant survivors within the bars are named in the sign-off reports; none
   lies in a line that the repair patches change (read from the closing
   runs' notes against the patches' hunks).
+
+8 Release runs
+==============
+
+In each product's closing checkout (35c41fd for the 48-flow design,
+f639575 for the derivative and the speed grade), with nothing rebuilt, the
+sign-off command was run with ``--release`` on every level, slice before
+top, one whole run at a time, each with 12 jobs and an output folder of its
+own (``build/<product>/signoff/release-<level>``), so that the recorded
+runs, which the top's configurations read, stayed in place. The release
+bars allow nothing open, and each run compares its figures with the record
+in ``runs/signoff.csv``. The verdicts are given in the next table. Slack is
+in ps, setup at SS and hold at FF, and the mutant figures are caught over
+drawn for all modules and for control logic.
+
+===================== ======== ====== ====== ======== ========= ======== ========
+Level                 Verdict  Setup  Hold   Mutants  Mutants   Record   Run time
+                                             (all)    (control)
+===================== ======== ====== ====== ======== ========= ======== ========
+``sab_slice_f12``     PASS     +17.3  +9.7   28 of 30 17 of 20  16 of 16 37 min
+``sab_top_f12``       PASS     +25.1  +5.8   29 of 30 20 of 20  17 of 17 36 min
+``sab_slice_f16``     PASS     +11.3  +10.3  28 of 30 18 of 20  16 of 16 44 min
+``sab_top_f16``       PASS     +19.6  +5.7   29 of 30 20 of 20  17 of 17 31 min
+``sab_slice_f16_g11`` PASS     +22.4  +8.1   26 of 30 17 of 20  16 of 16 30 min
+``sab_top_f16_g11``   PASS     +8.2   +4.8   29 of 30 19 of 20  17 of 17 30 min
+===================== ======== ====== ====== ======== ========= ======== ========
+
+Each run's slacks and mutant figures equal those of its closing run
+(section 5.1), and every report marks the run as a release. The last lines
+of the runs read::
+
+    SIGNOFF PASS sab_slice_f12: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sab_top_f12: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS sab_slice_f16: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sab_top_f16: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS sab_slice_f16_g11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sab_top_f16_g11: 31 passed; not applicable: antenna, rebuilt, faults
+
+Releases 1.4 (35c41fd) and 2.2 (f639575) are cut. Release 2.1 (f639575) is
+cut with its idle power 0.01 points over the project's 12.0% target, within
+the specification's 15%, and with the bands of section 7 under target; both
+stay open in ``signoff/pending``. The release runs read only the layouts
+and reports of the closing runs; the bench outside sign-off, the project's
+checks and the hand-off were not run again for them.

@@ -22,7 +22,8 @@ listed as ``sab_slice_g11`` and ``sab_top_g11``. Runs 30 to 32 are the closing r
 of the repaired products: the 48-flow design (``sab_slice_f12``,
 ``sab_top_f12``), the derivative and the speed grade. Run 33 is the 48-flow
 design's closing run again, with the clock trees of both levels in its
-leakage recovery. The records beside this table give the causes and
+leakage recovery. The release rows of runs 31 to 33 are the release runs
+of the closing layouts, made after run 33. The records beside this table give the causes and
 fixes.
 
 == ======= ============= ========== ====== ======== ===== ======== === ======= =======================
@@ -112,12 +113,18 @@ fixes.
 31 f639575 sab_slice_f16 sign-off   +11.3  0.0      +10.3 --       0   --      repairs_1_4.rst
 31 f639575 sab_top_f16   recovery   +2.8   0.0      +7.8  --       0   125,991 repairs_1_4.rst
 31 f639575 sab_top_f16   sign-off   +19.6  0.0      +5.7  --       0   --      repairs_1_4.rst
+31 f639575 sab_slice_f16 release    +11.3  0.0      +10.3 --       0   --      repairs_1_4.rst
+31 f639575 sab_top_f16   release    +19.6  0.0      +5.7  --       0   --      repairs_1_4.rst
 32 f639575 sab_slice_g11 recovery   +16.0  0.0      +8.6  --       0   17,987  repairs_1_4.rst
 32 f639575 sab_slice_g11 sign-off   +22.4  0.0      +8.1  --       0   --      repairs_1_4.rst
 32 f639575 sab_top_g11   recovery   +20.0  0.0      +6.7  --       0   127,689 repairs_1_4.rst
 32 f639575 sab_top_g11   sign-off   +8.2   0.0      +4.8  --       0   --      repairs_1_4.rst
+32 f639575 sab_slice_g11 release    +22.4  0.0      +8.1  --       0   --      repairs_1_4.rst
+32 f639575 sab_top_g11   release    +8.2   0.0      +4.8  --       0   --      repairs_1_4.rst
 33 35c41fd sab_slice_f12 recovery   +15.8  0.0      +10.1 --       0   17,164  repairs_1_4.rst
 33 35c41fd sab_slice_f12 sign-off   +17.3  0.0      +9.7  --       0   --      repairs_1_4.rst
 33 35c41fd sab_top_f12   recovery   +20.0  0.0      +7.8  --       0   121,279 repairs_1_4.rst
 33 35c41fd sab_top_f12   sign-off   +25.1  0.0      +5.8  --       0   --      repairs_1_4.rst
+33 35c41fd sab_slice_f12 release    +17.3  0.0      +9.7  --       0   --      repairs_1_4.rst
+33 35c41fd sab_top_f12   release    +25.1  0.0      +5.8  --       0   --      repairs_1_4.rst
 == ======= ============= ========== ====== ======== ===== ======== === ======= =======================

@@ -65,9 +65,11 @@ design's at 35c41fd, the others at f639575):
   project's own passes but idle power, 12.01% at SS against the 12.0%
   target (specification: 15%). The hand-off views read back within 1.1 ps.
 
-No release run (`signoff run --release`) was made on a repaired level, so
-releases 1.4, 2.1 and 2.2 are not cut. The misses are rows of
-`signoff/pending`.
+The release runs (`signoff run --release`) passed at all six levels, in
+the closing checkouts with nothing rebuilt, with the closing runs' slacks,
+mutant figures and recorded figures (`runs/repairs_1_4.rst`, section 8).
+Releases 1.4 and 2.2 are cut, and release 2.1 is cut with its idle power
+and band misses listed. The misses are rows of `signoff/pending`.
 
 The layouts and configurations of releases 1.1 to 1.3 (the ECO stage of
 release 1.2, `signoff/sab_top_eco.toml`, `sab_slice_lp.toml`,
@@ -81,9 +83,9 @@ commit 1d21292.
 | 1.2 | d8386e2 | Far-past discard, as an ECO on the routed top of release 1.1 | SIGNOFF PASS for `sab_slice` and `sab_top_eco`, release runs passed, hand-off read-back passed (`runs/eco_1_2.rst`) |
 | 1.3 | 1d21292 | Leakage recovery by threshold class on the signed-off layouts of both levels | SIGNOFF PASS for `sab_slice_lp` and `sab_top_lp`, release runs passed, hand-off read-back passed (`runs/power_1_3.rst`) |
 | 2.0 | 2991aad | The 64-flow derivative (`FLOWS` = 16), synthesis to sign-off, beside the 48-flow design of release 1.3 | SIGNOFF PASS for `sab_slice_f16` and `sab_top_f16`, release runs passed, hand-off read-back passed at SS, TT and FF (`runs/derivative_2_0.rst`) |
-| 1.4 | 35c41fd | The 48-flow design from synthesis of its repaired copy, with release 1.3's pins and outlines, and the clock trees of both levels in its recovery | SIGNOFF PASS for `sab_slice_f12` and `sab_top_f12`, every project check passed, hand-off read-back passed; release runs not run, not cut (`runs/repairs_1_4.rst`) |
-| 2.2 | f639575 | The repairs in the 64-flow derivative, from synthesis, with release 2.0's pins and outlines | SIGNOFF PASS for `sab_slice_f16` and `sab_top_f16`, every project check passed, hand-off read-back passed; release runs not run, not cut (`runs/repairs_1_4.rst`) |
-| 2.1 | f639575 | The 1.1 GHz speed grade of the 64-flow derivative, with the repairs | SIGNOFF PASS for `sab_slice_f16_g11` and `sab_top_f16_g11`, hand-off read-back passed; idle power 0.01 points over its target; release runs not run, not cut (`runs/speed_2_1.rst`, `runs/repairs_1_4.rst`) |
+| 1.4 | 35c41fd | The 48-flow design from synthesis of its repaired copy, with release 1.3's pins and outlines, and the clock trees of both levels in its recovery | SIGNOFF PASS for `sab_slice_f12` and `sab_top_f12`, every project check passed, hand-off read-back passed, release runs passed (`runs/repairs_1_4.rst`) |
+| 2.2 | f639575 | The repairs in the 64-flow derivative, from synthesis, with release 2.0's pins and outlines | SIGNOFF PASS for `sab_slice_f16` and `sab_top_f16`, every project check passed, hand-off read-back passed, release runs passed (`runs/repairs_1_4.rst`) |
+| 2.1 | f639575 | The 1.1 GHz speed grade of the 64-flow derivative, with the repairs | SIGNOFF PASS for `sab_slice_f16_g11` and `sab_top_f16_g11`, hand-off read-back passed; release runs passed; idle power 0.01 points over its target (`runs/speed_2_1.rst`, `runs/repairs_1_4.rst`) |
 
 A checkout of any release commit builds its release with `make signoff`,
 from 2.0 on the derivative with `make signoff-f16`, and at this commit the
@@ -101,7 +103,9 @@ Closed:
   the first sample after reset, word return and back-to-back packets, tag
   codes, back-to-back frames, the response bound after a core reset,
   counter and unnamed-address behaviour, counter widths and the ring's start
-  after its reset.
+  after its reset. Interface 5.3 gives the one-cycle read waits between
+  packets, the reset tables list what a core reset keeps, and 5.2 gives
+  when the words of every dropped packet return.
 - The three RTL repairs in every product's copy (`repairs/`), each with a
   bench part that fails on the copy without the repair and passes with it
   (`make test-repairs-source`, also in CI for all three copies).
@@ -114,6 +118,8 @@ Closed:
   floorplan, channel, outline and drop-in checks of the project's own, each
   seen to fail on a bad input; all pass on every product but the speed
   grade's idle power.
+- Release runs of all six levels of the three products, each SIGNOFF PASS
+  with its closing run's figures, so releases 1.4, 2.2 and 2.1 are cut.
 - Idle power of the 48-flow design within its 12.0% target (10.98% at SS),
   with the clock trees of both levels in its recovery.
 - Hand-off views of every product, read back against the layouts within
@@ -140,7 +146,6 @@ Open (each a row of `signoff/pending`):
   +4.8 ps, flat setup +9.0 ps and flat hold +5.0 ps at FF, against +15 and
   +5 ps; the 48-flow design's egress port margin 9.6 ps against the 10 ps
   guard band.
-- No release run (`signoff run --release`) was made on a repaired level.
 - Carried over: mutant survivors within the bars (named in the records),
   and power and drop resting on the SRAMs' typical-only views, so they are
   estimates.
