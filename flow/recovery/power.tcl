@@ -12,6 +12,9 @@
 #   POWER_CLOCK_TREES 1 to move the clock trees one class slower first
 #   POWER_CLOCK_HEIGHT the highest tree level that moves, counted from the
 #                buffers that drive sinks (0); -1 for every level
+#   POWER_KEEP_EDGE_PORTS 1 to keep the cones behind the top's edge ports
+#   POWER_PORT_REGISTERS  1 to free the registers of the top's kept cones
+#                but those that the edge inputs reach
 
 set block      $::env(POWER_LEVEL)
 set start_db   $::env(POWER_START)
@@ -117,7 +120,33 @@ if {$block eq "sab_slice"} {
         set edge_inputs  [get_ports {in_t* time_base* out*_tready}]
         set edge_outputs [get_ports {in_tready out*_t*}]
         set edge_outputs [get_ports -filter "direction == output" $edge_outputs]
-        lappend excluded {*}[timing_cone_cells fanout $edge_inputs] {*}[timing_cone_cells fanin $edge_outputs]
+        set edge_input_cells [timing_cone_cells fanout $edge_inputs]
+        lappend excluded {*}$edge_input_cells {*}[timing_cone_cells fanin $edge_outputs]
+    }
+
+    # Where the port budgets leave room on the top's side, the registers at
+    # the ends of those paths may change class too: a slower launching flop
+    # delays the arrival at the slice pin or the edge output, and a slower
+    # capturing flop moves its own check, both within the budgets that the
+    # top's side keeps (make check-port-budgets measures them). The rounds
+    # time each swap as for any other cell. The registers that the edge
+    # inputs reach keep their class, since flat timing counts those inputs
+    # from a later clock arrival than this session does.
+    if {$::env(POWER_PORT_REGISTERS)} {
+        set held [dict create]
+        if {[info exists edge_input_cells]} {
+            foreach name $edge_input_cells {
+                dict set held $name 1
+            }
+        }
+        set kept {}
+        foreach name $excluded {
+            set inst [$db_block findInst $name]
+            if {$inst ne "NULL" && ![dict exists $held $name] &&
+                [regexp {^(S?DFF|SDF)} [[$inst getMaster] getName]]} continue
+            lappend kept $name
+        }
+        set excluded $kept
     }
 }
 set excluded [lsort -unique $excluded]

@@ -27,6 +27,9 @@ SLICE_POWER_ROUNDS ?= 100 80 65 50 42 35 30 26 23
 TOP_POWER_BANDS    ?= 20 8
 TOP_POWER_ROUNDS   ?= 100 80 65 50 42 35 30 26 23
 TOP_KEEP_EDGE_PORTS ?= 0
+# With 1 the registers at the ends of the top's kept cones may change class
+# (flow/recovery/power.tcl).
+TOP_PORT_REGISTERS  ?= 0
 
 # The top's start, and the sign-off configurations of both recovered levels
 TOP_RECOVERY_START ?= $(ECO)/final/sab_top
@@ -118,13 +121,14 @@ lp-top: $(TOP_LP_FINAL)
 
 $(TOP_LP)/layout.stamp: $(TOP_RECOVERY_START).def $(LP_TOP_VIEW_FILES) $(RECOVERY_SCRIPTS) $(FLOW_LIB) \
                         flow/sab_top/report.tcl constraints/sab_top.sdc $(SPEED_SDC) $(LAYOUT_HOOKS) FORCE
-	$(call stamp,$(TOP_POWER_BANDS) / $(TOP_POWER_ROUNDS) / $(TOP_CLOCK_TREES) $(CLOCK_HEIGHT) $(LAYOUT_FLAGS)$(if $(filter 1,$(TOP_KEEP_EDGE_PORTS)), / edge ports kept))
+	$(call stamp,$(TOP_POWER_BANDS) / $(TOP_POWER_ROUNDS) / $(TOP_CLOCK_TREES) $(CLOCK_HEIGHT) $(LAYOUT_FLAGS)$(if $(filter 1,$(TOP_KEEP_EDGE_PORTS)), / edge ports kept)$(if $(filter 1,$(TOP_PORT_REGISTERS)), / port registers free))
 
 $(TOP_LP)/final/sab_top.def: $(TOP_LP)/layout.stamp
 	@mkdir -p $(@D)
 	POWER_LEVEL=sab_top POWER_START=$(TOP_RECOVERY_START).odb POWER_DIR=$(TOP_LP) POWER_VIEWS=$(LP_TOP_VIEWS) \
 	POWER_BANDS='$(TOP_POWER_BANDS)' POWER_ROUNDS='$(TOP_POWER_ROUNDS)' \
 	POWER_CLOCK_TREES=$(TOP_CLOCK_TREES) POWER_CLOCK_HEIGHT=$(CLOCK_HEIGHT) POWER_KEEP_EDGE_PORTS=$(TOP_KEEP_EDGE_PORTS) \
+	POWER_PORT_REGISTERS=$(TOP_PORT_REGISTERS) \
 	$(call run_layout,flow/recovery/power.tcl,$(TOP_LP)/power.log)
 
 $(TOP_LP)/final/sab_top.odb $(TOP_LP)/final/sab_top.v: $(TOP_LP)/final/sab_top.def

@@ -19,6 +19,16 @@ export SPEED_SDC := constraints/speed_g11.sdc
 BENCH_PERIOD_NS  := 0.909
 
 # ----------------------------------------------------------------------------
+# Leakage recovery
+# ----------------------------------------------------------------------------
+# The registers of the south buffers are SLVT, and they leaked 0.39 of the
+# top's 0.65 mW at SS, kept in their class as ends of the edge port cones.
+# The slice port budgets keep 32.8 ps of least margin here, so the top's
+# recovery may move the registers of its kept cones, but those that the edge
+# inputs reach (runs/repairs_1_4.rst, section 9).
+TOP_PORT_REGISTERS := 1
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 SLICE_LP_CONFIG := sab_slice_f16_g11
