@@ -756,7 +756,8 @@ input, which took the egress margin from 21.9 to 10.4 ps on ``out_tvalid``.
 
 The use at FF on the closing layouts is given in the next table, in ps, as
 the least value over the four instances and the group's pins, with the
-margin over the group's budget and the highest floor of its pins.
+margin over the group's budget and the highest floor of its pins. The
+speed grade's rows are from its layouts of release 2.3.
 
 =========== ============================ ======= ====== ====== ====== ===========================
 Product     Group                        Budget  Use FF Margin Floor  Worst pin (FF)
@@ -768,7 +769,7 @@ Product     Group                        Budget  Use FF Margin Floor  Worst pin 
 64-flow     Egress outputs               -20     2.0    22.0   -39.2  ``u_slice1/out_tdata[111]``
 64-flow     Status outputs               -20     -1.1   18.9   -36.5  ``u_slice1/reg_rdata[16]``
 1.1 GHz     ``out_tready``               0       26.0   26.0   -44.0  ``u_slice3/out_tready``
-1.1 GHz     Egress outputs               -20     10.2   30.2   -44.9  ``u_slice1/out_tdata[25]``
+1.1 GHz     Egress outputs               -20     9.5    29.5   -44.9  ``u_slice1/out_tdata[25]``
 1.1 GHz     Status outputs               -20     2.2    22.2   -48.9  ``u_slice1/reg_rdata[21]``
 =========== ============================ ======= ====== ====== ====== ===========================
 
@@ -778,4 +779,4 @@ have failed there too. The check passed in both modes on every product's closing
 
     48-flow:  PASS: port budgets hold at every slice, least margin 10.3 ps on out_tkeep, minimum side 12.2 ps on in_data at FF
     64-flow:  PASS: port budgets hold at every slice, least margin 12.1 ps on out_tdata, minimum side 6.7 ps on in_keep at FF
-    1.1 GHz:  PASS: port budgets hold at every slice, least margin 32.8 ps on out_tvalid, minimum side 9.3 ps on meta_time at FF
+    1.1 GHz:  PASS: port budgets hold at every slice, least margin 17.5 ps on out_tvalid, minimum side 9.3 ps on meta_time at FF

@@ -488,14 +488,14 @@ of the repaired derivative and speed grade (``runs/repairs_1_4.rst``), whose
 power is an estimate with the scaled macro powers.
 
 ============================ ======================= =======================
-Item                         64 flows, 1.0 GHz (2.2) 64 flows, 1.1 GHz (2.1)
+Item                         64 flows, 1.0 GHz (2.2) 64 flows, 1.1 GHz (2.3)
 ============================ ======================= =======================
 ``core_clk`` in ``func``     1.0 ns                  0.909 ns
 Release latency              8 cycles (8.0 ns)       9 cycles (8.2 ns)
 Register access on the ring  as in release 1.0       one more core cycle
 Clock insertion, latest flop 388.7 ps at SS          380.7 ps at SS
-Full-load cell power (SS)    40.538 mW               52.046 mW
-Idle power (SS, TT)          11.79%, 7.80%           12.01%, 8.54%
+Full-load cell power (SS)    40.538 mW               50.746 mW
+Idle power (SS, TT)          11.79%, 7.80%           11.50%, 8.51%
 Macro power at full load     4.0, 2.5, 1.5 mW        4.4, 2.75, 1.65 mW
 Outlines, pins, bumps        as released             the same
 ============================ ======================= =======================

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. repairs_1_4.rst  Releases 1.4, 2.2 and 2.1: repairs of all three products
+.. repairs_1_4.rst  Releases 1.4, 2.2, 2.1 and 2.3: repairs of all three products
 .. ============================================================================
 
-=========================================================
-Releases 1.4, 2.2 and 2.1: repairs of all three products
-=========================================================
+=================================================================
+Releases 1.4, 2.2, 2.1 and 2.3: repairs of all three products
+=================================================================
 
 1 What was repaired
 ===================
@@ -317,16 +317,15 @@ end with ``constraints/sab_flat.sdc``.
 7 Open and not run
 ==================
 
-- Idle power misses the 12.0% target on the speed grade by 0.01 points
-  (12.01% at SS, 8.54% at TT); the specification's limit is 15%. Its
-  recovery keeps the slice's tree in its class, as the derivative's does.
-  The tree step of section 4 was tried on its closing layouts, in a copy of
-  that checkout with the settings on make's command line, and not taken:
-  with the slice's tree alone idle power read 11.20% at SS, but flat hold
-  at FF missed by 1.4 ps at ``out3_tdata[95]``, whose output delay counts
-  from a slice register that came later; with the trees of both levels it
-  read 10.88%, with flat hold +2.5 ps at FF at that port and flat setup
-  +7.9 ps, further under the bands than the layouts kept.
+- Idle power missed the 12.0% target on the speed grade by 0.01 points
+  (12.01% at SS, 8.54% at TT) at release 2.1. The tree step of section 4
+  was tried on its closing layouts, in a copy of that checkout with the
+  settings on make's command line, and not taken: with the slice's tree
+  alone idle power read 11.20% at SS, but flat hold at FF missed by 1.4 ps
+  at ``out3_tdata[95]``; with the trees of both levels it read 10.88%, with
+  flat hold +2.5 ps at FF and flat setup +7.9 ps. Release 2.3 meets the
+  target with the south buffers' registers in the top's recovery
+  (section 9).
 - Bands under target: the derivative's slice sign-off setup +11.3 ps and
   flat setup +11.7 ps; the speed grade's top sign-off setup +8.2 ps and
   hold +4.8 ps, flat setup +9.0 ps (``u_slice2``) and flat hold +5.0 ps at
@@ -379,3 +378,96 @@ the specification's 15%, and with the bands of section 7 under target; both
 stay open in ``signoff/pending``. The release runs read only the layouts
 and reports of the closing runs; the bench outside sign-off, the project's
 checks and the hand-off were not run again for them.
+
+9 Release 2.3: the speed grade's port registers in its recovery
+===============================================================
+
+The speed grade's idle power read 12.01% at SS against the 12.0% target on
+its closing layouts of release 2.1. Its build was made again at f639575 on
+a clean checkout with 5 threads (``make lp-slice abstract-slice
+abstract-slice-lp lp-top VARIANT=f16g11``, then ``make check-idle-power
+check-flat-timing power-breakdown``), and gave that figure again. The
+power breakdown of those layouts gave 0.65 mW of leakage at SS to the top's
+cells, 0.41 mW of it to its flops and 0.39 mW to SLVT flops, nearly all of them
+the 2,459 SLVT registers of the four south buffers (``u_south0`` to
+``u_south3``), which the top's recovery kept in their class as ends of the
+edge port cones (``TOP_KEEP_EDGE_PORTS``). The top's flops with 120 ps or
+more of setup slack at SS leaked 0.35 mW. The slice port budgets kept
+32.8 ps of least margin, against 10 ps of guard.
+
+Three forms were tried on those layouts, the slice unchanged, each
+followed by the checks named above and ``make check-port-budgets``, as the
+next table gives. Slacks and margins are in ps.
+
+============================================ ======= ====== ======= ======
+Registers of the kept cones that may change  Idle    Flat   Flat    Budget
+class                                        SS      setup  hold FF margin
+============================================ ======= ====== ======= ======
+none (release 2.1)                           12.01%  +9.0   +5.0    32.8
+those at the slice pins only                 12.01%  +9.0   +5.0    32.8
+every one                                    11.46%  +7.7   +8.0    17.5
+every one but those that edge inputs reach   11.50%  +9.0   +4.3    17.5
+============================================ ======= ====== ======= ======
+
+- At the slice pins alone nothing changed: no SLVT register lies there.
+- With every register free, ``u_south0.out_tvalid`` went from LVT to RVT.
+  It captures ``out0_tready``, whose input delay flat timing counts from a
+  slice register about 50 ps later than the top's session does, and its
+  setup in flat timing fell to +7.7 ps while the router read 20 ps or more.
+- The third form keeps the registers that the edge inputs reach. Flat hold
+  at FF then reads +4.3 ps at ``out3_tvalid``, whose launching register
+  (LVT) kept its class: the output's reference is now
+  ``u_slice1/u_context.head[311]``, whose clock path shares less of the tree
+  with the launching register's than the earlier reference
+  ``u_slice2/in_data_q[21]`` did, so the pessimism credit of the paths
+  from ``u_south3`` fell from 7.6 to 3.0 ps. The reference is the register
+  nearest the mean clock arrival of all registers, and the moved registers
+  load the top's tree otherwise; how far the mean moved was not measured.
+- A fourth form, which also kept every register on the clock nets of those
+  registers, read the same figures and was not taken.
+
+The speed grade takes the third form (``TOP_PORT_REGISTERS`` in
+``variants/f16g11/variant.mk``, ``flow/recovery/power.tcl``); the other
+products keep theirs. Its recovery moved 3,707 cells from SLVT to RVT, 456
+from SLVT to LVT and 1,769 from LVT to RVT, and ended at setup +20.0 ps at
+SS and hold +6.5 ps at FF in the router (release 2.1: +20.0 and +6.7 ps).
+The top's leakage at SS fell from 0.65 to 0.28 mW, its flops' from 0.41 to
+0.04 mW.
+
+9.1 Closing run
+---------------
+
+``make signoff VARIANT=f16g11`` on a clean checkout of f581875 (5 threads,
+``SIGNOFF_JOBS=10``) built both levels from synthesis and passed all 25
+steps. The slice's layout is that of release 2.1; the lock check was not
+applicable in this run, since the checkout had no locked copy beside it,
+and ran in the release runs (section 9.2). The figures are given in the
+next table.
+
+============================== =============== ===============
+Figure                         Release 2.1     Release 2.3
+============================== =============== ===============
+``sab_slice_f16_g11``          PASS +22.4/+8.1 PASS +22.4/+8.1
+``sab_top_f16_g11``            PASS +8.2/+4.8  PASS +8.2/+4.1
+Mutants, slice / top           26/30, 29/30    26/30, 29/30
+Flat setup (SS)                +9.0            +9.0
+Flat hold (SS / FF)            +13.1 / +5.0    +15.5 / +4.3
+Port budgets, least margin     32.8            17.5
+Port budgets, minimum side     9.3             9.3
+Clock insertion (SS)           380.7           380.7
+SLVT share (slice / top)       2.1% / 9.7%     2.1% / 3.4%
+Idle power (SS / TT)           12.01% / 8.54%  11.50% / 8.51%
+Full-load cell power (SS)      52.046 mW       50.746 mW
+Static IR drop, top            1.35%           1.35%
+============================== =============== ===============
+
+Sign-off slacks are setup at SS and hold at FF, in ps. The top's worst
+hold path is still ``time_base[7]`` to ``u_timestamp.time_west[7]``, whose
+capturing register kept its class; the input's reference is
+``u_flow_table.buffer_state[37]``. The cause of its 0.7 ps was not traced
+further. ``make handoff check-handoff test-handoff check-handoff-names
+test-handoff-names VARIANT=f16g11`` ran on the closing layouts: every port
+of both levels and modes agrees with the layout within 1.1 ps at SS, TT
+and FF, the reset inputs within 0.4 ps, the six wrong views and both wrong
+names were rejected. ``make readme-picture VARIANT=f16g11`` wrote the same
+pictures as release 2.1's.

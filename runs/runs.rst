@@ -23,7 +23,9 @@ of the repaired products: the 48-flow design (``sab_slice_f12``,
 ``sab_top_f12``), the derivative and the speed grade. Run 33 is the 48-flow
 design's closing run again, with the clock trees of both levels in its
 leakage recovery. The release rows of runs 31 to 33 are the release runs
-of the closing layouts, made after run 33. The records beside this table give the causes and
+of the closing layouts, made after run 33. Run 34 is the speed grade's
+closing run of release 2.3, with the south buffers' registers in its top's
+recovery, and its release runs. The records beside this table give the causes and
 fixes.
 
 == ======= ============= ========== ====== ======== ===== ======== === ======= =======================
@@ -127,4 +129,7 @@ fixes.
 33 35c41fd sab_top_f12   sign-off   +25.1  0.0      +5.8  --       0   --      repairs_1_4.rst
 33 35c41fd sab_slice_f12 release    +17.3  0.0      +9.7  --       0   --      repairs_1_4.rst
 33 35c41fd sab_top_f12   release    +25.1  0.0      +5.8  --       0   --      repairs_1_4.rst
+34 f581875 sab_slice_g11 sign-off   +22.4  0.0      +8.1  --       0   --      repairs_1_4.rst
+34 f581875 sab_top_g11   recovery   +20.0  0.0      +6.5  --       0   127,689 repairs_1_4.rst
+34 f581875 sab_top_g11   sign-off   +8.2   0.0      +4.1  --       0   --      repairs_1_4.rst
 == ======= ============= ========== ====== ======== ===== ======== === ======= =======================

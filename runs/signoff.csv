@@ -136,10 +136,10 @@ sab_top_f16_g11,core_area_um2,28860.7
 sab_top_f16_g11,die_area_um2,158106
 sab_top_f16_g11,excepted_endpoints,2231
 sab_top_f16_g11,exceptions,11
-sab_top_f16_g11,hold_slack_ns,0.004782
+sab_top_f16_g11,hold_slack_ns,0.004053
 sab_top_f16_g11,max_delays_ns,10.909
 sab_top_f16_g11,period_ns,0.909
-sab_top_f16_g11,power_mw,191.553
+sab_top_f16_g11,power_mw,191.412
 sab_top_f16_g11,setup_slack_ns,0.008165
 sab_top_f16_g11,synth_cells,26052
 sab_top_f16_g11,timed_endpoints,39637

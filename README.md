@@ -47,7 +47,8 @@ outlines of the release it replaces.
 
 Results of the closing runs (`make signoff` with each product's `VARIANT`
 on clean checkouts, their whole sign-off runs one at a time; the 48-flow
-design's at 35c41fd, the others at f639575):
+design's at 35c41fd, the derivative's at f639575, the speed grade's at
+f581875):
 
 - **48-flow design, release 1.4** (`sab_slice_f12`, `sab_top_f12`):
   SIGNOFF PASS at both levels with `--record`, and every check of the
@@ -59,17 +60,20 @@ design's at 35c41fd, the others at f639575):
   SIGNOFF PASS at both levels with `--record`, and every check of the
   project's own passes, idle power at 11.79% at SS. The hand-off views read
   back within 2.6 ps.
-- **1.1 GHz speed grade, release 2.1** (`sab_slice_f16_g11`,
+- **1.1 GHz speed grade, release 2.3** (`sab_slice_f16_g11`,
   `sab_top_f16_g11`): SIGNOFF PASS at both levels with `--record`, the top
-  at setup +8.2 ps and hold +4.8 ps, under the bands. Every check of the
-  project's own passes but idle power, 12.01% at SS against the 12.0%
-  target (specification: 15%). The hand-off views read back within 1.1 ps.
+  at setup +8.2 ps and hold +4.1 ps, under the bands. Every check of the
+  project's own passes, idle power at 11.50% at SS: the top's recovery now
+  moves the south buffers' registers to slower classes (release 2.1:
+  12.01%). The hand-off views read back within 1.1 ps.
 
-The release runs (`signoff run --release`) passed at all six levels, in
-the closing checkouts with nothing rebuilt, with the closing runs' slacks,
-mutant figures and recorded figures (`runs/repairs_1_4.rst`, section 8).
-Releases 1.4 and 2.2 are cut, and release 2.1 is cut with its idle power
-and band misses listed. The misses are rows of `signoff/pending`.
+The release runs (`signoff run --release`) passed at all six levels of
+releases 1.4, 2.2 and 2.1, in the closing checkouts with nothing rebuilt,
+with the closing runs' slacks, mutant figures and recorded figures
+(`runs/repairs_1_4.rst`, section 8). Releases 1.4 and 2.2 are cut, and
+release 2.1 was cut with its idle power and band misses listed. Release
+2.3's release runs have not been made. The misses left are rows of
+`signoff/pending`.
 
 The layouts and configurations of releases 1.1 to 1.3 (the ECO stage of
 release 1.2, `signoff/sab_top_eco.toml`, `sab_slice_lp.toml`,
@@ -86,9 +90,10 @@ commit 1d21292.
 | 1.4 | 35c41fd | The 48-flow design from synthesis of its repaired copy, with release 1.3's pins and outlines, and the clock trees of both levels in its recovery | SIGNOFF PASS for `sab_slice_f12` and `sab_top_f12`, every project check passed, hand-off read-back passed, release runs passed (`runs/repairs_1_4.rst`) |
 | 2.2 | f639575 | The repairs in the 64-flow derivative, from synthesis, with release 2.0's pins and outlines | SIGNOFF PASS for `sab_slice_f16` and `sab_top_f16`, every project check passed, hand-off read-back passed, release runs passed (`runs/repairs_1_4.rst`) |
 | 2.1 | f639575 | The 1.1 GHz speed grade of the 64-flow derivative, with the repairs | SIGNOFF PASS for `sab_slice_f16_g11` and `sab_top_f16_g11`, hand-off read-back passed; release runs passed; idle power 0.01 points over its target (`runs/speed_2_1.rst`, `runs/repairs_1_4.rst`) |
+| 2.3 | f581875 | The speed grade's top recovery moves the south buffers' registers to slower classes; idle power 11.50% at SS | SIGNOFF PASS for `sab_slice_f16_g11` and `sab_top_f16_g11`, every project check passed, hand-off read-back passed, release runs not yet made (`runs/repairs_1_4.rst`, section 9) |
 
 A checkout of any release commit builds its release with `make signoff`,
-from 2.0 on the derivative with `make signoff-f16`, and at this commit the
+from 2.0 on the derivative with `make signoff-f16`, and from 2.1 on the
 speed grade with `make signoff-f16g11`. Releases 1.0 to 1.3 build with
 `make signoff` at their own commits.
 
@@ -116,12 +121,14 @@ Closed:
   levels by the sign-off command, with flat timing, port budgets on both
   sides, clock insertion, SLVT share, scan shift, four-state reset,
   floorplan, channel, outline and drop-in checks of the project's own, each
-  seen to fail on a bad input; all pass on every product but the speed
-  grade's idle power.
-- Release runs of all six levels of the three products, each SIGNOFF PASS
-  with its closing run's figures, so releases 1.4, 2.2 and 2.1 are cut.
-- Idle power of the 48-flow design within its 12.0% target (10.98% at SS),
-  with the clock trees of both levels in its recovery.
+  seen to fail on a bad input; all pass on every product's closing
+  layouts.
+- Release runs of all six levels of releases 1.4, 2.2 and 2.1, each
+  SIGNOFF PASS with its closing run's figures.
+- Idle power of every product within the 12.0% target: the 48-flow design
+  10.98% at SS, with the clock trees of both levels in its recovery, and
+  the speed grade 11.50% at SS, with the south buffers' registers in its
+  top's recovery.
 - Hand-off views of every product, read back against the layouts within
   2.6 ps at every port of both levels and modes.
 - Minimum port budgets of -20 ps for the egress and status outputs and
@@ -137,14 +144,10 @@ Closed:
 
 Open (each a row of `signoff/pending`):
 
-- Idle power of the speed grade 12.01% at SS, 0.01 points over the 12.0%
-  target (specification: 15%). The 48-flow design's clock-tree step read
-  10.88% on its layouts but left flat hold at +2.5 ps at FF, so it was not
-  taken (`runs/repairs_1_4.rst`, section 7).
 - Bands missed: the derivative's slice sign-off setup +11.3 ps and flat
   setup +11.7 ps; the speed grade's top sign-off setup +8.2 ps and hold
-  +4.8 ps, flat setup +9.0 ps and flat hold +5.0 ps at FF, against +15 and
-  +5 ps; the 48-flow design's egress port margin 9.6 ps against the 10 ps
+  +4.1 ps, flat setup +9.0 ps and flat hold +4.3 ps at FF (release 2.1:
+  hold +4.8 and +5.0 ps), against +15 and +5 ps; the 48-flow design's egress port margin 9.6 ps against the 10 ps
   guard band.
 - Carried over: mutant survivors within the bars (named in the records),
   and power and drop resting on the SRAMs' typical-only views, so they are
@@ -192,25 +195,25 @@ f639575, as the next table gives.
 | Mutants | 26 of 30, 14 of 20 | slice 28 of 30, 18 of 20; top 29 of 30, 20 of 20 | sign-off `mutants` |
 | Hand-off views | within 5 ps at SS, TT and FF | within 2.6 ps at every port of both levels and modes, resets within 0.8 ps; names checked; six wrong views rejected | `check-handoff`, `test-handoff` |
 
-The speed grade's targets were measured in its closing run at f639575, its
-top signed off after the other products' runs, as the next table gives.
+The speed grade's targets were measured in its closing run at f581875, as
+the next table gives.
 
-| Target | Limit | Result, 1.1 GHz speed grade (release 2.1) | Check |
+| Target | Limit | Result, 1.1 GHz speed grade (release 2.3) | Check |
 |---|---|---|---|
 | Core clock, slice | 1.1 GHz (0.909 ns), SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +22.4 ps (SS), hold +8.1 ps (FF), SIGNOFF PASS | sign-off `sab_slice_f16_g11` |
-| Core clock, top | 1.1 GHz (0.909 ns), SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +8.2 ps (SS) and hold +4.8 ps (FF), both under the band, SIGNOFF PASS | sign-off `sab_top_f16_g11` |
-| Flat timing, every instance | no negative slack, func and shift; bands; slice SRAMs derated 10% | setup +9.0 ps (SS, under the band), hold +13.1 ps (SS), +5.0 ps (FF) | `check-flat-timing` |
-| Slice port budgets | both sides, func and shift; 10 ps inside | every group fits, least margin 32.8 ps, minimum side 9.3 ps | `check-port-budgets` |
+| Core clock, top | 1.1 GHz (0.909 ns), SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +8.2 ps (SS) and hold +4.1 ps (FF), both under the band, SIGNOFF PASS | sign-off `sab_top_f16_g11` |
+| Flat timing, every instance | no negative slack, func and shift; bands; slice SRAMs derated 10% | setup +9.0 ps (SS, under the band), hold +15.5 ps (SS), +4.3 ps (FF, under the band) | `check-flat-timing` |
+| Slice port budgets | both sides, func and shift; 10 ps inside | every group fits, least margin 17.5 ps (`out_tvalid`), minimum side 9.3 ps | `check-port-budgets` |
 | Clock insertion | at most 595 ps, level means balanced | 380.7 ps (SS), level means within 30 ps | `check-insertion` |
-| SLVT share | at most 32% per level | slice 2.1%, top 9.7% | `check-slvt` |
-| Idle power | at most 12.0% at SS and TT where the clock allows (specification: 15%) | 12.01% at SS (over by 0.01 points), 8.54% at TT | `check-idle-power` (fails) |
+| SLVT share | at most 32% per level | slice 2.1%, top 3.4% | `check-slvt` |
+| Idle power | at most 12.0% at SS and TT where the clock allows (specification: 15%) | 11.50% at SS, 8.51% at TT | `check-idle-power` |
 | Static IR drop | 1.2% slice, 1.8% top | slice 0.29%, top 1.35% (estimates) | sign-off `ir` |
 | Outlines and pins | release 2.0's | every pin and both outlines as in release 2.0 | `check-dropin` |
 | Cells | slice 24,000, top 15,000 (plan) | slice 29,507, top 26,052 (sign-off's count of the synthesized netlists) | sign-off `size` |
 | Release latency, throughput | at most 9 cycles, 1 word per cycle | 9 cycles (the limit), 1.000 | bench `latency`, `workload` |
 | Scan, four-state reset | every chain shifts; no unknown control output | 8 slice chains, 9 top chains; four-state passes on the RTL and the final netlists | `check-scan-*`, `check-fourstate*` |
 | Mutants | 26 of 30, 14 of 20 | slice 26 of 30, 17 of 20; top 29 of 30, 19 of 20 | sign-off `mutants` |
-| Hand-off views | within 5 ps at SS, TT and FF | within 1.1 ps at every port of both levels and modes, resets within 0.7 ps; names checked; six wrong views rejected | `check-handoff`, `test-handoff` |
+| Hand-off views | within 5 ps at SS, TT and FF | within 1.1 ps at every port of both levels and modes, resets within 0.4 ps; names checked; six wrong views rejected | `check-handoff`, `test-handoff` |
 
 ## Building and testing
 
