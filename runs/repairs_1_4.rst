@@ -441,7 +441,7 @@ The top's leakage at SS fell from 0.65 to 0.28 mW, its flops' from 0.41 to
 ``SIGNOFF_JOBS=10``) built both levels from synthesis and passed all 25
 steps. The slice's layout is that of release 2.1; the lock check was not
 applicable in this run, since the checkout had no locked copy beside it,
-and ran in the release runs (section 9.2). The figures are given in the
+and passed in the release runs (section 9.2). The figures are given in the
 next table.
 
 ============================== =============== ===============
@@ -471,3 +471,30 @@ of both levels and modes agrees with the layout within 1.1 ps at SS, TT
 and FF, the reset inputs within 0.4 ps, the six wrong views and both wrong
 names were rejected. ``make readme-picture VARIANT=f16g11`` wrote the same
 pictures as release 2.1's.
+
+9.2 Release runs
+----------------
+
+In the closing checkout of f581875, with nothing rebuilt and the locked
+copy beside it, the sign-off command was run with ``--release`` on both
+levels, slice before top, each with 12 jobs and an output folder of its
+own (``build/f16g11/signoff/release-<level>``).
+
+===================== ======== ====== ====== ======== ========= ======== ========
+Level                 Verdict  Setup  Hold   Mutants  Mutants   Record   Run time
+                                             (all)    (control)
+===================== ======== ====== ====== ======== ========= ======== ========
+``sab_slice_f16_g11`` PASS     +22.4  +8.1   26 of 30 17 of 20  16 of 16 38 min
+``sab_top_f16_g11``   PASS     +8.2   +4.1   29 of 30 19 of 20  17 of 17 37 min
+===================== ======== ====== ====== ======== ========= ======== ========
+
+Each run's slacks and mutant figures equal those of the closing run, and
+the lock check passed in both. The last lines read::
+
+    SIGNOFF PASS sab_slice_f16_g11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sab_top_f16_g11: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 2.3 is cut, with the speed grade's top under its setup and hold
+bands (``signoff/pending``). The bench outside sign-off, the project's
+checks and the hand-off ran in the closing run and after it on the same
+layouts (section 9.1), and were not run again for the release runs.

@@ -132,4 +132,6 @@ fixes.
 34 f581875 sab_slice_g11 sign-off   +22.4  0.0      +8.1  --       0   --      repairs_1_4.rst
 34 f581875 sab_top_g11   recovery   +20.0  0.0      +6.5  --       0   127,689 repairs_1_4.rst
 34 f581875 sab_top_g11   sign-off   +8.2   0.0      +4.1  --       0   --      repairs_1_4.rst
+34 f581875 sab_slice_g11 release    +22.4  0.0      +8.1  --       0   --      repairs_1_4.rst
+34 f581875 sab_top_g11   release    +8.2   0.0      +4.1  --       0   --      repairs_1_4.rst
 == ======= ============= ========== ====== ======== ===== ======== === ======= =======================

@@ -67,13 +67,12 @@ f581875):
   moves the south buffers' registers to slower classes (release 2.1:
   12.01%). The hand-off views read back within 1.1 ps.
 
-The release runs (`signoff run --release`) passed at all six levels of
-releases 1.4, 2.2 and 2.1, in the closing checkouts with nothing rebuilt,
-with the closing runs' slacks, mutant figures and recorded figures
-(`runs/repairs_1_4.rst`, section 8). Releases 1.4 and 2.2 are cut, and
-release 2.1 was cut with its idle power and band misses listed. Release
-2.3's release runs have not been made. The misses left are rows of
-`signoff/pending`.
+The release runs (`signoff run --release`) passed at both levels of
+releases 1.4, 2.2, 2.1 and 2.3, in the closing checkouts with nothing
+rebuilt, with the closing runs' slacks, mutant figures and recorded figures
+(`runs/repairs_1_4.rst`, sections 8 and 9.2). Releases 1.4, 2.2 and 2.3 are
+cut; release 2.1 was cut before 2.3 with its idle power and band misses
+listed. The misses left are rows of `signoff/pending`.
 
 The layouts and configurations of releases 1.1 to 1.3 (the ECO stage of
 release 1.2, `signoff/sab_top_eco.toml`, `sab_slice_lp.toml`,
@@ -90,7 +89,7 @@ commit 1d21292.
 | 1.4 | 35c41fd | The 48-flow design from synthesis of its repaired copy, with release 1.3's pins and outlines, and the clock trees of both levels in its recovery | SIGNOFF PASS for `sab_slice_f12` and `sab_top_f12`, every project check passed, hand-off read-back passed, release runs passed (`runs/repairs_1_4.rst`) |
 | 2.2 | f639575 | The repairs in the 64-flow derivative, from synthesis, with release 2.0's pins and outlines | SIGNOFF PASS for `sab_slice_f16` and `sab_top_f16`, every project check passed, hand-off read-back passed, release runs passed (`runs/repairs_1_4.rst`) |
 | 2.1 | f639575 | The 1.1 GHz speed grade of the 64-flow derivative, with the repairs | SIGNOFF PASS for `sab_slice_f16_g11` and `sab_top_f16_g11`, hand-off read-back passed; release runs passed; idle power 0.01 points over its target (`runs/speed_2_1.rst`, `runs/repairs_1_4.rst`) |
-| 2.3 | f581875 | The speed grade's top recovery moves the south buffers' registers to slower classes; idle power 11.50% at SS | SIGNOFF PASS for `sab_slice_f16_g11` and `sab_top_f16_g11`, every project check passed, hand-off read-back passed, release runs not yet made (`runs/repairs_1_4.rst`, section 9) |
+| 2.3 | f581875 | The speed grade's top recovery moves the south buffers' registers to slower classes; idle power 11.50% at SS | SIGNOFF PASS for `sab_slice_f16_g11` and `sab_top_f16_g11`, every project check passed, hand-off read-back passed, release runs passed (`runs/repairs_1_4.rst`, section 9) |
 
 A checkout of any release commit builds its release with `make signoff`,
 from 2.0 on the derivative with `make signoff-f16`, and from 2.1 on the
@@ -123,7 +122,7 @@ Closed:
   floorplan, channel, outline and drop-in checks of the project's own, each
   seen to fail on a bad input; all pass on every product's closing
   layouts.
-- Release runs of all six levels of releases 1.4, 2.2 and 2.1, each
+- Release runs of both levels of releases 1.4, 2.2, 2.1 and 2.3, each
   SIGNOFF PASS with its closing run's figures.
 - Idle power of every product within the 12.0% target: the 48-flow design
   10.98% at SS, with the clock trees of both levels in its recovery, and
