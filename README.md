@@ -239,7 +239,10 @@ three lanes side by side within the machine's cores, after the 48-flow
 design's copy is made. On a clean checkout of commit 35c41fd with 6 cores
 given to it (`CI_CORES=6`), beside the 48-flow design's closing checks, it
 passed 20 of 20 steps in 51 minutes; the 48-flow top's function checks on
-two cores took the longest.
+two cores took the longest. On a clean checkout of f581875 with 4 cores
+(`CI_CORES=4`), beside the speed grade's release runs, it passed 20 of 20
+steps in 89 minutes, the 48-flow top's function checks on one core the
+longest; later commits change records and documents only.
 
 `make signoff` builds the 48-flow design in `build/f12`: it makes the copy
 under `build/f12/source` with the patches of `eco/`, the derivative's bench
