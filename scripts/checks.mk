@@ -98,10 +98,14 @@ $(CHECKS)/parasitics/sab_top.spef: $(dir $(TOP_NETLIST))sab_top.odb scripts/flat
 # ----------------------------------------------------------------------------
 # Flat timing and clock insertion
 # ----------------------------------------------------------------------------
+# Guard bands of flat timing in ps, setup at SS and hold at every corner: the
+# release's +15 and +5 ps at each level, across the hierarchy and at sign-off.
+FLAT_BANDS ?= 15 5
+
 check-flat-timing: $(FLAT_INPUTS)
 	@status=0; \
 	for mode in func shift; do \
-	    $(call check_command,scripts/flat_timing.tcl,CHECK_MODE=$$mode $(FLAT_ENV),$(CHECKS)/flat/flat_$$mode.txt) \
+	    $(call check_command,scripts/flat_timing.tcl,CHECK_MODE=$$mode CHECK_BANDS='$(FLAT_BANDS)' $(FLAT_ENV),$(CHECKS)/flat/flat_$$mode.txt) \
 	        || status=1; \
 	done; \
 	exit $$status
@@ -118,9 +122,23 @@ check-insertion: $(FLAT_INPUTS) scripts/insertion.tcl
 FLAT_CASE = $(call flat_env,tests/cases/flat_long_path_slice.v,tests/cases/flat_case_slice.spef, \
             tests/cases/flat_case_top.v,tests/cases/flat_case_top.spef,tests/cases/flat_case.sdc)
 
+# The design of the port budget cases meets setup and hold at 1 GHz with 0 ps
+# bands (setup +697.5 ps at SS, hold +1.8 ps at FF) and must fail under a
+# 700 ps setup band and under the 5 ps hold band.
+FLAT_CASE_SETUP_BAND := 700
+FLAT_CASE_HOLD_BAND  := 5
+FLAT_BAND_CASE = $(call flat_env,tests/cases/idle_power_slice.v,tests/cases/flat_case_slice.spef, \
+                 tests/cases/flat_case_top.v,tests/cases/flat_case_top.spef,tests/cases/flat_case.sdc)
+
 test-flat-timing: scripts/flat_timing.tcl
 	@mkdir -p $(CHECKS)/tests
-	$(call expect_failure,flat_timing,$(call check_command,scripts/flat_timing.tcl,CHECK_MODE=func $(FLAT_CASE),$(CHECKS)/tests/flat_timing.txt),^FAIL: flat timing func: setup at SS,tests/cases/flat_long_path_slice.v)
+	$(call expect_failure,flat_timing,$(call check_command,scripts/flat_timing.tcl,CHECK_MODE=func CHECK_BANDS='0 0' $(FLAT_CASE),$(CHECKS)/tests/flat_timing.txt),^FAIL: flat timing func: setup at SS,tests/cases/flat_long_path_slice.v)
+	@{ $(call check_command,scripts/flat_timing.tcl,CHECK_MODE=func CHECK_BANDS='0 0' $(FLAT_BAND_CASE),$(CHECKS)/tests/flat_timing_no_band.txt); } \
+	    > $(CHECKS)/tests/flat_timing_no_band.out 2>&1 || \
+	    { cat $(CHECKS)/tests/flat_timing_no_band.out; echo "flat_timing_band: the case fails without bands"; exit 1; }
+	$(call expect_failure,flat_timing_setup_band,$(call check_command,scripts/flat_timing.tcl,CHECK_MODE=func CHECK_BANDS='$(FLAT_CASE_SETUP_BAND) 0' $(FLAT_BAND_CASE),$(CHECKS)/tests/flat_timing_setup_band.txt),^FAIL: flat timing func: setup at SS keeps [0-9.]* ps at .* under the $(FLAT_CASE_SETUP_BAND) ps band,a setup band wider than the case's slack)
+	$(call expect_failure,flat_timing_hold_band,$(call check_command,scripts/flat_timing.tcl,CHECK_MODE=func CHECK_BANDS='0 $(FLAT_CASE_HOLD_BAND)' $(FLAT_BAND_CASE),$(CHECKS)/tests/flat_timing_hold_band.txt),^FAIL: flat timing func: hold at FF keeps [0-9.]* ps at .* under the $(FLAT_CASE_HOLD_BAND) ps band,a hold band wider than the case's slack)
+	$(call expect_failure,flat_timing_no_bands,$(call check_command,scripts/flat_timing.tcl,CHECK_MODE=func $(FLAT_BAND_CASE),$(CHECKS)/tests/flat_timing_no_bands.txt),^FAIL: no setup and hold bands given,no bands given)
 
 # A slice clock behind a chain of 32 buffers must exceed the insertion limit.
 INSERTION_CASE = $(call flat_env,tests/cases/insertion_late_clock_slice.v,tests/cases/flat_case_slice.spef, \

@@ -174,6 +174,18 @@ file mkdir $report_dir
 set top_endpoints [concat \
     [get_cells -filter "ref_name != $slice_module" *] [all_outputs]]
 
+# Guard bands: the worst slack of each check at each corner must reach its
+# band, setup at SS and hold at every corner (CHECK_BANDS, setup and hold in
+# ps; 0 0 asks only for no negative slack).
+if {![info exists ::env(CHECK_BANDS)] || [llength $::env(CHECK_BANDS)] != 2 ||
+    ![string is double -strict [lindex $::env(CHECK_BANDS) 0]] ||
+    ![string is double -strict [lindex $::env(CHECK_BANDS) 1]]} {
+    say "FAIL: no setup and hold bands given (CHECK_BANDS)"
+    exit 1
+}
+set bands [dict create setup [lindex $::env(CHECK_BANDS) 0] hold [lindex $::env(CHECK_BANDS) 1]]
+say "bands: setup [dict get $bands setup] ps, hold [dict get $bands hold] ps"
+
 set failures {}
 set figures  {}
 foreach {check corner side} $checks {
@@ -204,6 +216,9 @@ foreach {check corner side} $checks {
     dict set figures $check $corner [list $worst $tns [llength $failing] $endpoint]
     if {$worst < 0} {
         lappend failures [format "%s at %s misses by %.1f ps" $check $corner [expr {-$worst}]]
+    } elseif {$worst < [dict get $bands $check]} {
+        lappend failures [format "%s at %s keeps %.1f ps at %s under the %s ps band" \
+            $check $corner $worst $endpoint [dict get $bands $check]]
     }
 
     # Worst path ending in each slice and in the top's own logic
@@ -262,5 +277,5 @@ if {[llength $failures]} {
     say "FAIL: flat timing $mode: [join $failures {, }]"
     exit 1
 }
-say "PASS: flat timing $mode meets setup and hold at every corner"
+say "PASS: flat timing $mode meets setup and hold at every corner within the bands"
 exit 0

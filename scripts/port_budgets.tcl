@@ -259,6 +259,15 @@ puts [dict get $pin_files max] [format "%-10s %-16s %9s %9s %9s  %s" \
 puts [dict get $pin_files min] [format "%-10s %-16s %-6s %9s %9s %9s  %s" \
     instance pin corner used_ps budget_ps floor_ps "worst path"]
 
+# Guard band: every group keeps this much inside its budget (CHECK_BUDGET_GUARD,
+# in ps) on the maximum side, in every mode. The minimum side is held to its
+# budget alone.
+if {![info exists ::env(CHECK_BUDGET_GUARD)] || ![string is double -strict $::env(CHECK_BUDGET_GUARD)]} {
+    say "FAIL: $check_name: no guard band given (CHECK_BUDGET_GUARD)"
+    exit 1
+}
+set guard $::env(CHECK_BUDGET_GUARD)
+
 set untimed  {}
 set failures {}
 dict for {bus group} $groups {
@@ -310,6 +319,10 @@ dict for {bus group} $groups {
         dict set groups $bus $side$corner budget $budget
         dict set groups $bus $side$corner margin $margin
         dict set groups $bus $side$corner room   $room
+        if {$side eq "max" && $margin >= 0 && $margin < $guard} {
+            lappend failures [format "%s keeps %.1f ps inside its budget at %s under the %s ps guard band" \
+                $bus $margin [dict get $groups $bus $side$corner worst] $guard]
+        }
         if {$margin < 0} {
             if {$side eq "max"} {
                 lappend failures [format "%s uses %.1f ps over its budget at %s" $bus [expr {-$margin}] \

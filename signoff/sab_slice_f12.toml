@@ -31,6 +31,16 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# The release's guard bands at sign-off: setup at least +15 ps at SS and hold
+# at least +5 ps at FF.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/sab_slice.sdc"]

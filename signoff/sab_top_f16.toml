@@ -34,6 +34,16 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# The release's guard bands at sign-off: setup at least +15 ps at SS and hold
+# at least +5 ps at FF.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
+
 # Neighbouring blocks drive every input from a buffer and load every output
 # with one input pin and a short stub; the locked edge budgets tighten this.
 [[timing.port]]
