@@ -15,6 +15,11 @@
 #   POWER_KEEP_EDGE_PORTS 1 to keep the cones behind the top's edge ports
 #   POWER_PORT_REGISTERS  1 to free the registers of the top's kept cones
 #                but those that the edge inputs reach
+#   POWER_FAST_INPUTS  optional, slice: input ports whose buffers take the
+#                SLVT class of their cell before the rounds
+#   POWER_SPEF   optional: OpenROAD's extraction of the start (extract.tcl);
+#                the bands hold on it as well as on the router's extraction,
+#                and since the swaps keep every wire it holds to the end
 
 set block      $::env(POWER_LEVEL)
 set start_db   $::env(POWER_START)
@@ -33,6 +38,7 @@ foreach library [lsort [glob [file join [file dirname [info script]] .. lib *.tc
     source $library
 }
 source [file join [file dirname [info script]] recovery.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 if {$block eq "sab_top"} {
     source [file join [file dirname [info script]] .. sab_top report.tcl]
 }
@@ -52,15 +58,24 @@ if {$block eq "sab_slice"} {
 } else {
     set macros {fakeram7_128x64}
 }
-define_corners slow fast
+# With POWER_SPEF the same two corners are loaded again as slow_signoff and
+# fast_signoff, which time on that file, and the bands hold on both pairs.
+set power_spef [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
+set corner_pairs {slow SS fast FF}
+if {$power_spef ne ""} {
+    lappend corner_pairs slow_signoff SS fast_signoff FF
+}
+define_corners {*}[dict keys $corner_pairs]
 read_kit_lefs $platform $macros
-read_kit_liberty $platform SS $macros slow
-read_kit_liberty $platform FF $macros fast
+dict for {corner lib_corner} $corner_pairs {
+    read_kit_liberty $platform $lib_corner $macros $corner
+}
 if {$block eq "sab_top"} {
     set view_dir $::env(POWER_VIEWS)
     read_lef $view_dir/sab_slice.lef
-    read_liberty -corner slow $view_dir/sab_slice_SS.lib
-    read_liberty -corner fast $view_dir/sab_slice_FF.lib
+    dict for {corner lib_corner} $corner_pairs {
+        read_liberty -corner $corner $view_dir/sab_slice_$lib_corner.lib
+    }
 }
 
 read_db $start_db
@@ -71,7 +86,7 @@ if {$block eq "sab_top"} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 set extract_options [list -ext_model_file $platform/rcx_patterns.rules]
-extract_for_timing {*}$extract_options
+read_level_parasitics $power_spef $extract_options
 read_constraints constraints/$block.sdc
 
 set db_block [ord::get_db_block]
@@ -162,6 +177,42 @@ proc report_level_insertion {file_name} {
 set log [open $power_dir/final/rounds.txt w]
 
 # ----------------------------------------------------------------------------
+# Fast input buffers
+# ----------------------------------------------------------------------------
+# A late input whose buffer at the pin is the slice's worst path at sign-off
+# gets the SLVT class of its cell, which has the same footprint. The buffer
+# is a port cell, so the rounds keep its class.
+if {[info exists ::env(POWER_FAST_INPUTS)] && $::env(POWER_FAST_INPUTS) ne ""} {
+    set fast_ports $::env(POWER_FAST_INPUTS)
+    set fast_found {}
+    foreach entry [find_port_buffers] {
+        lassign $entry bterm buffer
+        if {[$bterm getName] ni $fast_ports} continue
+        set master [[$buffer getMaster] getName]
+        if {![regsub {_ASAP7_75t_(L|R|SL)$} $master {_ASAP7_75t_SL} fast_name]} {
+            error "recovery: input buffer [$buffer getName] of [$bterm getName] is a $master"
+        }
+        set fast_master [[ord::get_db] findMaster $fast_name]
+        if {$fast_master eq "NULL"} {
+            error "recovery: no master $fast_name"
+        }
+        if {$fast_name ne $master} {
+            set kept [$buffer isDoNotTouch]
+            $buffer setDoNotTouch 0
+            $buffer swapMaster $fast_master
+            $buffer setDoNotTouch $kept
+        }
+        puts $log "fast input [$bterm getName]: [$buffer getName] $master -> $fast_name"
+        lappend fast_found [$bterm getName]
+    }
+    foreach port $fast_ports {
+        if {$port ni $fast_found} {
+            error "recovery: no input buffer at port $port"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Clock trees one class slower
 # ----------------------------------------------------------------------------
 report_level_insertion $power_dir/before/insertion.txt
@@ -192,8 +243,13 @@ puts $log "start of the rounds: [slack_summary slow fast]"
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
+set also [expr {$power_spef eq "" ? {} : {slow_signoff fast_signoff}}]
+if {[llength $also]} {
+    puts $log [format "start on %s: setup %.1f ps, hold %.1f ps" $power_spef \
+        [worst_slack_ps max slow_signoff] [worst_slack_ps min fast_signoff]]
+}
 set history [recover_thresholds -candidates $candidates -thresholds $thresholds \
-    -setup_band $setup_band -hold_band $hold_band -max_slew $max_slew -slow slow -fast fast -log $log]
+    -setup_band $setup_band -hold_band $hold_band -max_slew $max_slew -slow slow -fast fast -also $also -log $log]
 close $log
 
 # Every changed cell with its masters, and the count of each change
@@ -235,7 +291,7 @@ if {$block eq "sab_slice"} {
     write_layout_gds $platform/KLayout/asap7.lyt $cell_layouts {fakeram.*} $power_dir/final/$block.gds
 }
 
-extract_for_timing {*}$extract_options
+read_level_parasitics $power_spef $extract_options
 read_constraints constraints/$block.sdc
 report_stage_timing $power_dir/final
 report_power -corner slow -digits 4 > $power_dir/final/power_SS.txt

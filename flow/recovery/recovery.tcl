@@ -376,9 +376,12 @@ proc repair_clock_hold {changed corner band before log} {
 #   -hold_band PS         hold guard band at the fast corner
 #   -max_slew PS          transition limit at the loads of a swapped cell
 #   -slow CORNER -fast CORNER
+#   -also {SLOW FAST}     optional: a slow and a fast corner on another
+#                         extraction, on which the bands hold as well
 #   -log CHANNEL
 # Returns a dict: swaps (name -> list of masters, first the start's).
 proc recover_thresholds {args} {
+    array set option {-also {}}
     array set option $args
     set candidates $option(-candidates)
     set setup_band $option(-setup_band)
@@ -412,6 +415,20 @@ proc recover_thresholds {args} {
         foreach end [paths_under min $slow $hold_band] {
             dict set before_hold_slow [end_name $end] [end_slack_ps $end]
         }
+        set checked [list max $slow $setup_band $before_setup max $fast $setup_band $before_setup_fast \
+                          min $fast $hold_band $before_hold min $slow $hold_band $before_hold_slow]
+        if {[llength $option(-also)]} {
+            lassign $option(-also) also_slow also_fast
+            set before_also_setup [dict create]
+            foreach end [paths_under max $also_slow $setup_band] {
+                dict set before_also_setup [end_name $end] [end_slack_ps $end]
+            }
+            set before_also_hold [dict create]
+            foreach end [paths_under min $also_fast $hold_band] {
+                dict set before_also_hold [end_name $end] [end_slack_ps $end]
+            }
+            lappend checked max $also_slow $setup_band $before_also_setup min $also_fast $hold_band $before_also_hold
+        }
 
         # Swap every candidate at or above the threshold
         set swapped [dict create]
@@ -440,8 +457,7 @@ proc recover_thresholds {args} {
         for {set pass 1} {$pass <= 60} {incr pass} {
             set revert [dict create]
             set misses 0
-            foreach {side corner band before} [list max $slow $setup_band $before_setup max $fast $setup_band $before_setup_fast \
-                                                    min $fast $hold_band $before_hold min $slow $hold_band $before_hold_slow] {
+            foreach {side corner band before} $checked {
                 foreach end [paths_under $side $corner $band] {
                     set endpoint [end_name $end]
                     set slack [end_slack_ps $end]
@@ -500,8 +516,13 @@ proc recover_thresholds {args} {
         dict for {name master} $swapped {
             dict lappend history $name [slower_master $master]
         }
+        set summary [slack_summary $slow $fast]
+        if {[llength $option(-also)]} {
+            append summary [format "; %s: setup %.1f ps, hold %.1f ps" [join $option(-also) /] \
+                [worst_slack_ps max $also_slow] [worst_slack_ps min $also_fast]]
+        }
         puts $log [format "round %6.1f ps: %5d swapped, %5d undone, %5d kept, %s" \
-            $threshold $swapped_count $undone [dict size $swapped] [slack_summary $slow $fast]]
+            $threshold $swapped_count $undone [dict size $swapped] $summary]
         flush $log
     }
     return $history

@@ -8,7 +8,7 @@
 # wire and register. The recovered slice's views are those that the top's
 # recovery, the hand-off and the project's checks read.
 
-RECOVERY_SCRIPTS := flow/recovery/power.tcl flow/recovery/recovery.tcl
+RECOVERY_SCRIPTS := flow/recovery/power.tcl flow/recovery/recovery.tcl flow/recovery/parasitics.tcl
 
 # Guard bands of the router's own timing (setup at SS, hold at FF, in ps) and
 # the rounds' setup slack thresholds. The router's setup reads a few ps below
@@ -30,6 +30,8 @@ TOP_KEEP_EDGE_PORTS ?= 0
 # With 1 the registers at the ends of the top's kept cones may change class
 # (flow/recovery/power.tcl).
 TOP_PORT_REGISTERS  ?= 0
+# Slice input ports whose buffers take the SLVT class before the rounds
+SLICE_FAST_INPUTS   ?=
 
 # The top's start, and the sign-off configurations of both recovered levels
 TOP_RECOVERY_START ?= $(ECO)/final/sab_top
@@ -58,13 +60,13 @@ lp-slice: $(SLICE_LP_FINAL)
 
 $(SLICE_LP)/layout.stamp: $(SLICE)/final/sab_slice.def $(RECOVERY_SCRIPTS) $(FLOW_LIB) constraints/sab_slice.sdc $(SPEED_SDC) \
                           $(LAYOUT_HOOKS) FORCE
-	$(call stamp,$(SLICE_POWER_BANDS) / $(SLICE_POWER_ROUNDS) / $(SLICE_CLOCK_TREES) $(CLOCK_HEIGHT) $(LAYOUT_FLAGS))
+	$(call stamp,$(SLICE_POWER_BANDS) / $(SLICE_POWER_ROUNDS) / $(SLICE_CLOCK_TREES) $(CLOCK_HEIGHT) $(LAYOUT_FLAGS)$(if $(SLICE_FAST_INPUTS), / fast inputs $(SLICE_FAST_INPUTS)))
 
 $(SLICE_LP)/final/sab_slice.def: $(SLICE_LP)/layout.stamp
 	@mkdir -p $(@D)
 	POWER_LEVEL=sab_slice POWER_START=$(SLICE)/final/sab_slice.odb POWER_DIR=$(SLICE_LP) \
 	POWER_BANDS='$(SLICE_POWER_BANDS)' POWER_ROUNDS='$(SLICE_POWER_ROUNDS)' \
-	POWER_CLOCK_TREES=$(SLICE_CLOCK_TREES) POWER_CLOCK_HEIGHT=$(CLOCK_HEIGHT) \
+	POWER_CLOCK_TREES=$(SLICE_CLOCK_TREES) POWER_CLOCK_HEIGHT=$(CLOCK_HEIGHT) POWER_FAST_INPUTS='$(SLICE_FAST_INPUTS)' \
 	$(call run_layout,flow/recovery/power.tcl,$(SLICE_LP)/power.log)
 
 $(filter-out %.def,$(SLICE_LP_FINAL)): $(SLICE_LP)/final/sab_slice.def
@@ -119,12 +121,31 @@ $(LP_TOP_VIEWS)/sab_slice.lef: $(TOP_LP)/views.stamp
 # ----------------------------------------------------------------------------
 lp-top: $(TOP_LP_FINAL)
 
-$(TOP_LP)/layout.stamp: $(TOP_RECOVERY_START).def $(LP_TOP_VIEW_FILES) $(RECOVERY_SCRIPTS) $(FLOW_LIB) \
-                        flow/sab_top/report.tcl constraints/sab_top.sdc $(SPEED_SDC) $(LAYOUT_HOOKS) FORCE
-	$(call stamp,$(TOP_POWER_BANDS) / $(TOP_POWER_ROUNDS) / $(TOP_CLOCK_TREES) $(CLOCK_HEIGHT) $(LAYOUT_FLAGS)$(if $(filter 1,$(TOP_KEEP_EDGE_PORTS)), / edge ports kept)$(if $(filter 1,$(TOP_PORT_REGISTERS)), / port registers free))
+# With TOP_SIGNOFF_EXTRACTION = 1 the top's recovery times its rounds on
+# OpenROAD's extraction of its start (flow/recovery/extract.tcl), the engine
+# that sign-off extracts with, in place of the router's own.
+TOP_SIGNOFF_EXTRACTION ?= 0
+TOP_LP_SPEF := $(if $(filter 1,$(TOP_SIGNOFF_EXTRACTION)),$(TOP_LP)/start/sab_top.spef)
 
-$(TOP_LP)/final/sab_top.def: $(TOP_LP)/layout.stamp
+# extract_spef DEF,LEFS,SPEF
+define extract_spef
+	EXTRACT_DEF=$(1) EXTRACT_LEFS="$(2)" EXTRACT_SPEF=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+	openroad -no_splash -exit -threads 1 flow/recovery/extract.tcl > $(basename $(3))_spef.log 2>&1
+endef
+
+$(TOP_LP)/layout.stamp: $(TOP_RECOVERY_START).def $(LP_TOP_VIEW_FILES) $(RECOVERY_SCRIPTS) $(FLOW_LIB) \
+                        flow/sab_top/report.tcl constraints/sab_top.sdc $(SPEED_SDC) $(LAYOUT_HOOKS) \
+                        $(if $(TOP_LP_SPEF),flow/recovery/extract.tcl) FORCE
+	$(call stamp,$(TOP_POWER_BANDS) / $(TOP_POWER_ROUNDS) / $(TOP_CLOCK_TREES) $(CLOCK_HEIGHT) $(LAYOUT_FLAGS)$(if $(filter 1,$(TOP_KEEP_EDGE_PORTS)), / edge ports kept)$(if $(filter 1,$(TOP_PORT_REGISTERS)), / port registers free)$(if $(TOP_LP_SPEF), / OpenROAD extraction))
+
+# The SPEF is written again only with the stage, since it carries its date.
+$(TOP_LP)/start/sab_top.spef: $(TOP_LP)/layout.stamp
 	@mkdir -p $(@D)
+	$(call extract_spef,$(TOP_RECOVERY_START).def,$(TOP_LP_LEFS),$@)
+
+$(TOP_LP)/final/sab_top.def: $(TOP_LP)/layout.stamp $(TOP_LP_SPEF)
+	@mkdir -p $(@D)
+	$(if $(TOP_LP_SPEF),POWER_SPEF=$(TOP_LP_SPEF)) \
 	POWER_LEVEL=sab_top POWER_START=$(TOP_RECOVERY_START).odb POWER_DIR=$(TOP_LP) POWER_VIEWS=$(LP_TOP_VIEWS) \
 	POWER_BANDS='$(TOP_POWER_BANDS)' POWER_ROUNDS='$(TOP_POWER_ROUNDS)' \
 	POWER_CLOCK_TREES=$(TOP_CLOCK_TREES) POWER_CLOCK_HEIGHT=$(CLOCK_HEIGHT) POWER_KEEP_EDGE_PORTS=$(TOP_KEEP_EDGE_PORTS) \
