@@ -43,11 +43,11 @@ min    = 0.005
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/sab_slice.sdc"]
+sdc  = ["constraints/budgets_f12.sdc", "constraints/sab_slice.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/sab_slice.sdc"]
+sdc  = ["constraints/budgets_f12.sdc", "constraints/sab_slice.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets, one set for all four instances

@@ -15,8 +15,9 @@ gds   = "build/f16/sab_slice_lp/final/sab_slice.gds"
 # ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
-# The routed slice is the start of the leakage recovery, which only swaps
-# cells to a slower threshold class of the same footprint. clock_tree is left
+# The routed slice is the start of the leakage recovery, which swaps cells to
+# a slower threshold class of the same footprint, and the input buffer of
+# out_tready to the SLVT class of its cell. clock_tree is left
 # out because the recovery moves the buffers that drive the tree's sinks from
 # SLVT to LVT in place, which that item counts as a change of each buffer.
 [frozen]

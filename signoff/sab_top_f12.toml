@@ -57,11 +57,11 @@ load_ff   = 4
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/sab_top.sdc"]
+sdc  = ["constraints/budgets_f12.sdc", "constraints/sab_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/sab_top.sdc"]
+sdc  = ["constraints/budgets_f12.sdc", "constraints/sab_top.sdc"]
 
 [[macro]]
 name  = "fakeram7_128x64"

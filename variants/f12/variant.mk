@@ -12,6 +12,13 @@ PIN_REFERENCE        := scripts/dropin_f12.json
 include variants/f16/variant.mk
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The egress outputs give the top's side 660 ps of the period, read by every
+# stage ahead of the constraints.
+export SPEED_SDC := constraints/budgets_f12.sdc
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 SLICE_LP_CONFIG := sab_slice_f12
@@ -34,3 +41,10 @@ VARIANT_SIGNOFF_STEPS := bench-fourstate test-far-past-mutant test-far-past-sour
 # moved took reg_rdata under its minimum budget.
 SLICE_CLOCK_TREES := 1
 TOP_CLOCK_TREES   := 1
+
+# In flat timing the gates with two inputs on one signal take the joint
+# switching of those inputs, which reads u_slice1's flow-context paths about
+# 4 ps below the other slices' on these layouts, so the slice's recovery
+# keeps setup 21 ps in its own timing (runs/repairs_1_4.rst, section 10).
+SLICE_POWER_BANDS := 21 8
+SLICE_FAST_INPUTS :=

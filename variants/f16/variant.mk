@@ -70,11 +70,15 @@ TOP_KEEP_EDGE_PORTS := 1
 # 8.4 ps were left.
 SLICE_CLOCK_TREES := 0
 
-# Flat timing reads the recovered slice within 0.1 ps of the router, so its
-# setup band comes down to 16 ps, 1 ps above the 15 ps guard band, and two
-# rounds follow at the lower slacks.
-SLICE_POWER_BANDS  := 16 8
+# In flat timing the gates with two inputs on one signal take the joint
+# switching of those inputs, which reads u_slice0's write-side paths about
+# 4 ps below the other slices' on these layouts, so the slice's recovery
+# keeps setup 21 ps in its own timing. Its worst path at sign-off runs from
+# out_tready through the pin's input buffer, which takes the SLVT class of
+# its cell first (runs/repairs_1_4.rst, section 10).
+SLICE_POWER_BANDS  := 21 8
 SLICE_POWER_ROUNDS := 100 80 65 50 42 35 30 26 23 20 18
+SLICE_FAST_INPUTS  := out_tready
 
 # ----------------------------------------------------------------------------
 # Hand-off

@@ -19,14 +19,35 @@ export SPEED_SDC := constraints/speed_g11.sdc
 BENCH_PERIOD_NS  := 0.909
 
 # ----------------------------------------------------------------------------
+# Parasitics of the top's ECO and recovery
+# ----------------------------------------------------------------------------
+# The router's extraction and sign-off's read the top's long wires up to 8%
+# apart in capacitance, either way, and the recovery's rounds on the router's
+# alone took the steering unit's wires to the port registers under the
+# +15 ps band as sign-off reads them. The top's recovery holds its bands on
+# OpenROAD's extraction as well. Sign-off's extraction also reads the west
+# capture registers' hold about 5 ps lower, and flat timing the egress
+# outputs' hold about 4 ps lower, so the ECO pads both for 6 ps more
+# (runs/repairs_1_4.rst, section 10).
+TOP_SIGNOFF_EXTRACTION := 1
+TOP_ECO_EDGE_HOLD      := 6
+
+# ----------------------------------------------------------------------------
 # Leakage recovery
 # ----------------------------------------------------------------------------
 # The registers of the south buffers are SLVT, and they leaked 0.39 of the
 # top's 0.65 mW at SS, kept in their class as ends of the edge port cones.
-# The slice port budgets keep 32.8 ps of least margin here, so the top's
-# recovery may move the registers of its kept cones, but those that the edge
-# inputs reach (runs/repairs_1_4.rst, section 9).
+# The slice port budgets leave room on the top's side, so the top's recovery
+# may move the registers of its kept cones, but those that the edge inputs
+# reach (runs/repairs_1_4.rst, section 9).
 TOP_PORT_REGISTERS := 1
+
+# In flat timing the gates with two inputs on one signal take the joint
+# switching of those inputs, which reads u_slice2's scheduler paths 7 ps
+# below the other slices' on these layouts, so the slice's recovery keeps
+# setup 24 ps in its own timing (runs/repairs_1_4.rst, section 10).
+SLICE_POWER_BANDS := 24 8
+SLICE_FAST_INPUTS :=
 
 # ----------------------------------------------------------------------------
 # Sign-off
