@@ -15,6 +15,8 @@
 #   POWER_KEEP_EDGE_PORTS 1 to keep the cones behind the top's edge ports
 #   POWER_PORT_REGISTERS  1 to free the registers of the top's kept cones
 #                but those that the edge inputs reach
+#   POWER_KEEP_ENDPOINTS optional: register pins whose fanin cones keep
+#                their class
 #   POWER_FAST_INPUTS  optional, slice: input ports whose buffers take the
 #                SLVT class of their cell before the rounds
 #   POWER_SPEF   optional: OpenROAD's extraction of the start (extract.tcl);
@@ -163,6 +165,23 @@ if {$block eq "sab_slice"} {
         }
         set excluded $kept
     }
+}
+# Registers named by POWER_KEEP_ENDPOINTS (slice) keep the cells of their
+# data fanin cones in class: flat timing reads some of their paths with the
+# joint switching of one signal's copies at one gate in a single instance,
+# which this session does not show.
+if {[info exists ::env(POWER_KEEP_ENDPOINTS)] && $::env(POWER_KEEP_ENDPOINTS) ne ""} {
+    set keep_pins {}
+    foreach pattern $::env(POWER_KEEP_ENDPOINTS) {
+        set found [get_pins -quiet $pattern]
+        if {![llength $found]} {
+            error "recovery: no pin matches $pattern"
+        }
+        lappend keep_pins {*}$found
+    }
+    set keep_cells [timing_cone_cells fanin $keep_pins]
+    lappend excluded {*}$keep_cells
+    puts "recovery: [llength $keep_cells] cells of the fanin of [llength $keep_pins] kept endpoints keep their class"
 }
 set excluded [lsort -unique $excluded]
 

@@ -32,6 +32,8 @@ TOP_KEEP_EDGE_PORTS ?= 0
 TOP_PORT_REGISTERS  ?= 0
 # Slice input ports whose buffers take the SLVT class before the rounds
 SLICE_FAST_INPUTS   ?=
+# Slice register pins whose fanin cones keep their class
+SLICE_KEEP_ENDPOINTS ?=
 
 # The top's start, and the sign-off configurations of both recovered levels
 TOP_RECOVERY_START ?= $(ECO)/final/sab_top
@@ -60,13 +62,13 @@ lp-slice: $(SLICE_LP_FINAL)
 
 $(SLICE_LP)/layout.stamp: $(SLICE)/final/sab_slice.def $(RECOVERY_SCRIPTS) $(FLOW_LIB) constraints/sab_slice.sdc $(SPEED_SDC) \
                           $(LAYOUT_HOOKS) FORCE
-	$(call stamp,$(SLICE_POWER_BANDS) / $(SLICE_POWER_ROUNDS) / $(SLICE_CLOCK_TREES) $(CLOCK_HEIGHT) $(LAYOUT_FLAGS)$(if $(SLICE_FAST_INPUTS), / fast inputs $(SLICE_FAST_INPUTS)))
+	$(call stamp,$(SLICE_POWER_BANDS) / $(SLICE_POWER_ROUNDS) / $(SLICE_CLOCK_TREES) $(CLOCK_HEIGHT) $(LAYOUT_FLAGS)$(if $(SLICE_FAST_INPUTS), / fast inputs $(SLICE_FAST_INPUTS))$(if $(SLICE_KEEP_ENDPOINTS), / kept $(SLICE_KEEP_ENDPOINTS)))
 
 $(SLICE_LP)/final/sab_slice.def: $(SLICE_LP)/layout.stamp
 	@mkdir -p $(@D)
 	POWER_LEVEL=sab_slice POWER_START=$(SLICE)/final/sab_slice.odb POWER_DIR=$(SLICE_LP) \
 	POWER_BANDS='$(SLICE_POWER_BANDS)' POWER_ROUNDS='$(SLICE_POWER_ROUNDS)' \
-	POWER_CLOCK_TREES=$(SLICE_CLOCK_TREES) POWER_CLOCK_HEIGHT=$(CLOCK_HEIGHT) POWER_FAST_INPUTS='$(SLICE_FAST_INPUTS)' \
+	POWER_CLOCK_TREES=$(SLICE_CLOCK_TREES) POWER_CLOCK_HEIGHT=$(CLOCK_HEIGHT) POWER_FAST_INPUTS='$(SLICE_FAST_INPUTS)' POWER_KEEP_ENDPOINTS='$(SLICE_KEEP_ENDPOINTS)' \
 	$(call run_layout,flow/recovery/power.tcl,$(SLICE_LP)/power.log)
 
 $(filter-out %.def,$(SLICE_LP_FINAL)): $(SLICE_LP)/final/sab_slice.def

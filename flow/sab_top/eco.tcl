@@ -66,20 +66,23 @@ extract_for_timing {*}$extract_options
 read_constraints constraints/$block.sdc
 report_stage_timing $report_dir/before
 
-# Edge ports: where the product's setting asks for it (ECO_EDGE_HOLD, in ps),
-# the repair pads the hold paths of the west inputs and the south egress
-# outputs for a minimum port delay that much under the budget. Sign-off's
+# Edge ports: where the product's setting asks for it (ECO_EDGE_HOLD, two
+# values in ps, west inputs and egress outputs), the repair pads their hold
+# paths for a minimum port delay that much under the budget. Sign-off's
 # extraction reads less hold on the west capture registers than this
 # session's, and flat timing counts the egress outputs from a later
-# reference than this session's, both by a few picoseconds at FF.
-set edge_hold [expr {[info exists ::env(ECO_EDGE_HOLD)] ? $::env(ECO_EDGE_HOLD) : 0}]
-if {$edge_hold > 0} {
-    set edge_reference [at_mean_arrival core_clk]
-    set_input_delay {*}$edge_reference -min [expr {-$edge_hold}] \
+# reference than this session's, both at FF.
+set edge_hold [expr {[info exists ::env(ECO_EDGE_HOLD)] ? $::env(ECO_EDGE_HOLD) : {0 0}}]
+lassign $edge_hold west_hold egress_hold
+if {$west_hold > 0} {
+    set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$west_hold}] \
         [get_ports {in_tdata* in_tkeep* in_tlast in_tvalid in_tuser* time_base*}]
-    set_output_delay {*}$edge_reference -min [expr {-$edge_hold}] \
+    puts "eco: west inputs held for a minimum input delay of -$west_hold ps"
+}
+if {$egress_hold > 0} {
+    set_output_delay {*}[at_mean_arrival core_clk] -min [expr {-$egress_hold}] \
         [get_ports -filter "direction == output" {out*_t*}]
-    puts "eco: edge ports held for a minimum port delay of -$edge_hold ps"
+    puts "eco: egress outputs held for a minimum output delay of -$egress_hold ps"
 }
 
 proc cell_states {} {

@@ -142,17 +142,17 @@ $(TOP)/route/sab_top.def: $(TOP)/route.stamp $(TOP)/clock/sab_top.def
 
 eco-top: $(TOP)/eco/sab_top.def
 
-# With TOP_ECO_EDGE_HOLD (ps) the ECO pads the hold paths of the west inputs
-# and the egress outputs for a minimum port delay that much under their
-# budget (flow/sab_top/eco.tcl).
-TOP_ECO_EDGE_HOLD ?= 0
+# With TOP_ECO_EDGE_HOLD (ps, west inputs and egress outputs) the ECO pads
+# the hold paths of those ports for a minimum port delay that much under
+# their budget (flow/sab_top/eco.tcl).
+TOP_ECO_EDGE_HOLD ?= 0 0
 
 $(TOP)/eco.stamp: $(TOP)/route.stamp $(TOP_SETUP) flow/sab_top/eco.tcl FORCE
 	$(call stamp,$(SIGNOFF_MODE) $(LAYOUT_FLAGS)$(if $(filter-out 0,$(TOP_ECO_EDGE_HOLD)), / edge hold $(TOP_ECO_EDGE_HOLD)))
 
 $(TOP)/eco/sab_top.def: $(TOP)/eco.stamp $(TOP)/route/sab_top.def
 	@mkdir -p $(@D)
-	BUILD_DIR=$(TOP) ECO_EDGE_HOLD=$(TOP_ECO_EDGE_HOLD) \
+	BUILD_DIR=$(TOP) ECO_EDGE_HOLD='$(TOP_ECO_EDGE_HOLD)' \
 	$(call run_layout,flow/sab_top/eco.tcl,$(@D)/eco.log)
 
 TOP_FINAL := $(addprefix $(TOP)/final/sab_top.,def odb v gds)
