@@ -26,11 +26,12 @@ BENCH_PERIOD_NS  := 0.909
 # alone took the steering unit's wires to the port registers under the
 # +15 ps band as sign-off reads them. The top's recovery holds its bands on
 # OpenROAD's extraction as well. Sign-off's extraction also reads the west
-# capture registers' hold about 5 ps lower, and flat timing the egress
-# outputs' hold about 4 ps lower, so the ECO pads both for 6 ps more
+# capture registers' hold about 5 ps lower, so the ECO pads the west inputs
+# for 6 ps more, and flat timing reads out3_tvalid's hold 15 ps lower than
+# the top's session, so the egress outputs take 16 ps more
 # (runs/repairs_1_4.rst, section 10).
 TOP_SIGNOFF_EXTRACTION := 1
-TOP_ECO_EDGE_HOLD      := 6
+TOP_ECO_EDGE_HOLD      := 6 16
 
 # ----------------------------------------------------------------------------
 # Leakage recovery
@@ -42,12 +43,15 @@ TOP_ECO_EDGE_HOLD      := 6
 # reach (runs/repairs_1_4.rst, section 9).
 TOP_PORT_REGISTERS := 1
 
-# In flat timing the gates with two inputs on one signal take the joint
-# switching of those inputs, which reads u_slice2's scheduler paths 7 ps
-# below the other slices' on these layouts, so the slice's recovery keeps
-# setup 24 ps in its own timing (runs/repairs_1_4.rst, section 10).
-SLICE_POWER_BANDS := 24 8
-SLICE_FAST_INPUTS :=
+# In flat timing the gates with several inputs on one signal take the joint
+# switching of those inputs, which reads u_slice2's scheduler paths to
+# picked_size 12 ps below the other slices' on these layouts, where the
+# slice's own timing shows none of it. The slice's recovery keeps setup
+# 24 ps in its own timing and leaves the fanin of picked_size in its class
+# (runs/repairs_1_4.rst, section 10).
+SLICE_POWER_BANDS    := 24 8
+SLICE_FAST_INPUTS    :=
+SLICE_KEEP_ENDPOINTS := u_scheduler.picked_size*/D
 
 # ----------------------------------------------------------------------------
 # Sign-off
