@@ -77,10 +77,11 @@ name     = ["out_tready"]
 modes    = ["func"]
 input_ns = [-0.02, 0.65]
 
+# The egress outputs give the top's side 660 ps (constraints/budgets_f12.sdc).
 [[timing.port]]
 name      = ["out_tdata*", "out_tkeep*", "out_tlast", "out_tvalid", "out_tuser*"]
 modes     = ["func"]
-output_ns = [-0.02, 0.65]
+output_ns = [-0.02, 0.66]
 
 [[timing.port]]
 name      = ["idle", "reg_ready", "reg_rdata*"]

@@ -19,6 +19,15 @@ include variants/f16/variant.mk
 export SPEED_SDC := constraints/budgets_f12.sdc
 
 # ----------------------------------------------------------------------------
+# Top ECO
+# ----------------------------------------------------------------------------
+# Sign-off's extraction reads the west capture registers' hold a few ps
+# lower than the ECO's session (time_base[3] to u_timestamp.time_west[3] at
+# +4.3 ps at FF), so the ECO pads the west inputs for 6 ps more
+# (runs/repairs_1_4.rst, section 10).
+TOP_ECO_EDGE_HOLD := 6 0
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 SLICE_LP_CONFIG := sab_slice_f12
