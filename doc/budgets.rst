@@ -754,19 +754,18 @@ input, which took the egress margin from 21.9 to 10.4 ps on ``out_tvalid``.
 10.2 Use on the repaired layouts
 --------------------------------
 
-The use at FF on the closing layouts is given in the next table, in ps, as
-the least value over the four instances and the group's pins, with the
-margin over the group's budget and the highest floor of its pins. The
-speed grade's rows are from its layouts of release 2.3.
+The use at FF on the layouts of section 11 is given in the next table, in
+ps, as the least value over the four instances and the group's pins, with
+the margin over the group's budget and the highest floor of its pins.
 
 =========== ============================ ======= ====== ====== ====== ===========================
 Product     Group                        Budget  Use FF Margin Floor  Worst pin (FF)
 =========== ============================ ======= ====== ====== ====== ===========================
-48-flow     ``out_tready``               -20     1.8    21.8   -46.0  ``u_slice2/out_tready``
-48-flow     Egress outputs               -20     8.1    28.1   -36.0  ``u_slice3/out_tdata[233]``
-48-flow     Status outputs               -20     4.2    24.2   -32.8  ``u_slice1/reg_rdata[16]``
-64-flow     ``out_tready``               -20     -6.5   13.5   -43.7  ``u_slice3/out_tready``
-64-flow     Egress outputs               -20     2.0    22.0   -39.2  ``u_slice1/out_tdata[111]``
+48-flow     ``out_tready``               -20     2.7    22.7   -39.3  ``u_slice1/out_tready``
+48-flow     Egress outputs               -20     -0.3   19.7   -36.6  ``u_slice2/out_tdata[104]``
+48-flow     Status outputs               -20     -10.5  9.5    -31.4  ``u_slice1/reg_rdata[2]``
+64-flow     ``out_tready``               -20     -6.4   13.6   -38.0  ``u_slice3/out_tready``
+64-flow     Egress outputs               -20     2.0    22.0   -46.2  ``u_slice1/out_tdata[111]``
 64-flow     Status outputs               -20     -1.1   18.9   -36.5  ``u_slice1/reg_rdata[16]``
 1.1 GHz     ``out_tready``               0       26.0   26.0   -44.0  ``u_slice3/out_tready``
 1.1 GHz     Egress outputs               -20     9.5    29.5   -44.9  ``u_slice1/out_tdata[25]``
@@ -775,8 +774,46 @@ Product     Group                        Budget  Use FF Margin Floor  Worst pin 
 
 The derivative's ``out_tready`` of ``u_slice3`` and its status outputs of
 ``u_slice1`` and ``u_slice2`` used less than 0 ps, so the 0 ps minimum would
-have failed there too. The check passed in both modes on every product's closing layouts::
+have failed there too, and so did the 48-flow design's egress and status
+outputs of ``u_slice1`` and ``u_slice2``. The check, with its 10 ps guard
+band on the maximum side, passed in both modes on every product's layouts of
+section 11::
 
-    48-flow:  PASS: port budgets hold at every slice, least margin 10.3 ps on out_tkeep, minimum side 12.2 ps on in_data at FF
+    48-flow:  PASS: port budgets hold at every slice, least margin 12.8 ps on out_tready, minimum side 9.5 ps on reg_rdata at FF
     64-flow:  PASS: port budgets hold at every slice, least margin 12.1 ps on out_tdata, minimum side 6.7 ps on in_keep at FF
     1.1 GHz:  PASS: port budgets hold at every slice, least margin 17.5 ps on out_tvalid, minimum side 9.3 ps on meta_time at FF
+
+11 Egress budget of the 48-flow design
+======================================
+
+The 48-flow design's recovery moves the buffers of both levels' clock trees
+that drive registers one class slower, which brings the slices' registers
+about 5 ps later against the top's (``runs/repairs_1_4.rst``, section 4).
+On its layouts of release 1.4 the top's side of ``out_tkeep`` of
+``u_slice3`` then used 640.4 ps of its 650 ps budget, 9.6 ps inside it and
+under the 10 ps guard band, while the slice kept at sign-off +120.4 ps on
+``out_tkeep``, +134.9 on ``out_tuser``, +145.3 on ``out_tlast``, +80.6 on
+``out_tvalid`` and +42.2 on ``out_tdata``.
+
+The egress outputs of the 48-flow design therefore give the top's side
+660 ps of the period, and the slice keeps the other 340 ps less the 30 ps setup
+uncertainty
+(``constraints/budgets_f12.sdc``, read ahead of the constraints by every
+stage, check and sign-off configuration of that product, and the
+``[[timing.port]]`` entry of ``signoff/sab_slice_f12.toml``). No other budget
+of any product changed. On the product's layouts built with it, the maximum
+side reads as the next table gives, in ps.
+
+============================== ====== ========= ======= ====== ==========================
+Group                          Budget Worst use Margin  Room   Worst pin
+============================== ====== ========= ======= ====== ==========================
+``out_tdata``                  660    629.5     30.5    672.2  ``u_slice3/out_tdata[232]``
+``out_tkeep``                  660    634.4     25.6    734.4  ``u_slice2/out_tkeep[31]``
+``out_tlast``                  660    626.4     33.6    756.1  ``u_slice2/out_tlast``
+``out_tuser``                  660    630.3     29.7    766.3  ``u_slice2/out_tuser[0]``
+``out_tvalid``                 660    618.0     42.0    711.7  ``u_slice3/out_tvalid``
+``out_tready``                 650    637.2     12.8    670.7  ``u_slice2/out_tready``
+============================== ====== ========= ======= ====== ==========================
+
+``out_tready`` now keeps the least margin of the product. The minimum side of
+the egress outputs is unchanged at -20 ps.

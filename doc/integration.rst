@@ -425,12 +425,12 @@ The derivative (``FLOWS`` = 16, specification section 10) has the ports,
 pins, layers, clocks, resets, modes, edge budgets, register ring and scan
 of the 48-flow design. Its views are built by ``make handoff VARIANT=f16``
 into ``build/f16/handoff/`` under the names of section 1. What differs from
-the 48-flow views is given in the next table, from the closing runs of the
-repaired products (``runs/repairs_1_4.rst``, section 5), whose outlines and
-pins are those of releases 1.3 and 2.0.
+the 48-flow views is given in the next table, from the repaired products'
+layouts with the guard bands restored (``runs/repairs_1_4.rst``, section
+10), whose outlines and pins are those of releases 1.3 and 2.0.
 
 ============================== ============================ ============================
-Item                           48-flow design (release 1.4) 64-flow derivative (2.2)
+Item                           48-flow design (release 1.5) 64-flow derivative (2.4)
 ============================== ============================ ============================
 Top outline                    570.456 x 267.840 um         580.932 x 272.160 um
 Slice outline                  135.00 x 216.00 um           137.70 x 220.32 um
@@ -443,9 +443,9 @@ South pins ``core_clk``,       283.3-284.4 um               288.5-288.6 um
 ``core_rst_n``
 West pins                      11.6-49.0 um                 10.7-48.8 um
 Flows, ``ID`` value            48, 0x5AB0_000C              64, 0x5AB0_0010
-Clock insertion, latest flop   413.2 ps at SS               388.7 ps at SS
-Full-load cell power (SS)      35.722 mW                    40.538 mW
-Idle power (SS, TT)            10.98%, 8.30%                11.79%, 7.80%
+Clock insertion, latest flop   382.3 ps at SS               388.7 ps at SS
+Full-load cell power (SS)      35.294 mW                    40.432 mW
+Idle power (SS, TT)            10.79%, 8.05%                11.74%, 7.80%
 ============================== ============================ ============================
 
 The east pins keep their spans. The bump array of section 2 serves the
@@ -483,19 +483,20 @@ handoff VARIANT=f16g11`` into ``build/f16g11/handoff/`` and carry the suffix
 Their SDC copies start with the speed grade's settings
 (``constraints/speed_g11.sdc``).
 
-What differs for the chip is given in the next table, from the closing runs
-of the repaired derivative and speed grade (``runs/repairs_1_4.rst``), whose
-power is an estimate with the scaled macro powers.
+What differs for the chip is given in the next table, from the layouts of
+the repaired derivative and speed grade with the guard bands restored
+(``runs/repairs_1_4.rst``, section 10), whose power is an estimate with the
+scaled macro powers.
 
 ============================ ======================= =======================
-Item                         64 flows, 1.0 GHz (2.2) 64 flows, 1.1 GHz (2.3)
+Item                         64 flows, 1.0 GHz (2.4) 64 flows, 1.1 GHz (2.5)
 ============================ ======================= =======================
 ``core_clk`` in ``func``     1.0 ns                  0.909 ns
 Release latency              8 cycles (8.0 ns)       9 cycles (8.2 ns)
 Register access on the ring  as in release 1.0       one more core cycle
 Clock insertion, latest flop 388.7 ps at SS          380.7 ps at SS
-Full-load cell power (SS)    40.538 mW               50.746 mW
-Idle power (SS, TT)          11.79%, 7.80%           11.50%, 8.51%
+Full-load cell power (SS)    40.432 mW               50.836 mW
+Idle power (SS, TT)          11.74%, 7.80%           11.53%, 8.51%
 Macro power at full load     4.0, 2.5, 1.5 mW        4.4, 2.75, 1.65 mW
 Outlines, pins, bumps        as released             the same
 ============================ ======================= =======================

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. repairs_1_4.rst  Releases 1.4, 2.2, 2.1 and 2.3: repairs of all three products
+.. repairs_1_4.rst  Releases 1.4, 2.2, 2.1, 2.3 and 2.4: repairs of all three products
 .. ============================================================================
 
-=================================================================
-Releases 1.4, 2.2, 2.1 and 2.3: repairs of all three products
-=================================================================
+=======================================================================
+Releases 1.4, 2.2, 2.1, 2.3 and 2.4: repairs of all three products
+=======================================================================
 
 1 What was repaired
 ===================
@@ -498,3 +498,236 @@ Release 2.3 is cut, with the speed grade's top under its setup and hold
 bands (``signoff/pending``). The bench outside sign-off, the project's
 checks and the hand-off ran in the closing run and after it on the same
 layouts (section 9.1), and were not run again for the release runs.
+
+10 Guard bands after the repairs
+================================
+
+The repaired layouts read less margin than the figures stated before the
+repairs: the derivative's slice setup at sign-off (+11.3 ps, release 2.0
++14.8 ps) and in flat timing (+11.7 ps), the speed grade's top setup and
+hold at sign-off (+8.2 and +4.1 ps, before the repairs +14.1 and +4.5 ps)
+and its flat timing (+9.0 ps setup, +4.3 ps hold at FF), and the 48-flow
+design's least port budget margin (9.6 ps, release 1.3 13.7 ps). Each
+product was laid out once more from the same synthesis, with the changes
+below, every repair kept.
+
+10.1 Checks
+-----------
+
+Three checks now fail under the release's guard bands (+15 ps setup at SS,
++5 ps hold at FF, 10 ps inside every port budget):
+
+- ``make check-flat-timing`` fails where the worst setup slack at SS or the
+  worst hold slack at any corner lies under its band (``FLAT_BANDS``,
+  ``scripts/checks.mk``);
+- ``make check-port-budgets`` fails where a group keeps less than 10 ps
+  inside its budget on the maximum side (``BUDGET_GUARD``,
+  ``scripts/budgets.mk``); the minimum side is held to its budget alone;
+- each product's sign-off configuration bounds ``setup_slack_ns`` at 0.015
+  and ``hold_slack_ns`` at 0.005 (``[[goal]]``).
+
+``make test-flat-timing test-port-budgets`` reject a setup band and a hold
+band wider than a small design's slack, a missing band, and a budget that a
+group keeps by 5.2 ps, and pass that design without bands or guard.
+
+On the release layouts, rebuilt in a clean checkout of 255ba22 with these
+checks copied in, they failed as follows.
+
+====================== ============================================================
+Product                Verdict on the release layouts
+====================== ============================================================
+48-flow (1.4)          ``FAIL: port budgets: out_tkeep keeps 9.6 ps inside its
+                       budget at u_slice3/out_tkeep[16] under the 10 ps guard band``;
+                       flat timing passed (+16.6 / +7.8 ps)
+64-flow (2.2)          ``FAIL: flat timing func: setup at SS keeps 11.7 ps at
+                       u_slice0/u_context.write_pointer[11]...``; sign-off goals of
+                       ``sab_slice_f16`` (``--only slack,goals``): setup 0.011311
+                       fails its 0.015
+1.1 GHz (2.3)          ``FAIL: flat timing func: setup at SS keeps 9.0 ps at
+                       u_slice2/u_scheduler.picked_size[1]... hold at FF keeps 4.3
+                       ps at out3_tvalid``; sign-off goals of ``sab_top_f16_g11``:
+                       setup 0.008165 and hold 0.004053 fail
+====================== ============================================================
+
+10.2 Causes
+-----------
+
+Each cause was read in the paths of sign-off's timing folders (run with
+``--only slack``), of flat timing (``make trace-pin``) and of the delay
+calculation of single arcs.
+
+- Derivative, slice at sign-off. Every endpoint under +16 ps (35 of them)
+  is an egress data register behind ``out_tready``: the pin's input buffer,
+  an RVT ``BUFx4``, took 47.1 ps of the 350 ps that the slice keeps after
+  the input's 650 ps budget. The next worst path kept +24.6 ps
+  (``in_flow_q[2]`` to ``u_write.open_next[4]``). Section 5.1 named the write
+  side's commit as the slice's worst path at sign-off; that was flat timing's
+  worst path (below), not sign-off's.
+- Derivative, flat timing. ``u_slice0``'s write-pointer paths read 4.4 ps
+  below the other slices'. Flat timing (the router's timer) counts the inputs
+  of one gate that carry one signal as switching together where their edges
+  meet: on ``u_slice0``'s path the AO32 ``_37313_`` (A2 and A3 on one net)
+  took 6.7 ps more and the AO332 ``_37321_`` 5.8 ps more, and in the other
+  slices that path did not take it. Sign-off's timer has no such term.
+- Speed grade, top setup. The worst path runs from ``u_steer.out_data[88]``
+  to ``u_port3.slice_in_data[88]`` through seven ``BUFx2`` on wires of about
+  12 fF each. The router's extraction read 11.11 fF on one of those nets,
+  OpenROAD's extraction (sign-off's engine, with the kit's via resistances)
+  11.96 fF; on the whole layout the two differ by up to 8% in capacitance,
+  either way. The path read +25.3 ps in flat timing, +20.0 ps in sign-off's
+  timer on the router's SPEF, +8.4 ps in the router's timer on OpenROAD's
+  SPEF and +8.2 ps at sign-off. The top's recovery, timing on the router's
+  extraction alone, had moved all seven buffers and their driver to LVT or
+  RVT; before the recovery the path kept +200.7 ps on OpenROAD's SPEF.
+- Speed grade, top hold. ``time_base[7]`` to ``u_timestamp.time_west[7]``
+  read +9.0 ps at FF on the router's extraction and +4.3 ps on OpenROAD's,
+  whose capture clock comes 4.4 ps later. It is the route's and ECO's, not
+  the recovery's: the start of the recovery read the same +4.3 ps.
+- Speed grade, flat hold. ``out3_tvalid`` at FF counts from the register
+  nearest the mean of all registers, ``u_slice1/u_context.head[311]``
+  (243.5 ps), and the top's session from its own flops' mean (228.7 ps); the
+  session read +19.0 ps where flat timing read +4.3 ps.
+- Speed grade, flat setup. ``u_slice2``'s paths to
+  ``u_scheduler.picked_size`` meet the OA332 ``_34839_``, whose inputs A1, B1
+  and C1 carry three buffered copies of one signal; in ``u_slice2`` alone they
+  switch together and take 12.9 ps more, 7 ps under the other slices.
+- 48-flow, port budgets. The top's side of ``out_tkeep`` of ``u_slice3``
+  used 640.4 ps of its 650 ps. The clock-tree step of the recovery moves the
+  slice's registers about 5 ps later against the top's (section 4). At
+  sign-off the slice of 35c41fd kept +120.4 ps on ``out_tkeep``, +134.9 on
+  ``out_tuser``, +145.3 on ``out_tlast``, +80.6 on ``out_tvalid`` and +42.2
+  on ``out_tdata`` (``--only slack``).
+
+10.3 Changes
+------------
+
+============ =============================================================== ===========================================
+Product      Change                                                          Setting
+============ =============================================================== ===========================================
+64-flow      The slice's recovery gives ``out_tready``'s input buffer the    ``SLICE_FAST_INPUTS``
+             SLVT class of its cell before its rounds
+64-flow      The slice's recovery keeps setup 21 ps (was 16) in its timing   ``SLICE_POWER_BANDS``
+1.1 GHz      The top's recovery holds its bands on OpenROAD's extraction of  ``TOP_SIGNOFF_EXTRACTION``
+             its start as well as on the router's (two more corners)         (``flow/recovery/extract.tcl``)
+1.1 GHz      The top's ECO pads the west inputs by 6 ps and the egress       ``TOP_ECO_EDGE_HOLD``
+             outputs by 16 ps of minimum port delay
+1.1 GHz      The slice's recovery keeps 24 ps (was 16) and leaves the data   ``SLICE_POWER_BANDS``,
+             fanin of ``u_scheduler.picked_size`` in its class (490 cells)   ``SLICE_KEEP_ENDPOINTS``
+48-flow      The egress outputs give the top's side 660 ps (was 650)         ``constraints/budgets_f12.sdc``
+48-flow      The slice's recovery keeps 21 ps (was 16)                       ``SLICE_POWER_BANDS``
+============ =============================================================== ===========================================
+
+Two forms were tried on the speed grade's top and not taken: the recovery
+timed on OpenROAD's extraction alone left flat timing (the router's
+extraction) at -43.2 ps at ``u_port3.slice_in_keep[22]``, where that
+extraction reads 18.56 fF against 17.15 fF on one of six nets; and the ECO
+timed on OpenROAD's extraction of the routed top added 1,859 hold buffers
+and left hold at +4.6 ps on that extraction. The speed grade's slice band of
+24 ps alone brought ``u_slice2`` from +9.0 to +11.8 ps; with the fanin of
+``picked_size`` kept, +23.8 ps. The 48-flow design's first layout with the
+new budget read flat setup +12.4 ps at ``u_slice1/u_context.stored[59]``
+(the other slices +16.1 ps) with the band of 16 ps, and +18.5 ps with 21 ps.
+
+10.4 Budget change
+------------------
+
+The 48-flow design's egress outputs (``out_tdata``, ``out_tkeep``,
+``out_tlast``, ``out_tvalid``, ``out_tuser``) give the top's side 660 ps of
+the period in place of 650 ps; every other budget of every product is
+unchanged (``doc/budgets.rst``, section 11).
+
+10.5 Worst flat slack of each instance
+--------------------------------------
+
+Worst flat slack in ps of the endpoints in each slice and in the top's own
+logic, mode ``func``, before (the release layouts) and after (the new
+layouts). Setup at SS, hold at FF.
+
+========== =========== ========= ========== ========= ========== ========= ========== =========
+Product    Check       Layouts   u_slice0   u_slice1  u_slice2   u_slice3  top        worst
+========== =========== ========= ========== ========= ========== ========= ========== =========
+48-flow    setup SS    1.4       +16.6      +16.6     +16.6      +16.6     +20.0      +16.6
+48-flow    setup SS    new       +19.2      +18.5     +19.2      +19.2     +20.0      +18.5
+48-flow    hold FF     1.4       +10.1      +10.1     +10.1      +10.1     +7.8       +7.8
+48-flow    hold FF     new       +9.2       +9.2      +9.2       +9.2      +8.0       +8.0
+64-flow    setup SS    2.2       +11.7      +16.1     +16.1      +16.1     +20.0      +11.7
+64-flow    setup SS    new       +15.8      +19.9     +19.9      +19.9     +20.0      +15.8
+64-flow    hold FF     2.2       +10.9      +10.9     +10.9      +10.9     +8.0       +8.0
+64-flow    hold FF     new       +10.9      +10.9     +10.9      +10.9     +8.0       +8.0
+1.1 GHz    setup SS    2.3       +16.0      +16.0     +9.0       +16.0     +18.4      +9.0
+1.1 GHz    setup SS    new       +24.1      +24.1     +23.8      +24.1     +18.4      +18.4
+1.1 GHz    hold FF     2.3       +8.6       +8.6      +8.6       +8.6      +4.3       +4.3
+1.1 GHz    hold FF     new       +9.2       +9.2      +9.2       +9.2      +8.0       +8.0
+========== =========== ========= ========== ========= ========== ========= ========== =========
+
+The 48-flow design's flat hold at FF fell from +10.1 to +9.2 ps in the
+slices and rose from +7.8 to +8.0 ps in the top; both stay over the band.
+
+10.6 Figures of the new layouts
+-------------------------------
+
+The derivative's figures come from its closing run, ``make
+signoff-slice-lp signoff-top-lp VARIANT=f16 SIGNOFF_JOBS=12`` (whole
+sign-off runs with ``--record``, one at a time) with the project's checks
+beside it (``check-flat-timing check-port-budgets check-insertion
+check-slvt check-idle-power check-scan-slice check-scan-top check-fourstate
+check-fourstate-layout test-fourstate-layout check-slice check-top
+check-dropin power-breakdown``, then ``handoff check-handoff test-handoff
+check-handoff-names test-handoff-names readme-picture``), on a clean
+checkout of 6a6aa57. Later commits add options that the derivative leaves
+off, the speed grade's and the 48-flow design's settings, and records. The
+bench runs outside sign-off (``bench-fourstate`` and the like) were not run
+again: the RTL, model and bench are those of release 2.2.
+
+The speed grade's figures come from a clean checkout of 146a350 (the
+project's checks as above but for the hand-off, and ``signoff run
+--only slack,goals`` at both levels). The 48-flow design's come from a clean
+checkout of 6a6aa57 (slice and every project check) and from the working
+build at 6b0152d's settings (the top's ECO with its west padding, then
+``check-flat-timing check-port-budgets check-idle-power check-insertion
+check-slvt check-dropin check-scan-top check-top check-fourstate-layout``
+and ``--only slack,goals`` of the top). Slacks are in ps.
+
+============================== =============== =============== ===============
+Figure                         48-flow         64-flow         1.1 GHz
+============================== =============== =============== ===============
+Slice sign-off (setup / hold)  +19.1 / +9.0    +21.8 / +8.8    +30.1 / +8.8
+                               (slack only)    PASS            (slack only)
+Top sign-off (setup / hold)    +21.0 / +5.3    +19.6 / +5.7    +22.2 / +5.2
+                               (slack only)    PASS            (slack only)
+Flat setup (SS)                +18.5           +15.8           +18.4
+Flat hold (SS / FF)            +23.5 / +8.0    +25.9 / +8.0    +15.5 / +8.0
+Port budgets, least margin     12.8            12.1            17.5
+Port budgets, minimum side     9.5             6.7             9.3
+Clock insertion (SS)           382.2           388.7           380.7
+SLVT share (slice / top)       3.7% / 1.4%     3.9% / 4.0%     2.1% / 3.4%
+Idle power (SS / TT)           10.77% / 8.04%  11.74% / 7.80%  11.53% / 8.51%
+Full-load cell power (SS)      35.319 mW       40.432 mW       50.836 mW
+Mutants, slice / top           not run         28/30, 29/30    not run
+Static IR drop, top            not run         1.22%           not run
+Hand-off read-back             not run         within 2.6 ps   not run
+Scan, four-state, floorplan,   PASS            PASS            PASS
+drop-in
+============================== =============== =============== ===============
+
+The derivative's whole runs read::
+
+    SIGNOFF PASS sab_slice_f16: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sab_top_f16: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with the goals of both bands passing (slice setup 0.021792 and hold
+0.008805, top 0.019626 and 0.005698), mutants 28 of 30 and 18 of 20 at the
+slice and 29 of 30 and 20 of 20 at the top, and static drop 0.27% and
+1.22%. The hand-off views read back within 2.6 ps at every port of both
+levels and modes, the resets within 0.8 ps; ``make test-handoff`` rejected
+its six wrong views and the name checks passed and rejected their two.
+
+10.7 Not run
+------------
+
+- The whole sign-off runs, hand-off and release runs of the speed grade's
+  and the 48-flow design's new layouts. Their slacks at sign-off were read
+  with ``--only slack,goals``; releases 2.3 and 1.4 stay their signed-off
+  releases.
+- The derivative's release runs were started in its closing checkout after
+  its closing run and were not complete when this record was written.

@@ -34,10 +34,10 @@ sab_slice_f16,core_area_um2,26174
 sab_slice_f16,die_area_um2,30338.1
 sab_slice_f16,excepted_endpoints,0
 sab_slice_f16,exceptions,4
-sab_slice_f16,hold_slack_ns,0.010309
+sab_slice_f16,hold_slack_ns,0.008805
 sab_slice_f16,period_ns,1
-sab_slice_f16,power_mw,40.1147
-sab_slice_f16,setup_slack_ns,0.011311
+sab_slice_f16,power_mw,40.1116
+sab_slice_f16,setup_slack_ns,0.021792
 sab_slice_f16,synth_cells,28902
 sab_slice_f16,timed_endpoints,36270
 sab_slice_f16,wire_length_um,362450
@@ -124,7 +124,7 @@ sab_top_f16,exceptions,11
 sab_top_f16,hold_slack_ns,0.005698
 sab_top_f16,max_delays_ns,11
 sab_top_f16,period_ns,1
-sab_top_f16,power_mw,174.095
+sab_top_f16,power_mw,174.083
 sab_top_f16,setup_slack_ns,0.019626
 sab_top_f16,synth_cells,16983
 sab_top_f16,timed_endpoints,29151

@@ -45,34 +45,52 @@ without the RTL repair (`make test-repairs-source`). Every product was laid
 out again from synthesis of its repaired copy, with the pins, pin order and
 outlines of the release it replaces.
 
-Results of the closing runs (`make signoff` with each product's `VARIANT`
-on clean checkouts, their whole sign-off runs one at a time; the 48-flow
-design's at 35c41fd, the derivative's at f639575, the speed grade's at
-f581875):
+The repaired layouts then read less margin than the figures stated before
+the repairs, so each product was laid out once more with the changes of
+`runs/repairs_1_4.rst`, section 10, every repair kept: the derivative's slice
+recovery gives `out_tready`'s input buffer the SLVT class and keeps 21 ps,
+the speed grade's top recovery holds its bands on OpenROAD's extraction as
+well as on the router's, its top ECO pads the edge ports' hold and its slice
+recovery keeps the fanin of `picked_size` in class, and the 48-flow design
+gives its egress outputs' top side 660 ps of the period
+(`constraints/budgets_f12.sdc`, `doc/budgets.rst`, section 11) and pads its
+west inputs' hold. `make check-flat-timing` now fails under the +15 ps setup
+and +5 ps hold bands, `make check-port-budgets` under the 10 ps guard band,
+and each sign-off configuration bounds the slacks by the same bands; all
+three failed on the release layouts of 1.4, 2.2 and 2.3.
 
-- **48-flow design, release 1.4** (`sab_slice_f12`, `sab_top_f12`):
-  SIGNOFF PASS at both levels with `--record`, and every check of the
-  project's own passes, idle power at 10.98% at SS. Its leakage recovery
-  moves the register-driving buffers of both levels' clock trees one class
-  slower, which leaves the egress port margin at 9.6 ps, 0.4 ps under the
-  10 ps guard band. The hand-off views read back within 2.2 ps.
-- **64-flow derivative, release 2.2** (`sab_slice_f16`, `sab_top_f16`):
-  SIGNOFF PASS at both levels with `--record`, and every check of the
-  project's own passes, idle power at 11.79% at SS. The hand-off views read
-  back within 2.6 ps.
-- **1.1 GHz speed grade, release 2.3** (`sab_slice_f16_g11`,
-  `sab_top_f16_g11`): SIGNOFF PASS at both levels with `--record`, the top
-  at setup +8.2 ps and hold +4.1 ps, under the bands. Every check of the
-  project's own passes, idle power at 11.50% at SS: the top's recovery now
-  moves the south buffers' registers to slower classes (release 2.1:
-  12.01%). The hand-off views read back within 1.1 ps.
+Results on the new layouts:
 
-The release runs (`signoff run --release`) passed at both levels of
-releases 1.4, 2.2, 2.1 and 2.3, in the closing checkouts with nothing
-rebuilt, with the closing runs' slacks, mutant figures and recorded figures
-(`runs/repairs_1_4.rst`, sections 8 and 9.2). Releases 1.4, 2.2 and 2.3 are
-cut; release 2.1 was cut before 2.3 with its idle power and band misses
-listed. The misses left are rows of `signoff/pending`.
+- **64-flow derivative, release 2.4** (`sab_slice_f16`, `sab_top_f16`),
+  closing run on a clean checkout of 6a6aa57: SIGNOFF PASS at both levels
+  with `--record`, slice setup +21.8 ps and hold +8.8 ps (release 2.2:
+  +11.3 / +10.3), top setup +19.6 ps and hold +5.7 ps, as in release 2.2.
+  Flat setup +15.8 ps (was +11.7), hold +8.0 ps at FF, port budgets' least
+  margin 12.1 ps, idle power 11.74% at SS, and every other check of the
+  project's own passes; the hand-off views read back within 2.6 ps. Its
+  release runs (`signoff run --release`) in the closing checkout are not
+  yet complete, so release 2.4 is not cut.
+- **1.1 GHz speed grade, release 2.5** (`sab_slice_f16_g11`,
+  `sab_top_f16_g11`), on a clean checkout of 146a350: top setup +22.2 ps and
+  hold +5.2 ps (release 2.3: +8.2 / +4.1), slice +30.1 / +8.8 ps, read by
+  the sign-off command with `--only slack`; flat setup +18.4 ps (was +9.0),
+  hold +8.0 ps at FF (was +4.3), port budgets' least margin 17.5 ps, idle
+  power 11.53% at SS, and every other check of the project's own passes.
+  The whole sign-off runs, hand-off and release runs of these layouts are
+  not yet run.
+- **48-flow design, release 1.5** (`sab_slice_f12`, `sab_top_f12`), read
+  in the working build at 6b0152d's settings (the slice, and every check
+  but the top's, also on a clean checkout of 6a6aa57, before the top's west
+  padding, with the same figures): egress margin 25.6 ps (was 9.6), least
+  margin 12.8 ps on `out_tready`, flat setup +18.5 ps and hold +8.0 ps at
+  FF, idle power 10.77% at SS, every other check of the project's own
+  passing; slice setup +19.1 ps and hold +9.0 ps, top setup +21.0 ps and
+  hold +5.3 ps, read with `--only slack`. The whole sign-off runs, hand-off
+  and release runs are not yet run.
+
+Until their new layouts pass whole sign-off and release runs, releases
+1.4, 2.2 and 2.3 stay the released 48-flow design, derivative and speed
+grade. The items left are rows of `signoff/pending`.
 
 The layouts and configurations of releases 1.1 to 1.3 (the ECO stage of
 release 1.2, `signoff/sab_top_eco.toml`, `sab_slice_lp.toml`,
@@ -90,6 +108,9 @@ commit 1d21292.
 | 2.2 | f639575 | The repairs in the 64-flow derivative, from synthesis, with release 2.0's pins and outlines | SIGNOFF PASS for `sab_slice_f16` and `sab_top_f16`, every project check passed, hand-off read-back passed, release runs passed (`runs/repairs_1_4.rst`) |
 | 2.1 | f639575 | The 1.1 GHz speed grade of the 64-flow derivative, with the repairs | SIGNOFF PASS for `sab_slice_f16_g11` and `sab_top_f16_g11`, hand-off read-back passed; release runs passed; idle power 0.01 points over its target (`runs/speed_2_1.rst`, `runs/repairs_1_4.rst`) |
 | 2.3 | f581875 | The speed grade's top recovery moves the south buffers' registers to slower classes; idle power 11.50% at SS | SIGNOFF PASS for `sab_slice_f16_g11` and `sab_top_f16_g11`, every project check passed, hand-off read-back passed, release runs passed (`runs/repairs_1_4.rst`, section 9) |
+| 2.4 | 6a6aa57 | The derivative's guard bands: its slice recovery gives `out_tready`'s input buffer the SLVT class and keeps 21 ps | SIGNOFF PASS for `sab_slice_f16` and `sab_top_f16`, every project check passed, hand-off read-back passed; release runs not yet complete (`runs/repairs_1_4.rst`, section 10) |
+| 2.5 | 146a350 | The speed grade's guard bands: the top's recovery also on OpenROAD's extraction, edge hold padding in the top's ECO, the slice recovery's kept cone | layouts built and every project check passed; not yet signed off by whole runs (`runs/repairs_1_4.rst`, section 10) |
+| 1.5 | 6b0152d | The 48-flow design's guard bands: egress budget 660 ps, slice recovery at 21 ps, west hold padding in the top's ECO | layouts built and the project's checks passed; not yet signed off by whole runs (`runs/repairs_1_4.rst`, section 10) |
 
 A checkout of any release commit builds its release with `make signoff`,
 from 2.0 on the derivative with `make signoff-f16`, and from 2.1 on the
@@ -114,78 +135,87 @@ Closed:
   bench part that fails on the copy without the repair and passes with it
   (`make test-repairs-source`, also in CI for all three copies).
 - The slices' SRAM derate of 10% in flat timing and the hand-off top
-  constraints (`constraints/sab_flat.sdc`), met by flat timing on every
-  product's closing layouts.
-- All three products from synthesis to a merged GDS, signed off at both
-  levels by the sign-off command, with flat timing, port budgets on both
-  sides, clock insertion, SLVT share, scan shift, four-state reset,
-  floorplan, channel, outline and drop-in checks of the project's own, each
-  seen to fail on a bad input; all pass on every product's closing
+  constraints (`constraints/sab_flat.sdc`).
+- The guard bands as checks: flat timing fails under +15 ps setup or +5 ps
+  hold, port budgets under 10 ps of margin, and each sign-off configuration
+  bounds the slacks by the same bands; each seen to fail on a bad input and
+  on the release layouts of 1.4, 2.2 and 2.3.
+- The guard bands on the new layouts of all three products: sign-off setup
+  and hold, flat timing of every instance, and port budgets all within their
+  bands, with every repair kept and idle power, latency, throughput, SLVT
+  share, insertion and drop-in where they stood or better
+  (`runs/repairs_1_4.rst`, section 10). The derivative's new layouts are
+  signed off at both levels.
+- All three products from synthesis to a merged GDS, with flat timing, port
+  budgets on both sides, clock insertion, SLVT share, scan shift, four-state
+  reset, floorplan, channel, outline and drop-in checks of the project's
+  own, each seen to fail on a bad input; all pass on every product's new
   layouts.
 - Release runs of both levels of releases 1.4, 2.2, 2.1 and 2.3, each
   SIGNOFF PASS with its closing run's figures.
-- Idle power of every product within the 12.0% target: the 48-flow design
-  10.98% at SS, with the clock trees of both levels in its recovery, and
-  the speed grade 11.50% at SS, with the south buffers' registers in its
-  top's recovery.
-- Hand-off views of every product, read back against the layouts within
-  2.6 ps at every port of both levels and modes.
+- Idle power of every product within the 12.0% target: 10.77% (48-flow),
+  11.74% (derivative) and 11.53% (speed grade) at SS on the new layouts.
 - Minimum port budgets of -20 ps for the egress and status outputs and
-  `out_tready` (`doc/budgets.rst`, section 10), which the closing layouts of
-  every product meet in both modes.
+  `out_tready` (`doc/budgets.rst`, section 10), which every product's new
+  layouts meet in both modes.
 - The hand-off read-back times the layout without the pessimism credit,
-  which the views cannot carry; the speed grade's egress outputs then agree
-  within 0.2 ps of hold.
+  which the views cannot carry.
 - Far-past discard of release 1.2 (`eco/`), leakage recovery of release 1.3
   (`flow/recovery/`), the derivative of release 2.0 and the speed grade's
   RTL, budgets and drop-in of release 2.1, all carried into the repaired
-  products.
+  products. No ECO or metal change of an earlier release was retired by the
+  new layouts; the ECO stage of release 1.2 keeps running at 1d21292.
 
 Open (each a row of `signoff/pending`):
 
-- Bands missed: the derivative's slice sign-off setup +11.3 ps and flat
-  setup +11.7 ps; the speed grade's top sign-off setup +8.2 ps and hold
-  +4.1 ps, flat setup +9.0 ps and flat hold +4.3 ps at FF (release 2.1:
-  hold +4.8 and +5.0 ps), against +15 and +5 ps; the 48-flow design's egress port margin 9.6 ps against the 10 ps
-  guard band.
+- The derivative's release runs of release 2.4 (`signoff run --release` at
+  both levels in its closing checkout) are not yet complete.
+- The speed grade's new layouts (146a350) and the 48-flow design's
+  (6b0152d): their whole sign-off runs, hand-off read-back and release runs
+  are not yet run; their sign-off slacks were read with `--only
+  slack,goals`. Releases 2.3 and 1.4 stay their signed-off releases.
 - Carried over: mutant survivors within the bars (named in the records),
   and power and drop resting on the SRAMs' typical-only views, so they are
   estimates.
 
 ## Targets and results
 
-The 48-flow design's targets were measured in its closing run at 35c41fd,
-as the next table gives.
+The 48-flow design's targets were measured on its layouts with the guard
+bands restored: the project's checks on a clean checkout of 6a6aa57 and, for
+the top with its west padding, in the build of 6b0152d's settings, and the
+core clocks with the sign-off command's `--only slack,goals`. The figures
+that only its whole sign-off run gives are release 1.4's (closing run at
+35c41fd) until that run is made.
 
-| Target | Limit | Result, 48-flow design (release 1.4) | Check |
+| Target | Limit | Result, 48-flow design (release 1.5 layouts) | Check |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz, SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +17.3 ps (SS), hold +9.7 ps (FF), SIGNOFF PASS | sign-off `sab_slice_f12` |
-| Core clock, top | 1.0 GHz, SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +25.1 ps (SS), hold +5.8 ps (FF), SIGNOFF PASS | sign-off `sab_top_f12` |
-| Flat timing, every instance | no negative slack, func and shift; bands; slice SRAMs derated 10% | setup +16.6 ps (SS), hold +22.4 ps (SS), +7.8 ps (FF) | `check-flat-timing` |
-| Slice port budgets | both sides, func and shift; 10 ps inside | every group fits, least margin 9.6 ps (`out_tkeep`, 0.4 ps under the guard), minimum side 12.1 ps (`in_data` at FF) | `check-port-budgets` |
-| Clock insertion | at most 595 ps, level means balanced | 413.2 ps (SS), level means within 30 ps | `check-insertion` |
-| SLVT share | at most 32% per level | slice 3.7%, top 1.7% | `check-slvt` |
-| Idle power | at most 12.0% at SS and TT (specification: 15%) | 10.98% at SS, 8.30% at TT | `check-idle-power` |
-| Static IR drop | 1.2% slice, 1.8% top | slice 0.28%, top 1.22% (estimates) | sign-off `ir` |
+| Core clock, slice | 1.0 GHz, SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +19.1 ps (SS), hold +9.0 ps (FF), `--only slack,goals`; whole run not yet made | sign-off `sab_slice_f12` |
+| Core clock, top | 1.0 GHz, SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +21.0 ps (SS), hold +5.3 ps (FF), `--only slack,goals`; whole run not yet made | sign-off `sab_top_f12` |
+| Flat timing, every instance | bands +15 ps setup, +5 ps hold, func and shift; slice SRAMs derated 10% | setup +18.5 ps (SS), hold +23.5 ps (SS), +8.0 ps (FF) | `check-flat-timing` |
+| Slice port budgets | both sides, func and shift; 10 ps inside on the maximum side | every group fits, least margin 12.8 ps (`out_tready`), egress 25.6 ps (660 ps budget), minimum side 9.5 ps (`reg_rdata` at FF) | `check-port-budgets` |
+| Clock insertion | at most 595 ps, level means balanced | 382.2 ps (SS), level means within 30 ps | `check-insertion` |
+| SLVT share | at most 32% per level | slice 3.7%, top 1.4% | `check-slvt` |
+| Idle power | at most 12.0% at SS and TT (specification: 15%) | 10.77% at SS, 8.04% at TT | `check-idle-power` |
+| Static IR drop | 1.2% slice, 1.8% top | release 1.4: slice 0.28%, top 1.22% (estimates) | sign-off `ir` |
 | Outlines and pins | release 1.3's | 135.00 x 216.00 um and 570.456 x 267.840 um, channels 10.152 um, every pin as in release 1.3 | `check-dropin`, `check-slice`, `check-top` |
-| Cells | slice 24,000, top 15,000 (plan) | slice 24,921, top 17,068 (sign-off's count of the synthesized netlists) | sign-off `size` |
-| Release latency, throughput | at most 9 cycles, 1 word per cycle | 8 cycles, 1.000 | bench `latency`, `workload` |
-| Scan, four-state reset | every chain shifts; no unknown control output | 8 slice chains, 9 top chains; four-state passes on the RTL and the final netlists | `check-scan-*`, `check-fourstate*` |
-| Mutants | 26 of 30, 14 of 20 | slice 28 of 30, 17 of 20; top 29 of 30, 20 of 20 | sign-off `mutants` |
-| Hand-off views | within 5 ps at SS, TT and FF | within 2.2 ps at every port of both levels and modes, resets within 0.7 ps; names checked; six wrong views rejected | `check-handoff`, `test-handoff` |
+| Cells | slice 24,000, top 15,000 (plan) | release 1.4: slice 24,921, top 17,068 (sign-off's count of the synthesized netlists) | sign-off `size` |
+| Release latency, throughput | at most 9 cycles, 1 word per cycle | 8 cycles, 1.000 (RTL unchanged since release 1.4) | bench `latency`, `workload` |
+| Scan, four-state reset | every chain shifts; no unknown control output | 8 slice chains, 9 top chains; four-state passes on the final netlists | `check-scan-*`, `check-fourstate*` |
+| Mutants | 26 of 30, 14 of 20 | release 1.4: slice 28 of 30, 17 of 20; top 29 of 30, 20 of 20 (RTL and bench unchanged) | sign-off `mutants` |
+| Hand-off views | within 5 ps at SS, TT and FF | release 1.4: within 2.2 ps; not yet read back on the new layouts | `check-handoff`, `test-handoff` |
 
-The 64-flow derivative's targets were measured in its closing run at
-f639575, as the next table gives.
+The 64-flow derivative's targets were measured in its closing run on a
+clean checkout of 6a6aa57, as the next table gives.
 
-| Target | Limit | Result, 64-flow derivative (release 2.2) | Check |
+| Target | Limit | Result, 64-flow derivative (release 2.4) | Check |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz, SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +11.3 ps (SS, under the band), hold +10.3 ps (FF), SIGNOFF PASS | sign-off `sab_slice_f16` |
+| Core clock, slice | 1.0 GHz, SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +21.8 ps (SS), hold +8.8 ps (FF), SIGNOFF PASS | sign-off `sab_slice_f16` |
 | Core clock, top | 1.0 GHz, SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +19.6 ps (SS), hold +5.7 ps (FF), SIGNOFF PASS | sign-off `sab_top_f16` |
-| Flat timing, every instance | no negative slack, func and shift; bands; slice SRAMs derated 10% | setup +11.7 ps (SS, under the band), hold +25.9 ps (SS), +8.0 ps (FF) | `check-flat-timing` |
-| Slice port budgets | both sides, func and shift; 10 ps inside | every group fits, least margin 12.1 ps (`out_tdata`), minimum side 6.7 ps (`in_keep` at FF) | `check-port-budgets` |
+| Flat timing, every instance | bands +15 ps setup, +5 ps hold, func and shift; slice SRAMs derated 10% | setup +15.8 ps (SS), hold +25.9 ps (SS), +8.0 ps (FF) | `check-flat-timing` |
+| Slice port budgets | both sides, func and shift; 10 ps inside on the maximum side | every group fits, least margin 12.1 ps (`out_tdata`), minimum side 6.7 ps (`in_keep` at FF) | `check-port-budgets` |
 | Clock insertion | at most 595 ps, level means balanced | 388.7 ps (SS), level means within 30 ps | `check-insertion` |
-| SLVT share | at most 32% per level | slice 4.1%, top 4.0% | `check-slvt` |
-| Idle power | at most 12.0% at SS and TT (specification: 15%) | 11.79% at SS, 7.80% at TT | `check-idle-power` |
+| SLVT share | at most 32% per level | slice 3.9%, top 4.0% | `check-slvt` |
+| Idle power | at most 12.0% at SS and TT (specification: 15%) | 11.74% at SS, 7.80% at TT | `check-idle-power` |
 | Static IR drop | 1.2% slice, 1.8% top | slice 0.27%, top 1.22% (estimates) | sign-off `ir` |
 | Outlines and pins | release 2.0's | 137.70 x 220.32 um and 580.932 x 272.160 um, every pin as in release 2.0 | `check-dropin` |
 | Cells | slice 24,000, top 15,000 (plan) | slice 28,902, top 16,983 (sign-off's count of the synthesized netlists) | sign-off `size` |
@@ -194,25 +224,30 @@ f639575, as the next table gives.
 | Mutants | 26 of 30, 14 of 20 | slice 28 of 30, 18 of 20; top 29 of 30, 20 of 20 | sign-off `mutants` |
 | Hand-off views | within 5 ps at SS, TT and FF | within 2.6 ps at every port of both levels and modes, resets within 0.8 ps; names checked; six wrong views rejected | `check-handoff`, `test-handoff` |
 
-The speed grade's targets were measured in its closing run at f581875, as
-the next table gives.
+The speed grade's targets were measured on its layouts with the guard bands
+restored, on a clean checkout of 146a350: the project's checks, and the
+core clocks with the sign-off command's `--only slack,goals`. The figures
+that only its whole sign-off run gives are release 2.3's (closing run at
+f581875) until that run is made.
 
-| Target | Limit | Result, 1.1 GHz speed grade (release 2.3) | Check |
+| Target | Limit | Result, 1.1 GHz speed grade (release 2.5 layouts) | Check |
 |---|---|---|---|
-| Core clock, slice | 1.1 GHz (0.909 ns), SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +22.4 ps (SS), hold +8.1 ps (FF), SIGNOFF PASS | sign-off `sab_slice_f16_g11` |
-| Core clock, top | 1.1 GHz (0.909 ns), SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +8.2 ps (SS) and hold +4.1 ps (FF), both under the band, SIGNOFF PASS | sign-off `sab_top_f16_g11` |
-| Flat timing, every instance | no negative slack, func and shift; bands; slice SRAMs derated 10% | setup +9.0 ps (SS, under the band), hold +15.5 ps (SS), +4.3 ps (FF, under the band) | `check-flat-timing` |
-| Slice port budgets | both sides, func and shift; 10 ps inside | every group fits, least margin 17.5 ps (`out_tvalid`), minimum side 9.3 ps | `check-port-budgets` |
+| Core clock, slice | 1.1 GHz (0.909 ns), SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +30.1 ps (SS), hold +8.8 ps (FF), `--only slack,goals`; whole run not yet made | sign-off `sab_slice_f16_g11` |
+| Core clock, top | 1.1 GHz (0.909 ns), SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +22.2 ps (SS), hold +5.2 ps (FF), `--only slack,goals`; whole run not yet made | sign-off `sab_top_f16_g11` |
+| Flat timing, every instance | bands +15 ps setup, +5 ps hold, func and shift; slice SRAMs derated 10% | setup +18.4 ps (SS), hold +15.5 ps (SS), +8.0 ps (FF) | `check-flat-timing` |
+| Slice port budgets | both sides, func and shift; 10 ps inside on the maximum side | every group fits, least margin 17.5 ps (`out_tvalid`), minimum side 9.3 ps | `check-port-budgets` |
 | Clock insertion | at most 595 ps, level means balanced | 380.7 ps (SS), level means within 30 ps | `check-insertion` |
 | SLVT share | at most 32% per level | slice 2.1%, top 3.4% | `check-slvt` |
-| Idle power | at most 12.0% at SS and TT where the clock allows (specification: 15%) | 11.50% at SS, 8.51% at TT | `check-idle-power` |
-| Static IR drop | 1.2% slice, 1.8% top | slice 0.29%, top 1.35% (estimates) | sign-off `ir` |
+| Idle power | at most 12.0% at SS and TT where the clock allows (specification: 15%) | 11.53% at SS, 8.51% at TT | `check-idle-power` |
+| Static IR drop | 1.2% slice, 1.8% top | release 2.3: slice 0.29%, top 1.35% (estimates) | sign-off `ir` |
 | Outlines and pins | release 2.0's | every pin and both outlines as in release 2.0 | `check-dropin` |
-| Cells | slice 24,000, top 15,000 (plan) | slice 29,507, top 26,052 (sign-off's count of the synthesized netlists) | sign-off `size` |
+| Cells | slice 24,000, top 15,000 (plan) | slice 29,507, top 26,052 (sign-off's count of the synthesized netlists; synthesis unchanged) | sign-off `size` |
 | Release latency, throughput | at most 9 cycles, 1 word per cycle | 9 cycles (the limit), 1.000 | bench `latency`, `workload` |
-| Scan, four-state reset | every chain shifts; no unknown control output | 8 slice chains, 9 top chains; four-state passes on the RTL and the final netlists | `check-scan-*`, `check-fourstate*` |
-| Mutants | 26 of 30, 14 of 20 | slice 26 of 30, 17 of 20; top 29 of 30, 19 of 20 | sign-off `mutants` |
-| Hand-off views | within 5 ps at SS, TT and FF | within 1.1 ps at every port of both levels and modes, resets within 0.4 ps; names checked; six wrong views rejected | `check-handoff`, `test-handoff` |
+| Scan, four-state reset | every chain shifts; no unknown control output | 8 slice chains, 9 top chains; four-state passes on the final netlists | `check-scan-*`, `check-fourstate*` |
+| Mutants | 26 of 30, 14 of 20 | release 2.3: slice 26 of 30, 17 of 20; top 29 of 30, 19 of 20 (RTL and bench unchanged) | sign-off `mutants` |
+| Hand-off views | within 5 ps at SS, TT and FF | release 2.3: within 1.1 ps; not yet read back on the new layouts | `check-handoff`, `test-handoff` |
+
+
 
 ## Building and testing
 
@@ -247,7 +282,8 @@ longest; later commits change records and documents only.
 `make signoff` builds the 48-flow design in `build/f12`: it makes the copy
 under `build/f12/source` with the patches of `eco/`, the derivative's bench
 (`variants/f16/bench.patch`) and `repairs/`, builds both levels from
-synthesis to GDS with every pin placed from release 1.3's layouts, runs the
+synthesis to GDS with every pin placed from release 1.3's layouts and the
+egress budget of `constraints/budgets_f12.sdc`, runs the
 leakage recovery on both, signs off `sab_slice_f12` and `sab_top_f12` with
 `--record`, and runs the project's own checks, the power breakdown, the
 bench outside sign-off and the drop-in check. `make signoff-f16` does the
@@ -294,8 +330,8 @@ steps each one runs, are listed in [tools/README.rst](tools/README.rst).
 | `rtl/` | RTL: `common/` package and wrappers, `slice/` the slice partition, `top/` the top level |
 | `sram/` | Simulation models of the three SRAM macros |
 | `model/`, `tb/` | Reference model and self-checking top-level testbench |
-| `constraints/` | SDC of both levels, modes `func` and `shift`, the slices' SRAM derate for the top timed with slice netlists (`sab_flat.sdc`), and the speed grade's period and slice budgets (`speed_g11.sdc`) |
-| `flow/` | Layout flow: `lib/` shared Tcl, `sab_slice/` and `sab_top/` stage scripts, `recovery/` the leakage recovery of both levels |
+| `constraints/` | SDC of both levels, modes `func` and `shift`, the slices' SRAM derate for the top timed with slice netlists (`sab_flat.sdc`), the speed grade's period and slice budgets (`speed_g11.sdc`) and the 48-flow design's egress budget (`budgets_f12.sdc`) |
+| `flow/` | Layout flow: `lib/` shared Tcl, `sab_slice/` and `sab_top/` stage scripts, `recovery/` the leakage recovery of both levels and the extraction by OpenROAD that the speed grade's top recovery also times on |
 | `repairs/` | Repairs of the ring slot, the tables' high bits and the empty last word, as patches of every product's copy, with the bench's tests and the model's corrections (`rtl_g11.patch` for the speed grade's retimed units) |
 | `variants/` | The 48-flow design (`f12/`), the 64-flow derivative (`f16/`) and its 1.1 GHz speed grade (`f16g11/`): their patches of the copied sources, their settings (`variant.mk`) and the copies with faults that their tests must fail |
 | `eco/` | Patches of release 1.2 to the RTL, model and bench, which every product applies, and the registers of its ECO |
