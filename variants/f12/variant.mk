@@ -42,12 +42,11 @@ VARIANT_SIGNOFF_STEPS := bench-fourstate test-far-past-mutant test-far-past-sour
 # Leakage recovery
 # ----------------------------------------------------------------------------
 # Both levels move the buffers of their trees that drive registers one class
-# slower, as the slice did in release 1.3. With the slice's tree alone moved
-# its registers came about 5 ps later against the top's, idle power read
-# 11.24% at SS and the egress margin 9.0 ps; with the top's lowest level
-# moved as well the top's registers follow, and the margin read 9.6 ps and
-# idle power 10.98% (runs/repairs_1_4.rst, section 4). The top's whole tree
-# moved took reg_rdata under its minimum budget.
+# slower, as the slice did in release 1.3, which brings the slices'
+# registers about 5 ps later against the top's; the egress outputs' budget
+# leaves the top's side room for it (constraints/budgets_f12.sdc). The top's
+# whole tree moved would take reg_rdata under its minimum budget
+# (runs/repairs_1_4.rst, section 4).
 SLICE_CLOCK_TREES := 1
 TOP_CLOCK_TREES   := 1
 
