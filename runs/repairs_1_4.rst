@@ -703,9 +703,9 @@ Clock insertion (SS)           382.2           388.7           380.7
 SLVT share (slice / top)       3.7% / 1.4%     3.9% / 4.0%     2.1% / 3.4%
 Idle power (SS / TT)           10.77% / 8.04%  11.74% / 7.80%  11.53% / 8.51%
 Full-load cell power (SS)      35.319 mW       40.432 mW       50.836 mW
-Mutants, slice / top           not run         28/30, 29/30    not run
+Mutants, slice / top           not run         28/30, 29/30    26/30, --
 Static IR drop, top            not run         1.22%           not run
-Hand-off read-back             not run         within 2.6 ps   not run
+Hand-off read-back             not run         within 2.6 ps   within 1.1 ps
 Scan, four-state, floorplan,   PASS            PASS            PASS
 drop-in
 ============================== =============== =============== ===============
@@ -722,12 +722,27 @@ slice and 29 of 30 and 20 of 20 at the top, and static drop 0.27% and
 levels and modes, the resets within 0.8 ps; ``make test-handoff`` rejected
 its six wrong views and the name checks passed and rejected their two.
 
-10.7 Not run
-------------
+10.7 Release runs and runs not made
+-----------------------------------
 
-- The whole sign-off runs, hand-off and release runs of the speed grade's
-  and the 48-flow design's new layouts. Their slacks at sign-off were read
-  with ``--only slack,goals``; releases 2.3 and 1.4 stay their signed-off
-  releases.
-- The derivative's release runs were started in its closing checkout after
-  its closing run and were not complete when this record was written.
+In the derivative's closing checkout of 6a6aa57, with nothing rebuilt and
+the locked copy beside it, ``signoff run --release`` passed at both levels
+with the closing run's figures (record 16 of 16 and 17 of 17), so release
+2.4 is cut::
+
+    SIGNOFF PASS sab_slice_f16: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sab_top_f16: 31 passed; not applicable: antenna, rebuilt, faults
+
+On the clean checkout of 146a350 the speed grade's slice then passed its
+whole run with ``--record`` (``SIGNOFF PASS sab_slice_f16_g11: 29 passed``,
++30.1 / +8.8 ps, mutants 26 of 30 and 17 of 20, static drop 0.29%), and its
+hand-off views read back within 1.1 ps, the resets within 0.7 ps, with the
+six wrong views and both wrong names rejected.
+
+Not made: the speed grade's top whole run (its slacks above are from
+``--only slack,goals``) and both its release runs; the 48-flow design's
+whole runs, hand-off read-back and release runs. Releases 2.3 and 1.4 stay
+their signed-off releases. CI (``.ci/run``, ``CI_CORES=4``) passed 20 of 20
+on a clean checkout of 146a350 in 100 minutes, and ``make
+signoff-early-slice`` passed there again at 163c65d, after the 48-flow
+design's configuration change.

@@ -48,10 +48,10 @@ sab_slice_f16_g11,core_area_um2,26174
 sab_slice_f16_g11,die_area_um2,30338.1
 sab_slice_f16_g11,excepted_endpoints,0
 sab_slice_f16_g11,exceptions,4
-sab_slice_f16_g11,hold_slack_ns,0.008088
+sab_slice_f16_g11,hold_slack_ns,0.008757
 sab_slice_f16_g11,period_ns,0.909
-sab_slice_f16_g11,power_mw,43.7084
-sab_slice_f16_g11,setup_slack_ns,0.022412
+sab_slice_f16_g11,power_mw,43.7096
+sab_slice_f16_g11,setup_slack_ns,0.030131
 sab_slice_f16_g11,synth_cells,29507
 sab_slice_f16_g11,timed_endpoints,36846
 sab_slice_f16_g11,wire_length_um,375131

@@ -67,17 +67,19 @@ Results on the new layouts:
   +11.3 / +10.3), top setup +19.6 ps and hold +5.7 ps, as in release 2.2.
   Flat setup +15.8 ps (was +11.7), hold +8.0 ps at FF, port budgets' least
   margin 12.1 ps, idle power 11.74% at SS, and every other check of the
-  project's own passes; the hand-off views read back within 2.6 ps. Its
-  release runs (`signoff run --release`) in the closing checkout are not
-  yet complete, so release 2.4 is not cut.
+  project's own passes; the hand-off views read back within 2.6 ps. The
+  release runs (`signoff run --release`) in the closing checkout, nothing
+  rebuilt, passed at both levels with the closing run's figures, so
+  release 2.4 is cut.
 - **1.1 GHz speed grade, release 2.5** (`sab_slice_f16_g11`,
   `sab_top_f16_g11`), on a clean checkout of 146a350: top setup +22.2 ps and
-  hold +5.2 ps (release 2.3: +8.2 / +4.1), slice +30.1 / +8.8 ps, read by
-  the sign-off command with `--only slack`; flat setup +18.4 ps (was +9.0),
+  hold +5.2 ps (release 2.3: +8.2 / +4.1) read by the sign-off command with
+  `--only slack`, and the slice's whole run SIGNOFF PASS with `--record`
+  (+30.1 / +8.8 ps, mutants 26 of 30 and 17 of 20); flat setup +18.4 ps (was +9.0),
   hold +8.0 ps at FF (was +4.3), port budgets' least margin 17.5 ps, idle
-  power 11.53% at SS, and every other check of the project's own passes.
-  The whole sign-off runs, hand-off and release runs of these layouts are
-  not yet run.
+  power 11.53% at SS, and every other check of the project's own passes;
+  the hand-off views read back within 1.1 ps. The top's whole sign-off run
+  and the release runs of these layouts are not yet run.
 - **48-flow design, release 1.5** (`sab_slice_f12`, `sab_top_f12`), read
   in the working build at 6b0152d's settings (the slice, and every check
   but the top's, also on a clean checkout of 6a6aa57, before the top's west
@@ -89,8 +91,8 @@ Results on the new layouts:
   and release runs are not yet run.
 
 Until their new layouts pass whole sign-off and release runs, releases
-1.4, 2.2 and 2.3 stay the released 48-flow design, derivative and speed
-grade. The items left are rows of `signoff/pending`.
+1.4 and 2.3 stay the released 48-flow design and speed grade; release 2.4
+replaces 2.2. The items left are rows of `signoff/pending`.
 
 The layouts and configurations of releases 1.1 to 1.3 (the ECO stage of
 release 1.2, `signoff/sab_top_eco.toml`, `sab_slice_lp.toml`,
@@ -108,8 +110,8 @@ commit 1d21292.
 | 2.2 | f639575 | The repairs in the 64-flow derivative, from synthesis, with release 2.0's pins and outlines | SIGNOFF PASS for `sab_slice_f16` and `sab_top_f16`, every project check passed, hand-off read-back passed, release runs passed (`runs/repairs_1_4.rst`) |
 | 2.1 | f639575 | The 1.1 GHz speed grade of the 64-flow derivative, with the repairs | SIGNOFF PASS for `sab_slice_f16_g11` and `sab_top_f16_g11`, hand-off read-back passed; release runs passed; idle power 0.01 points over its target (`runs/speed_2_1.rst`, `runs/repairs_1_4.rst`) |
 | 2.3 | f581875 | The speed grade's top recovery moves the south buffers' registers to slower classes; idle power 11.50% at SS | SIGNOFF PASS for `sab_slice_f16_g11` and `sab_top_f16_g11`, every project check passed, hand-off read-back passed, release runs passed (`runs/repairs_1_4.rst`, section 9) |
-| 2.4 | 6a6aa57 | The derivative's guard bands: its slice recovery gives `out_tready`'s input buffer the SLVT class and keeps 21 ps | SIGNOFF PASS for `sab_slice_f16` and `sab_top_f16`, every project check passed, hand-off read-back passed; release runs not yet complete (`runs/repairs_1_4.rst`, section 10) |
-| 2.5 | 146a350 | The speed grade's guard bands: the top's recovery also on OpenROAD's extraction, edge hold padding in the top's ECO, the slice recovery's kept cone | layouts built and every project check passed; not yet signed off by whole runs (`runs/repairs_1_4.rst`, section 10) |
+| 2.4 | 6a6aa57 | The derivative's guard bands: its slice recovery gives `out_tready`'s input buffer the SLVT class and keeps 21 ps | SIGNOFF PASS for `sab_slice_f16` and `sab_top_f16`, every project check passed, hand-off read-back passed, release runs passed (`runs/repairs_1_4.rst`, section 10) |
+| 2.5 | 146a350 | The speed grade's guard bands: the top's recovery also on OpenROAD's extraction, edge hold padding in the top's ECO, the slice recovery's kept cone | every project check passed, hand-off read-back passed, SIGNOFF PASS for `sab_slice_f16_g11`; the top's whole run and the release runs not yet made (`runs/repairs_1_4.rst`, section 10) |
 | 1.5 | 6b0152d | The 48-flow design's guard bands: egress budget 660 ps, slice recovery at 21 ps, west hold padding in the top's ECO | layouts built and the project's checks passed; not yet signed off by whole runs (`runs/repairs_1_4.rst`, section 10) |
 
 A checkout of any release commit builds its release with `make signoff`,
@@ -145,13 +147,13 @@ Closed:
   bands, with every repair kept and idle power, latency, throughput, SLVT
   share, insertion and drop-in where they stood or better
   (`runs/repairs_1_4.rst`, section 10). The derivative's new layouts are
-  signed off at both levels.
+  signed off at both levels and released as 2.4.
 - All three products from synthesis to a merged GDS, with flat timing, port
   budgets on both sides, clock insertion, SLVT share, scan shift, four-state
   reset, floorplan, channel, outline and drop-in checks of the project's
   own, each seen to fail on a bad input; all pass on every product's new
   layouts.
-- Release runs of both levels of releases 1.4, 2.2, 2.1 and 2.3, each
+- Release runs of both levels of releases 1.4, 2.2, 2.1, 2.3 and 2.4, each
   SIGNOFF PASS with its closing run's figures.
 - Idle power of every product within the 12.0% target: 10.77% (48-flow),
   11.74% (derivative) and 11.53% (speed grade) at SS on the new layouts.
@@ -168,12 +170,11 @@ Closed:
 
 Open (each a row of `signoff/pending`):
 
-- The derivative's release runs of release 2.4 (`signoff run --release` at
-  both levels in its closing checkout) are not yet complete.
-- The speed grade's new layouts (146a350) and the 48-flow design's
-  (6b0152d): their whole sign-off runs, hand-off read-back and release runs
-  are not yet run; their sign-off slacks were read with `--only
-  slack,goals`. Releases 2.3 and 1.4 stay their signed-off releases.
+- The speed grade's new layouts (146a350): the top's whole sign-off run and
+  the release runs of both levels are not yet made; the top's slacks were
+  read with `--only slack,goals`. The 48-flow design's (6b0152d): whole
+  sign-off runs, hand-off read-back and release runs not yet made. Releases
+  2.3 and 1.4 stay their signed-off releases.
 - Carried over: mutant survivors within the bars (named in the records),
   and power and drop resting on the SRAMs' typical-only views, so they are
   estimates.
@@ -232,7 +233,7 @@ f581875) until that run is made.
 
 | Target | Limit | Result, 1.1 GHz speed grade (release 2.5 layouts) | Check |
 |---|---|---|---|
-| Core clock, slice | 1.1 GHz (0.909 ns), SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +30.1 ps (SS), hold +8.8 ps (FF), `--only slack,goals`; whole run not yet made | sign-off `sab_slice_f16_g11` |
+| Core clock, slice | 1.1 GHz (0.909 ns), SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +30.1 ps (SS), hold +8.8 ps (FF), SIGNOFF PASS | sign-off `sab_slice_f16_g11` |
 | Core clock, top | 1.1 GHz (0.909 ns), SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +22.2 ps (SS), hold +5.2 ps (FF), `--only slack,goals`; whole run not yet made | sign-off `sab_top_f16_g11` |
 | Flat timing, every instance | bands +15 ps setup, +5 ps hold, func and shift; slice SRAMs derated 10% | setup +18.4 ps (SS), hold +15.5 ps (SS), +8.0 ps (FF) | `check-flat-timing` |
 | Slice port budgets | both sides, func and shift; 10 ps inside on the maximum side | every group fits, least margin 17.5 ps (`out_tvalid`), minimum side 9.3 ps | `check-port-budgets` |
@@ -245,7 +246,7 @@ f581875) until that run is made.
 | Release latency, throughput | at most 9 cycles, 1 word per cycle | 9 cycles (the limit), 1.000 | bench `latency`, `workload` |
 | Scan, four-state reset | every chain shifts; no unknown control output | 8 slice chains, 9 top chains; four-state passes on the final netlists | `check-scan-*`, `check-fourstate*` |
 | Mutants | 26 of 30, 14 of 20 | release 2.3: slice 26 of 30, 17 of 20; top 29 of 30, 19 of 20 (RTL and bench unchanged) | sign-off `mutants` |
-| Hand-off views | within 5 ps at SS, TT and FF | release 2.3: within 1.1 ps; not yet read back on the new layouts | `check-handoff`, `test-handoff` |
+| Hand-off views | within 5 ps at SS, TT and FF | within 1.1 ps at every port of both levels and modes, resets within 0.7 ps; names checked; six wrong views rejected | `check-handoff`, `test-handoff` |
 
 
 
@@ -271,13 +272,14 @@ with its floorplan, scan and equivalence checks, the early constraint
 checks of both levels, the four-state reset check, and each of the
 project's own checks on the bad input that it must reject. The steps run in
 three lanes side by side within the machine's cores, after the 48-flow
-design's copy is made. On a clean checkout of commit 35c41fd with 6 cores
-given to it (`CI_CORES=6`), beside the 48-flow design's closing checks, it
-passed 20 of 20 steps in 51 minutes; the 48-flow top's function checks on
-two cores took the longest. On a clean checkout of f581875 with 4 cores
-(`CI_CORES=4`), beside the speed grade's release runs, it passed 20 of 20
-steps in 89 minutes, the 48-flow top's function checks on one core the
-longest; later commits change records and documents only.
+design's copy is made. On a clean checkout of 146a350 with 4 cores
+(`CI_CORES=4`) and an empty HOME (`.ci/run`), beside the derivative's
+closing and release runs, it passed 20 of 20 steps in 100 minutes, the
+48-flow top's function checks on one core the longest. The later commits
+change the 48-flow design's settings (its top's ECO padding and the
+configuration's egress entry) and records; CI reads the 48-flow slice
+through placement, which those settings leave as it was, and the top's
+configuration only for its function checks.
 
 `make signoff` builds the 48-flow design in `build/f12`: it makes the copy
 under `build/f12/source` with the patches of `eco/`, the derivative's bench
