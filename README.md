@@ -175,6 +175,10 @@ Open (each a row of `signoff/pending`):
   read with `--only slack,goals`. The 48-flow design's (6b0152d): whole
   sign-off runs, hand-off read-back and release runs not yet made. Releases
   2.3 and 1.4 stay their signed-off releases.
+- Lower than before though within the bands: the derivative's slice hold at
+  sign-off +8.8 ps (release 2.2: +10.3 ps) and the 48-flow design's top
+  hold +5.3 ps (release 1.4: +5.8 ps, read with `--only slack`); their
+  causes were not traced.
 - Carried over: mutant survivors within the bars (named in the records),
   and power and drop resting on the SRAMs' typical-only views, so they are
   estimates.
