@@ -679,9 +679,9 @@ off, the speed grade's and the 48-flow design's settings, and records. The
 bench runs outside sign-off (``bench-fourstate`` and the like) were not run
 again: the RTL, model and bench are those of release 2.2.
 
-The speed grade's figures come from a clean checkout of 146a350 (the
-project's checks as above but for the hand-off, and ``signoff run
---only slack,goals`` at both levels). The 48-flow design's come from a clean
+The speed grade's figures come from its closing run on a clean checkout of
+146a350: the project's checks as above, the hand-off read-back, and the
+whole sign-off runs of both levels with ``--record`` (section 10.7). The 48-flow design's come from a clean
 checkout of 6a6aa57 (slice and every project check) and from the working
 build at 6b0152d's settings (the top's ECO with its west padding, then
 ``check-flat-timing check-port-budgets check-idle-power check-insertion
@@ -692,9 +692,9 @@ and ``--only slack,goals`` of the top). Slacks are in ps.
 Figure                         48-flow         64-flow         1.1 GHz
 ============================== =============== =============== ===============
 Slice sign-off (setup / hold)  +19.1 / +9.0    +21.8 / +8.8    +30.1 / +8.8
-                               (slack only)    PASS            (slack only)
+                               (slack only)    PASS            PASS
 Top sign-off (setup / hold)    +21.0 / +5.3    +19.6 / +5.7    +22.2 / +5.2
-                               (slack only)    PASS            (slack only)
+                               (slack only)    PASS            PASS
 Flat setup (SS)                +18.5           +15.8           +18.4
 Flat hold (SS / FF)            +23.5 / +8.0    +25.9 / +8.0    +15.5 / +8.0
 Port budgets, least margin     12.8            12.1            17.5
@@ -703,8 +703,8 @@ Clock insertion (SS)           382.2           388.7           380.7
 SLVT share (slice / top)       3.7% / 1.4%     3.9% / 4.0%     2.1% / 3.4%
 Idle power (SS / TT)           10.77% / 8.04%  11.74% / 7.80%  11.53% / 8.51%
 Full-load cell power (SS)      35.319 mW       40.432 mW       50.836 mW
-Mutants, slice / top           not run         28/30, 29/30    26/30, --
-Static IR drop, top            not run         1.22%           not run
+Mutants, slice / top           not run         28/30, 29/30    26/30, 29/30
+Static IR drop, top            not run         1.22%           1.35%
 Hand-off read-back             not run         within 2.6 ps   within 1.1 ps
 Scan, four-state, floorplan,   PASS            PASS            PASS
 drop-in
@@ -735,14 +735,16 @@ with the closing run's figures (record 16 of 16 and 17 of 17), so release
 
 On the clean checkout of 146a350 the speed grade's slice then passed its
 whole run with ``--record`` (``SIGNOFF PASS sab_slice_f16_g11: 29 passed``,
-+30.1 / +8.8 ps, mutants 26 of 30 and 17 of 20, static drop 0.29%), and its
++30.1 / +8.8 ps, mutants 26 of 30 and 17 of 20, static drop 0.29%), and so
+did its top (``SIGNOFF PASS sab_top_f16_g11: 30 passed``, +22.2 / +5.2 ps,
+both goals passing, mutants 29 of 30 and 19 of 20, static drop 1.35%). Its
 hand-off views read back within 1.1 ps, the resets within 0.7 ps, with the
 six wrong views and both wrong names rejected.
 
-Not made: the speed grade's top whole run (its slacks above are from
-``--only slack,goals``) and both its release runs; the 48-flow design's
+Not made: the speed grade's release runs, so release 2.5 is not cut; the
+48-flow design's
 whole runs, hand-off read-back and release runs. Releases 2.3 and 1.4 stay
-their signed-off releases. CI (``.ci/run``, ``CI_CORES=4``) passed 20 of 20
+the released speed grade and 48-flow design. CI (``.ci/run``, ``CI_CORES=4``) passed 20 of 20
 on a clean checkout of 146a350 in 100 minutes, and ``make
 signoff-early-slice`` passed there again at 163c65d, after the 48-flow
 design's configuration change.

@@ -27,9 +27,9 @@ of the closing layouts, made after run 33. Run 34 is the speed grade's
 closing run of release 2.3, with the south buffers' registers in its top's
 recovery, and its release runs. Runs 35 to 37 are the layouts with the guard
 bands restored (``runs/repairs_1_4.rst``, section 10): run 35 the
-derivative's closing run, runs 36 and 37 the speed grade's and the 48-flow
+derivative's closing run, run 36 the speed grade's, and run 37 the 48-flow
 design's layouts, whose sign-off rows are read with ``--only slack,goals``
-(``slack only``), their whole runs not yet made. The records beside this
+(``slack only``), its whole runs not yet made. The records beside this
 table give the causes and fixes.
 
 == ======= ============= ========== ====== ======== ===== ======== === ======= =======================
@@ -143,9 +143,9 @@ table give the causes and fixes.
 35 6a6aa57 sab_top_f16   recovery   +2.8   0.0      +7.8  --       0   125,991 repairs_1_4.rst
 35 6a6aa57 sab_top_f16   sign-off   +19.6  0.0      +5.7  --       0   --      repairs_1_4.rst
 36 146a350 sab_slice_g11 recovery   +17.1  0.0      +9.2  --       0   17,987  repairs_1_4.rst
-36 146a350 sab_slice_g11 slack only +30.1  0.0      +8.8  --       --  --      repairs_1_4.rst
+36 146a350 sab_slice_g11 sign-off   +30.1  0.0      +8.8  --       0   --      repairs_1_4.rst
 36 146a350 sab_top_g11   recovery   +20.2  0.0      +5.1  --       0   127,719 repairs_1_4.rst
-36 146a350 sab_top_g11   slack only +22.2  0.0      +5.2  --       --  --      repairs_1_4.rst
+36 146a350 sab_top_g11   sign-off   +22.2  0.0      +5.2  --       0   --      repairs_1_4.rst
 37 6b0152d sab_slice_f12 recovery   +17.0  0.0      +8.7  --       0   17,175  repairs_1_4.rst
 37 6b0152d sab_slice_f12 slack only +19.1  0.0      +9.0  --       --  --      repairs_1_4.rst
 37 6b0152d sab_top_f12   recovery   +20.1  0.0      +8.0  --       0   121,170 repairs_1_4.rst

@@ -131,19 +131,19 @@ sab_top_f16,timed_endpoints,29151
 sab_top_f16,wire_length_um,524246
 sab_top_f16_g11,bench_ingress_words_per_cycle,1
 sab_top_f16_g11,bench_release_latency_cycles,9
-sab_top_f16_g11,cell_area_um2,5536.62
+sab_top_f16_g11,cell_area_um2,5566.6
 sab_top_f16_g11,core_area_um2,28860.7
 sab_top_f16_g11,die_area_um2,158106
 sab_top_f16_g11,excepted_endpoints,2231
 sab_top_f16_g11,exceptions,11
-sab_top_f16_g11,hold_slack_ns,0.004053
+sab_top_f16_g11,hold_slack_ns,0.005161
 sab_top_f16_g11,max_delays_ns,10.909
 sab_top_f16_g11,period_ns,0.909
-sab_top_f16_g11,power_mw,191.412
-sab_top_f16_g11,setup_slack_ns,0.008165
+sab_top_f16_g11,power_mw,191.426
+sab_top_f16_g11,setup_slack_ns,0.022168
 sab_top_f16_g11,synth_cells,26052
 sab_top_f16_g11,timed_endpoints,39637
-sab_top_f16_g11,wire_length_um,556132
+sab_top_f16_g11,wire_length_um,556961
 sab_top_lp,bench_ingress_words_per_cycle,1
 sab_top_lp,bench_release_latency_cycles,8
 sab_top_lp,cell_area_um2,3810.7

@@ -73,13 +73,13 @@ Results on the new layouts:
   release 2.4 is cut.
 - **1.1 GHz speed grade, release 2.5** (`sab_slice_f16_g11`,
   `sab_top_f16_g11`), on a clean checkout of 146a350: top setup +22.2 ps and
-  hold +5.2 ps (release 2.3: +8.2 / +4.1) read by the sign-off command with
-  `--only slack`, and the slice's whole run SIGNOFF PASS with `--record`
-  (+30.1 / +8.8 ps, mutants 26 of 30 and 17 of 20); flat setup +18.4 ps (was +9.0),
+  hold +5.2 ps (release 2.3: +8.2 / +4.1), slice +30.1 / +8.8 ps, both
+  levels SIGNOFF PASS in whole runs with `--record` (mutants 26 of 30 and
+  17 of 20 at the slice, 29 of 30 and 19 of 20 at the top); flat setup +18.4 ps (was +9.0),
   hold +8.0 ps at FF (was +4.3), port budgets' least margin 17.5 ps, idle
   power 11.53% at SS, and every other check of the project's own passes;
-  the hand-off views read back within 1.1 ps. The top's whole sign-off run
-  and the release runs of these layouts are not yet run.
+  the hand-off views read back within 1.1 ps. The release runs of these
+  layouts are not yet made, so release 2.5 is not cut.
 - **48-flow design, release 1.5** (`sab_slice_f12`, `sab_top_f12`), read
   in the working build at 6b0152d's settings (the slice, and every check
   but the top's, also on a clean checkout of 6a6aa57, before the top's west
@@ -111,7 +111,7 @@ commit 1d21292.
 | 2.1 | f639575 | The 1.1 GHz speed grade of the 64-flow derivative, with the repairs | SIGNOFF PASS for `sab_slice_f16_g11` and `sab_top_f16_g11`, hand-off read-back passed; release runs passed; idle power 0.01 points over its target (`runs/speed_2_1.rst`, `runs/repairs_1_4.rst`) |
 | 2.3 | f581875 | The speed grade's top recovery moves the south buffers' registers to slower classes; idle power 11.50% at SS | SIGNOFF PASS for `sab_slice_f16_g11` and `sab_top_f16_g11`, every project check passed, hand-off read-back passed, release runs passed (`runs/repairs_1_4.rst`, section 9) |
 | 2.4 | 6a6aa57 | The derivative's guard bands: its slice recovery gives `out_tready`'s input buffer the SLVT class and keeps 21 ps | SIGNOFF PASS for `sab_slice_f16` and `sab_top_f16`, every project check passed, hand-off read-back passed, release runs passed (`runs/repairs_1_4.rst`, section 10) |
-| 2.5 | 146a350 | The speed grade's guard bands: the top's recovery also on OpenROAD's extraction, edge hold padding in the top's ECO, the slice recovery's kept cone | every project check passed, hand-off read-back passed, SIGNOFF PASS for `sab_slice_f16_g11`; the top's whole run and the release runs not yet made (`runs/repairs_1_4.rst`, section 10) |
+| 2.5 | 146a350 | The speed grade's guard bands: the top's recovery also on OpenROAD's extraction, edge hold padding in the top's ECO, the slice recovery's kept cone | SIGNOFF PASS for `sab_slice_f16_g11` and `sab_top_f16_g11`, every project check passed, hand-off read-back passed; release runs not yet made (`runs/repairs_1_4.rst`, section 10) |
 | 1.5 | 6b0152d | The 48-flow design's guard bands: egress budget 660 ps, slice recovery at 21 ps, west hold padding in the top's ECO | layouts built and the project's checks passed; not yet signed off by whole runs (`runs/repairs_1_4.rst`, section 10) |
 
 A checkout of any release commit builds its release with `make signoff`,
@@ -147,7 +147,8 @@ Closed:
   bands, with every repair kept and idle power, latency, throughput, SLVT
   share, insertion and drop-in where they stood or better
   (`runs/repairs_1_4.rst`, section 10). The derivative's new layouts are
-  signed off at both levels and released as 2.4.
+  signed off at both levels and released as 2.4, the speed grade's signed
+  off at both levels.
 - All three products from synthesis to a merged GDS, with flat timing, port
   budgets on both sides, clock insertion, SLVT share, scan shift, four-state
   reset, floorplan, channel, outline and drop-in checks of the project's
@@ -170,11 +171,11 @@ Closed:
 
 Open (each a row of `signoff/pending`):
 
-- The speed grade's new layouts (146a350): the top's whole sign-off run and
-  the release runs of both levels are not yet made; the top's slacks were
-  read with `--only slack,goals`. The 48-flow design's (6b0152d): whole
-  sign-off runs, hand-off read-back and release runs not yet made. Releases
-  2.3 and 1.4 stay their signed-off releases.
+- The speed grade's new layouts (146a350) are signed off at both levels, but
+  their release runs are not yet made, so release 2.5 is not cut. The
+  48-flow design's (6b0152d): whole sign-off runs, hand-off read-back and
+  release runs not yet made. Releases 2.3 and 1.4 stay the released speed
+  grade and 48-flow design.
 - Lower than before though within the bands: the derivative's slice hold at
   sign-off +8.8 ps (release 2.2: +10.3 ps) and the 48-flow design's top
   hold +5.3 ps (release 1.4: +5.8 ps, read with `--only slack`); their
@@ -230,26 +231,25 @@ clean checkout of 6a6aa57, as the next table gives.
 | Hand-off views | within 5 ps at SS, TT and FF | within 2.6 ps at every port of both levels and modes, resets within 0.8 ps; names checked; six wrong views rejected | `check-handoff`, `test-handoff` |
 
 The speed grade's targets were measured on its layouts with the guard bands
-restored, on a clean checkout of 146a350: the project's checks, and the
-core clocks with the sign-off command's `--only slack,goals`. The figures
-that only its whole sign-off run gives are release 2.3's (closing run at
-f581875) until that run is made.
+restored, in its closing run on a clean checkout of 146a350 (whole
+sign-off runs of both levels with `--record`, the project's checks and the
+hand-off read-back).
 
 | Target | Limit | Result, 1.1 GHz speed grade (release 2.5 layouts) | Check |
 |---|---|---|---|
 | Core clock, slice | 1.1 GHz (0.909 ns), SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +30.1 ps (SS), hold +8.8 ps (FF), SIGNOFF PASS | sign-off `sab_slice_f16_g11` |
-| Core clock, top | 1.1 GHz (0.909 ns), SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +22.2 ps (SS), hold +5.2 ps (FF), `--only slack,goals`; whole run not yet made | sign-off `sab_top_f16_g11` |
+| Core clock, top | 1.1 GHz (0.909 ns), SS, 5% OCV; bands +15 ps setup, +5 ps hold | setup +22.2 ps (SS), hold +5.2 ps (FF), SIGNOFF PASS | sign-off `sab_top_f16_g11` |
 | Flat timing, every instance | bands +15 ps setup, +5 ps hold, func and shift; slice SRAMs derated 10% | setup +18.4 ps (SS), hold +15.5 ps (SS), +8.0 ps (FF) | `check-flat-timing` |
 | Slice port budgets | both sides, func and shift; 10 ps inside on the maximum side | every group fits, least margin 17.5 ps (`out_tvalid`), minimum side 9.3 ps | `check-port-budgets` |
 | Clock insertion | at most 595 ps, level means balanced | 380.7 ps (SS), level means within 30 ps | `check-insertion` |
 | SLVT share | at most 32% per level | slice 2.1%, top 3.4% | `check-slvt` |
 | Idle power | at most 12.0% at SS and TT where the clock allows (specification: 15%) | 11.53% at SS, 8.51% at TT | `check-idle-power` |
-| Static IR drop | 1.2% slice, 1.8% top | release 2.3: slice 0.29%, top 1.35% (estimates) | sign-off `ir` |
+| Static IR drop | 1.2% slice, 1.8% top | slice 0.29%, top 1.35% (estimates) | sign-off `ir` |
 | Outlines and pins | release 2.0's | every pin and both outlines as in release 2.0 | `check-dropin` |
 | Cells | slice 24,000, top 15,000 (plan) | slice 29,507, top 26,052 (sign-off's count of the synthesized netlists; synthesis unchanged) | sign-off `size` |
 | Release latency, throughput | at most 9 cycles, 1 word per cycle | 9 cycles (the limit), 1.000 | bench `latency`, `workload` |
 | Scan, four-state reset | every chain shifts; no unknown control output | 8 slice chains, 9 top chains; four-state passes on the final netlists | `check-scan-*`, `check-fourstate*` |
-| Mutants | 26 of 30, 14 of 20 | release 2.3: slice 26 of 30, 17 of 20; top 29 of 30, 19 of 20 (RTL and bench unchanged) | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 | slice 26 of 30, 17 of 20; top 29 of 30, 19 of 20 | sign-off `mutants` |
 | Hand-off views | within 5 ps at SS, TT and FF | within 1.1 ps at every port of both levels and modes, resets within 0.7 ps; names checked; six wrong views rejected | `check-handoff`, `test-handoff` |
 
 
